@@ -1,0 +1,192 @@
+Tetbury-GJK design review
+=========================
+
+This table keeps the faults found in the plan (R1 to R9) and in the
+specification drafts (S1 to S6). Each entry gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. The plan and the drafts were fixed for every finding, in
+*Tetbury-GJK specification* and *Tetbury-GJK interface*. Later changes to
+the architecture get the same treatment and are entered here.
+
+Where a test of the testbench is not yet named, the last column says
+"bench run to be named" and describes the run.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A result is on the port in cycle t and the partner drops
+       ``result_ready`` for that one cycle. With ready registered at the pin,
+       the output register must choose its content for cycle t+1 before it
+       sees ready of cycle t, so it repeats a taken result or loses one.
+     - high
+     - ``result_ready`` drives the load enable of the result register and
+       its skid buffer directly, within the port budget of
+       ``result_ready``.
+     - bench run to be named (random ``result_ready`` with single-cycle
+       drops, no result lost or repeated)
+   * - R2
+     - A query scans hull A five times over about 1,300 cycles. Software
+       reloads A with a new tag between two scans. The next scan sees the
+       new tag on every vertex, which matches its own first vertex, so old
+       simplex points mix with new support points and a wrong distance
+       returns with a good status.
+     - high
+     - The thread latches each hull's tag at its first scan and checks every
+       vertex of every later scan against it. Software gives every reload a
+       new tag.
+     - bench run to be named (reload between two scans of a running query,
+       TAG_ERROR expected)
+   * - R3
+     - The core raises the read data and the acknowledge, and a core reset
+       clears them one cycle later. A ``ring_clk`` edge inside that 1.25 ns
+       pulse, with the data bits synchronized one by one, can take a mixed
+       word as a good reply.
+     - high
+     - Only the request and the acknowledge are synchronized. Address and
+       data are held and captured with an enable. A reset blocks new
+       accesses, and an access in flight completes or is dropped as a
+       whole.
+     - bench run to be named (a reset in each cycle of a ring access, for
+       each reset, every reply a correct word or a stated error)
+   * - R4
+     - Every cluster-boundary signal was registered, ``scan_en`` included. In
+       shift mode that register is a scan flop, so the clusters' scan enables
+       follow chain data and the shift fails.
+     - medium
+     - ``scan_en`` crosses the boundary as a buffered static net.
+     - scan shift simulation through every chain of both levels
+   * - R5
+     - A hull write in the first cycle after ``rst_n`` rises meets a hull
+       register still in reset and is dropped, and a later one can land in a
+       cluster whose reset has not ended. Ring frames after ``ring_rst_n``
+       have the same fault.
+     - medium
+     - *Tetbury-GJK interface* gives the first cycle in which each input
+       is taken.
+       The hull register leaves reset together with the clusters' last reset
+       stage.
+     - bench run to be named (a hull write and a ring frame in the first
+       cycle after each reset and in the cycle before)
+   * - R6
+     - At ``LANES`` = 3 a cluster must finish a query every 122 cycles. Five
+       Johnson steps of 20 cycles plus a 34-cycle radix-2 division in the
+       same sequencer take 134, which caps the throughput at 47.8 million
+       queries per second against 52.5.
+     - medium
+     - The divider has its own subtractor and a queue of finished threads,
+       and overlaps other threads' steps.
+     - workload run (``test=workload``) with its Johnson cycles per step
+   * - R7
+     - A cluster draws about 15 mW (9 mW of it in SRAM) in about
+       13,200 um2, about 1.2 W/mm2. A top grid of this kit fed at points
+       50 um apart dropped 2.7% at 1.6 W/mm2, which scales to about 2% here,
+       more than the top's first share of the 3% limit. A block fed at its
+       own pins drops about 0.2%.
+     - medium
+     - The split is 2.5% to the top and 0.5% to the cluster.
+     - sign-off ``ir`` check of both levels
+   * - R8
+     - A cross product with a component just above -2^L, such as
+       -(2^24 - 1), normalizes by a right shift with floor to -2^23. Hull B's
+       direction then needs +2^23, which wraps in 24 bits, so lane B
+       maximizes the wrong function and the iteration can stop early.
+     - low
+     - ``NORM`` clamps every component to plus or minus (2^23 - 1).
+     - bench run to be named (a simplex whose normal floors to -2^23,
+       compared with the model)
+   * - R9
+     - Both SRAMs have all signal pins on one edge on M4, and M1 to M4 are
+       obstructed over the macro. A routing blockage along that edge leaves
+       the pins unreachable, and the SRAM inputs need about five hold buffers
+       each near the pins.
+     - low
+     - Placement halos only, sized for routing and the hold buffers.
+     - the cluster's global and detailed routing, and the halo rule of the
+       floorplan check
+
+Review of the specification drafts
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reload writes vertex 0 of a hull with its new tag and pauses while
+       a query's first scan of that hull runs. The first scan latches the new
+       tag from vertex 0 and, unchecked, takes its support point from old
+       vertices. If the reload then finishes before the next scan, every
+       later scan matches the new tag and the result mixes two hulls.
+     - high
+     - Every vertex of every scan is checked against the latched tag,
+       including the rest of the first scan.
+     - bench run to be named (reload paused after vertex 0 during a first
+       scan, TAG_ERROR expected)
+   * - S2
+     - ``rst_n`` falls between two clock edges. The synchronizer's output
+       falls at once and gates ``query_ready`` and ``result_valid``, so the
+       partner sees them fall in mid-cycle, possibly inside its setup
+       window, and one side can count a transfer that the other does not.
+     - high
+     - Two plain register stages follow each synchronizer, so both edges of
+       every reset are synchronous, and the outputs come straight from
+       registers.
+     - bench run to be named (each reset alone and both together in
+       mid-traffic), and the sign-off ``crossings`` check
+   * - S3
+     - The cluster's ``result_ready`` is registered on both sides of the
+       boundary, so the cluster sees a one-cycle drop two cycles late, after
+       it has already sent the next words. A result is lost or repeated, as
+       in R1.
+     - high
+     - Credits in both directions. ``result_credit`` replaces
+       ``result_ready``, and the cluster holds four result credits.
+     - workload run (``test=workload``) and bench run to be named (random
+       ``result_ready``), each result counted exactly once
+   * - S4
+     - The Johnson datapath has 24-bit operands, but the cross product of
+       two 18-bit edges has 36-bit components, and the next cross or dot
+       product takes them as operands. Without a stated rounding the RTL and
+       the model differ, and an early rounding of the face normal of the
+       thin triangle (-59000, -7, 5), (1000, -7, 5), (1000, 7, 5) moves the
+       distance away from its exact value of 25.
+     - high
+     - Exact cross products before any rounding, ``NORM`` to 24 bits, every
+       operand at most 24 bits, and a stated error bound. The thin triangle
+       returns 25 exactly.
+     - bench run to be named (the model against a real-valued distance on
+       thin simplexes, and the thin triangle)
+   * - S5
+     - A ring reset ends in the middle of a frame for this node. The node
+       takes the next byte as byte 0, and if the remaining data bytes read
+       as ``21 81``, it performs a write to ``CTRL`` that nobody sent.
+     - high
+     - Frames are separated by an idle cycle. A byte is a header only after
+       an idle cycle, which is tracked through the reset, and a frame for
+       this node that is not seven bytes long is discarded.
+     - bench run to be named (a ring frame cut by a reset, and short frames)
+   * - S6
+     - A register read arrives while the core is in reset, or a core reset
+       falls during its handshake. The core never acknowledges, the ring
+       node waits forever and the ring master gets no reply.
+     - medium
+     - Every own access gets exactly one reply while the ring is out of
+       reset. Status 1 answers a request
+       that arrives while the core is in reset, and status 2 an access
+       dropped by a reset.
+     - bench run to be named (a reset in each cycle of a ring access)

@@ -1,0 +1,656 @@
+Tetbury-GJK specification
+=========================
+
+Tetbury-GJK answers link-pair queries for the motion planner. A query names
+two convex hulls that are already loaded into the engine, and the engine
+returns their squared separation distance, or a collision status when they
+overlap. It runs the Gilbert-Johnson-Keerthi (GJK) iteration in fixed point
+at 800 MHz (1.25 ns) in ASAP7.
+
+The design has two levels. Eight hardened copies of ``gjk_cluster`` do the
+geometry. Each cluster holds a full copy of the hull memory and runs up to
+eight queries at once, one per thread context. The top level ``gjk_top``
+spreads queries over the clusters, broadcasts hull loads to all of them,
+merges their results and holds the register-ring endpoint.
+
+This document is the plan of the design and the specification that the
+reference model, the RTL and the testbench are written from. What is seen at
+the ports and registers, reset timing included, is specified in
+*Tetbury-GJK interface*.
+
+Levels and names
+----------------
+
+=========== ================ ====== ================== =========================================
+level       module           copies planned cells      memories
+=========== ================ ====== ================== =========================================
+cluster     ``gjk_cluster``  8      26,000 each        4 x ``fakeram_256x64`` (vertex banks),
+                                                       1 x ``fakeram7_128x64`` (simplex state)
+top         ``gjk_top``      1      14,000 of its own  none
+=========== ================ ====== ================== =========================================
+
+The whole design is about 222,000 placed cells and 40 SRAMs. A cell count
+means the placed standard cells of one level, without taps, fill or decap.
+The figures above are the planned ones. The measured counts replace them
+after the first synthesis.
+
+The one sizing parameter is ``LANES``, the number of support lanes per
+cluster (1 to 3, planned 2). It lives in the package ``gjk_pkg``, so the top
+instantiates the cluster with no parameter override. After the first
+synthesis, ``LANES`` is set to the value whose cluster count comes nearest
+26,000, and the sizes in this document are corrected from there. Nothing is
+added to or removed from the design to reach a size.
+
+The design has two modes, ``func`` and ``shift``, and two revisions of the
+layout, ``base`` and ``narrow`` (see `Narrow revision`_). The sign-off
+configurations are ``signoff/gjk_cluster.toml`` and ``signoff/gjk_top.toml``.
+
+Cluster
+-------
+
+============================= ===================== ===================================================
+unit                          module                job
+============================= ===================== ===================================================
+thread scheduler              ``gjk_thread_sched``  eight thread contexts, query intake, lane and
+                                                    Johnson issue, result output
+support lane (``LANES`` x)    ``gjk_support_lane``  one vertex per cycle, dot product with the
+                                                    direction, running maximum
+crossbar                      ``gjk_xbar``          lanes and the hull write port to four banks, with
+                                                    conflict arbitration
+Johnson unit                  ``gjk_johnson``       sequenced 24-bit multiply-accumulate datapath,
+                                                    simplex reduction, next direction, distance
+divider                       ``gjk_divider``       the one division per query, beside the Johnson
+                                                    sequencer
+vertex banks                  ``gjk_bank_ram`` x 4  256 x 64 each, one vertex per word
+simplex state                 ``gjk_simplex_ram``   128 x 64, 16 words per thread
+============================= ===================== ===================================================
+
+The 1,024 vertices of a cluster are interleaved over the four banks by the
+low two address bits, so a sequential scan rotates through the banks. A
+query names hull A and hull B by first
+address and vertex count, and carries a 16-bit tag that comes back with its
+result.
+
+One GJK iteration needs the support point of A in direction ``d`` and that
+of B in direction ``-d``. The scheduler turns each into a scan job (one
+hull, one thread, one direction) and gives jobs to free lanes, round-robin
+over the threads, so two lanes can scan both hulls of one thread at once. A
+lane can take its next job while the previous one drains. When both scans
+of a thread are done, the scheduler forms the Minkowski support point and
+queues a step for the Johnson unit.
+
+The support path is seven stages from lane request to updated maximum when
+there is no contention:
+
+===== ====== ==================================================================
+stage name   work
+===== ====== ==================================================================
+1     REQ    lane address register
+2     BANK   crossbar arbitration and bank select, SRAM address and enable at
+             the macro pins
+3     READ   SRAM read, return multiplexer, read-data register
+4     MUL1   three 16 x 24 partial-product arrays
+5     MUL2   final product adds
+6     SUM    three-input sum
+7     MAX    compare and select into the running maximum, in one cycle
+===== ====== ==================================================================
+
+A hull write has priority at its bank. A lane that loses arbitration holds
+its request for a cycle and then leads or trails the other lane by one
+cycle, so two lanes scanning in step collide once at most.
+
+The Johnson unit is shared by the eight threads. It has 24-bit operands, a
+wide accumulator and a small sequencer that can issue several multiplies per
+cycle. It keeps each thread's simplex in the single-port simplex RAM. The
+division at the end of a query runs in ``gjk_divider``, a sequential divider
+with its own subtractor, fed by a queue of up to eight finished threads, so
+it overlaps other threads' steps.
+
+Top
+---
+
+========================= ====================== ===========================================================
+unit                      module                 job
+========================= ====================== ===========================================================
+query dispatcher          ``gjk_dispatch``       query intake, one credit counter per cluster (eight
+                                                 threads each), round-robin over the clusters that have
+                                                 a credit
+hull broadcast            ``gjk_hull_bcast``     registers hull writes at the south pins and drives the
+                                                 same write to all eight clusters through a pipelined tree
+result merger             ``gjk_result_merge``   a four-entry buffer per cluster, round-robin over the
+                                                 clusters into the result port, with a skid buffer
+ring endpoint             ``gjk_ring_node``      forwards other nodes' frames, decodes its own, crosses
+                                                 register accesses into ``clk``
+registers                 ``gjk_regs``           identification, control, status and counters
+========================= ====================== ===========================================================
+
+Queries and results cross the cluster boundary with credits in both
+directions, so no ready signal crosses it. The hull-write path to the banks
+is no deeper than the query path to a lane's first read. The hull input
+register leaves reset together with the clusters' last reset stage, so a
+write that the top takes always lands.
+
+Word formats
+------------
+
+Vertex word
+~~~~~~~~~~~
+
+A bank word holds one vertex. Coordinates are signed two's complement
+integers in the world frame, and their unit is one least significant bit
+(LSB), so the engine is free of scale.
+
+======= ======= ====================================
+bits    field   meaning
+======= ======= ====================================
+15:0    x       signed 16-bit
+31:16   y       signed 16-bit
+47:32   z       signed 16-bit
+63:48   tag     hull tag, written by software
+======= ======= ====================================
+
+Query word
+~~~~~~~~~~
+
+======= =========== ================================================
+bits    field       meaning
+======= =========== ================================================
+9:0     a_addr      first vertex address of hull A
+16:10   a_last      vertex count of hull A minus one (0 to 127, for
+                    1 to 128 vertices)
+26:17   b_addr      first vertex address of hull B
+33:27   b_last      vertex count of hull B minus one
+47:34   reserved    must be zero
+63:48   qtag        query tag, returned with the result
+======= =========== ================================================
+
+Vertex ``i`` of a hull (0 <= i <= last) is at address ``(addr + i) mod 1024``.
+For example, a hull with ``a_addr = 1020`` and ``a_last = 7`` uses
+addresses 1020 to 1023 and 0 to 3.
+
+Result word
+~~~~~~~~~~~
+
+======= =========== ================================================
+bits    field       meaning
+======= =========== ================================================
+35:0    dist2       squared distance (see `Final distance`_), 0
+                    unless status is SEPARATED or CAP
+43:36   iterations  support steps performed (1 to 255, and 0 for
+                    BAD_QUERY)
+46:44   status      see the status table
+47      reserved    zero
+63:48   qtag        the query's tag
+======= =========== ================================================
+
+====== ============ ====================================================
+code   status       meaning
+====== ============ ====================================================
+0      SEPARATED    the iteration converged, and dist2 is the result
+1      COLLISION    the origin lies in the simplex, and dist2 is 0
+2      CAP          the iteration cap was reached, and dist2 is the
+                    distance of the last feature, an upper bound
+3      TAG_ERROR    a vertex tag differed from the hull's latched tag
+4      BAD_QUERY    reserved query bits were not zero
+====== ============ ====================================================
+
+For TAG_ERROR and BAD_QUERY, dist2 is 0 and iterations is the number of
+support steps begun (0 for BAD_QUERY).
+
+Arithmetic
+----------
+
+All arithmetic below is exact integer arithmetic unless an operator says
+otherwise. Vectors have three components (x, y, z).
+
+Configuration
+~~~~~~~~~~~~~
+
+Two settings come from the registers. The cluster latches them when it
+accepts a query, so a change affects only later queries.
+
+* ``cap`` is the iteration cap, 8 bits. A value of 0 acts as 1.
+* ``tol`` is the termination tolerance, 16 bits, unsigned.
+
+Support step
+~~~~~~~~~~~~
+
+A thread holds a direction ``d`` of three signed 24-bit components, each in
+[-(2^23 - 1), 2^23 - 1]. The first direction of every query is
+``d0 = (2^23 - 1, 0, 0)``.
+
+The support point of hull A in direction ``d`` is the vertex ``a`` of A with
+the greatest ``ha = a . d``. The support point of hull B is the vertex ``b``
+with the greatest ``hb = b . (-d)``. Ties go to the vertex that comes first
+in scan order (lowest ``i``), because a later vertex replaces the running
+maximum only when its dot product is strictly greater. Dot products of a
+vertex with a direction are exact (41 bits).
+
+The Minkowski support point is ``w = a - b`` (17-bit components) and its
+projection is ``p = ha + hb = d . w`` (42 bits). One support step, which is
+one scan of each hull, is one iteration.
+
+Tag check
+~~~~~~~~~
+
+Each thread latches the tag of hull A from the first vertex of its first
+scan of A, and likewise for B. Every vertex of every scan, including the
+rest of the first scan, must carry the latched tag. Any mismatch ends the
+query with TAG_ERROR once that iteration's scans finish.
+
+Software gives a hull a new tag each time it reloads it. A query that meets
+a reload in any of its scans therefore reports TAG_ERROR rather than a
+distance to a mixture of two hulls. Checking the rest of the first scan
+matters when a reload has written vertex 0 but not yet the others. The first
+scan then latches the new tag and finds old tags on the following vertices.
+
+Vector operators
+~~~~~~~~~~~~~~~~
+
+``CROSS(a, b)`` and ``DOT(a, b)`` are the exact cross and dot products. Every
+operand that the Johnson unit feeds to them is at most 24 bits wide, so a
+single 24 x 24 multiplier forms every product.
+
+``NORM(v)`` scales a vector to 24 bits with a common shift:
+
+1. ``m = max(|v.x|, |v.y|, |v.z|)``. If ``m = 0`` the result is the zero
+   vector, and the caller treats it as a degenerate case.
+2. ``L`` is the bit length of ``m`` (``2^(L-1) <= m < 2^L``) and
+   ``s = L - 23``.
+3. If ``s > 0`` each component is shifted right arithmetically by ``s``,
+   which rounds toward minus infinity. Otherwise it is shifted left by
+   ``-s``.
+4. Each component is clamped to [-(2^23 - 1), 2^23 - 1]. Only -2^23 can
+   need the clamp, and clamping it keeps ``-d`` exact for hull B.
+
+After ``NORM``, the largest component magnitude lies in [2^22, 2^23 - 1].
+For example, ``NORM((-128, -32, 0))`` shifts left by 15 and gives
+(-2^22, -2^20, 0). ``NORM((3, 0, -1))`` shifts left by 21 and gives
+(3 x 2^21, 0, -2^21). ``NORM((-(2^24 - 1), 0, 0))`` shifts right by 1,
+floors to -2^23 and is clamped to -(2^23 - 1).
+
+Johnson step
+~~~~~~~~~~~~
+
+The simplex ``S`` is a list of 0 to 3 points stored between iterations,
+newest first. After a support step with result ``(w, p)`` for direction
+``d``, at iteration number ``it`` (1 for the first), the step is:
+
+1. If ``S`` is not empty, ``q = DOT(d, S[0])``. If ``p - q <= tol``, the
+   query ends with FINAL(S, d) and status SEPARATED.
+2. ``S := [w] + S``.
+3. ``(S, d, hit) := REDUCE(S)``. If ``hit`` is set, the query ends with
+   status COLLISION.
+4. If ``it = cap``, the query ends with FINAL(S, d) and status CAP.
+5. Otherwise ``S`` and ``d`` are kept and the next iteration scans with
+   ``d``.
+
+Note that ``d`` is not a unit vector, so ``p - q`` is the gap in LSB times
+``|d|``, which lies between 2^22 and about 2^23.8. The largest tolerance
+therefore covers gaps below 1/64 LSB.
+
+In REDUCE, ``A = S[0]`` is the newest point and ``ao = -A``. ``SEG(A, X)``
+is the segment case below with ``X`` as the second point.
+
+``REDUCE([A])``
+  ``d = NORM(ao)``. If ``d`` is zero, ``hit`` is set. ``S = [A]``.
+
+``REDUCE([A, B])``
+  ``ab = B - A``. If ``DOT(ab, ao) > 0`` the result is ``SEG(A, B)``.
+  Otherwise ``S = [A]`` and ``d = NORM(ao)``, and ``hit`` is set if ``d``
+  is zero.
+
+``SEG(A, X)``
+  ``ax = X - A`` and ``c = NORM(CROSS(ax, ao))``. If ``c`` is zero the
+  origin is on the line, and ``hit`` is set. Otherwise
+  ``d = NORM(CROSS(c, ax))`` and ``S = [A, X]``.
+
+``REDUCE([A, B, C])``
+  ``ab = B - A``, ``ac = C - A`` and ``n = NORM(CROSS(ab, ac))``. If ``n``
+  is zero the triangle is degenerate and the result is ``REDUCE([A, B])``.
+  Otherwise ``eac = NORM(CROSS(n, ac))`` and ``eab = NORM(CROSS(ab, n))``,
+  which are the outward normals of edges AC and AB in the triangle's plane.
+
+  * If ``DOT(eac, ao) > 0``, the result is ``SEG(A, C)`` if
+    ``DOT(ac, ao) > 0``, and EDGE_AB otherwise.
+  * Else, if ``DOT(eab, ao) > 0``, the result is EDGE_AB.
+  * Else ``s = DOT(n, ao)``. If ``s > 0``, ``S = [A, B, C]`` and ``d = n``.
+    If ``s < 0``, ``S = [A, C, B]`` and ``d = -n``. If ``s = 0``, ``hit``
+    is set.
+
+  EDGE_AB is ``SEG(A, B)`` if ``DOT(ab, ao) > 0``. Otherwise ``S = [A]`` and
+  ``d = NORM(ao)``, and ``hit`` is set if ``d`` is zero.
+
+  The order ``[A, C, B]`` keeps the rule that
+  ``CROSS(S[1] - S[0], S[2] - S[0])`` points toward the origin for a stored
+  triangle.
+
+``REDUCE([A, B, C, D])``
+  ``ab``, ``ac`` and ``ad`` are formed as above, and
+  ``n1 = NORM(CROSS(ab, ac))``. If ``DOT(n1, ad) >= 0`` the tetrahedron is
+  flat or inverted and the result is ``REDUCE([A, B, C])``. Otherwise:
+
+  * If ``DOT(n1, ao) > 0``, the result is ``REDUCE([A, B, C])``.
+  * Else ``n2 = NORM(CROSS(ac, ad))``. If ``DOT(n2, ao) > 0``, the result is
+    ``REDUCE([A, C, D])``.
+  * Else ``n3 = NORM(CROSS(ad, ab))``. If ``DOT(n3, ao) > 0``, the result
+    is ``REDUCE([A, D, B])``.
+  * Else the origin is inside, and ``hit`` is set.
+
+Every operand above is at most 24 bits. Points are 17 bits, edges 18, and
+``NORM`` results 24.
+
+Final distance
+~~~~~~~~~~~~~~
+
+``FINAL(S, d)`` takes ``A = S[0]`` and ``t = DOT(d, A)`` (42 bits), and
+returns
+
+::
+
+    dist2 = floor(t^2 / DOT(d, d))
+
+The numerator is at most 83 bits and the divisor at most 48 bits. Because
+``t^2 <= |d|^2 |A|^2``, the quotient is below 2^34, so a radix-2 divider
+needs 34 steps.
+
+Accuracy
+~~~~~~~~
+
+The feature choice and the final distance use the normalized directions, so
+the result is close to, but not always equal to, the exact squared distance.
+``NORM`` keeps 22 or more significant bits, which puts each direction within
+about 2^-21 radians of the exact one after the two normalizations of the
+segment case. For a final feature with diameter ``D`` (at most 2^18.6) and
+true distance ``r``, the error of the returned dist2 is at most
+``1 + 2^-19 * D * r`` units, plus the floor.
+
+The thin triangle with vertices (-59000, -7, 5), (1000, -7, 5) and
+(1000, 7, 5) in the Minkowski difference returns 25, the exact value,
+because the face normal is formed by an exact cross product before any
+rounding. The reference model is checked against a real-valued distance on
+such thin simplexes, within the bound above.
+
+Termination
+~~~~~~~~~~~
+
+A query ends with exactly one result. The tag check takes precedence, so
+when a scan of an iteration saw a mismatch, the result is TAG_ERROR whatever
+the Johnson step would have given.
+
+Throughput budget
+-----------------
+
+The target is 17.5 million queries per second per lane over the eight
+clusters, for 32-vertex hull pairs that converge in five iterations. Each
+iteration scans both hulls, so such a query costs 5 x 64 = 320 lane cycles.
+Per lane, the target leaves 800 MHz x 8 / 17.5 million = 366 cycles per
+query, so every lane must be busy 320 / 366 = 87% of the time. With two
+lanes a cluster must finish a query every 183 cycles on average, and with
+three every 122.
+
+The Johnson sequencer is shared by the eight threads of a cluster. Its
+budget is 20 cycles per step on average, simplex RAM traffic included,
+which is 100 cycles per query. That keeps the lanes the bottleneck at every
+``LANES`` setting up to 3. The division takes about 34 to 46 cycles and is
+not in that figure, because it runs in its own divider. Done in the
+sequencer, it would bring a query to 134 cycles at three lanes, above the
+122 available.
+
+Eight threads cover the latency of an iteration. At two lanes one iteration
+of a thread takes about 32 cycles of scan, the seven-stage drain and about
+20 cycles of Johnson step, roughly 60 cycles, while it keeps the lanes busy
+for 32 of them. Two threads in flight would keep both lanes busy, so eight
+leave room for queueing and for threads waiting on a division.
+
+The testbench's workload run reports the measured figures as
+``FIGURE mqps`` (million queries per second at the run's clock period),
+``FIGURE lanes`` and ``FIGURE johnson_cycles_per_step``. Sign-off compares
+``mqps`` divided by ``lanes`` with 17.5.
+
+Clocks, resets and modes
+------------------------
+
+============ =============================== ========================== ================
+clock        source                          func                       shift
+============ =============================== ========================== ================
+``clk``      pin at the southwest corner     800 MHz (1.25 ns)          100 MHz (10 ns)
+``ring_clk`` pin on the west edge            100 MHz, asynchronous to   100 MHz
+                                             ``clk``
+============ =============================== ========================== ================
+
+Every clock has an uncertainty of 40 ps for setup and 10 ps for hold, and
+5% on-chip variation on cells and nets, early and late. Setup is signed off
+at the slow corner (SS, 0.63 V, 100 C), and hold at the slow and fast (FF)
+corners. The SRAMs have typical views only, so they get a 10% derate, and
+figures that rest on them are marked as estimates.
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``. Each is asserted asynchronously, released
+through a two-stage synchronizer in its own domain and then passed through
+two plain register stages, so the logic sees both edges of its reset
+synchronously and every output changes only at a clock edge. The
+synchronizers are the only flops with an asynchronous reset, because ASAP7
+has no scan flop with one. Every other register has a synchronous reset or
+none. The top delivers the core reset to each cluster through pipeline
+registers, and the cluster registers it once at its boundary, so ``rst_n``
+is a synchronous input of the cluster. The edges at which each part leaves
+reset, what a reset of one domain alone does and each reset's minimum
+length are given in *Tetbury-GJK interface*, section *Resets*.
+
+The only clock-domain crossing is the register access from the ring node
+into ``clk`` and back. It is a four-phase request and acknowledge handshake
+in which only the request and the acknowledge pass through two-flop
+synchronizers. Address and data are held stable by the sending side and
+captured with an enable from the synchronized request or acknowledge, never
+synchronized bit by bit. Each side also receives the other side's reset
+state through a synchronizer. A reset blocks new accesses, and an access
+already in the handshake either completes or is dropped as a whole, so
+neither a hang nor a torn word can reach the other side.
+
+In ``shift`` mode ``scan_en`` is 1 and both resets are held inactive. Scan
+chains never mix clocks, so the ring domain
+has its own chain. Clock gates are the kit's ICG cells, with their test
+enable on ``scan_en``. SRAMs, clock gates and synchronizers are used only
+through the wrappers ``gjk_bank_ram``, ``gjk_simplex_ram``,
+``gjk_clock_gate``, ``gjk_sync`` and ``gjk_reset_sync``.
+
+Both sides of the cluster boundary register its signals close to the pin,
+as *Tetbury-GJK interface*, section *Cluster ports*, gives, so each side
+gets half the period. ``scan_en`` is left unregistered and buffered as a
+static net, because a register on it would be a scan flop and would shift
+chain data into every scan enable.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells (taps included, fill and
+decap excluded) plus the macros, over the core area. It is measured on the
+placed netlist after scan insertion and before timing repair.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The cluster is a tall rectangle of about 80 x 165 um, at 50% utilization.
+The outline comes from the area at that utilization:
+
+========================================= ===============
+item                                      area (um2)
+========================================= ===============
+four ``fakeram_256x64`` (16.72 x 42.0)    2,809
+one ``fakeram7_128x64`` (16.72 x 21.6)    361
+26,000 cells at about 0.13 um2 each       3,400
+total                                     6,570
+core at 50% utilization                   13,140
+========================================= ===============
+
+80 x 165 um is 13,200 um2. The average cell area is the planning
+assumption that the first synthesis checks. An ASAP7 scan flop (SDFHx1) is
+0.36 um2 and a two-input gate about 0.06 um2, so the figure holds for a
+design with about a quarter flops. The cluster outline is set at RTL freeze
+to give 50%.
+
+All signal pins of the cluster are on the edge that faces the spine, on M5,
+with the clock pin in the middle of that edge. Two banks stand on the west
+side, mirrored so their pins face east, and two on the east side with their
+pins facing west. The crossbar and the lanes sit between them. The simplex
+RAM is near the Johnson unit, and the scheduler and the port registers run
+along the pin edge.
+
+Both SRAMs have all their signal pins on one edge on M4, and M1 to M4 are
+obstructed over the macro. The bank pin edges therefore get placement
+halos, which keep room for routing and for the hold buffers that the SRAM
+inputs need (about five per input). A routing blockage there would cut off
+the only pin access, so none is used.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a near-square rectangle. The clusters sit in two rows of four,
+cluster 0 at the southwest and numbered by row. The south row is placed R0
+and the north row MX, so that every cluster's pins face the spine between
+the rows. The spine is about 35 um high. It carries the query and hull
+broadcasts, the result buses, the clock trunk and their pipeline registers.
+A column about 45 um wide along the west edge holds the dispatcher, the
+merger, the registers and the ring endpoint beside their pins, with the
+hull-load registers at its south end, right above their pins. The vertical
+channels between cluster columns are plain (no cells, no rows) and at most
+12 um wide.
+
+The outline follows from the cluster:
+
+* across, 45 + 4 x 80 + 3 x 12 = 401 um (west column, four clusters, three
+  channels),
+* up, 2 x 165 + 35 = 365 um (two clusters and the spine).
+
+The die is therefore about 400 x 370 um. Its exact figures are written at
+RTL freeze from the cluster outline, and every top coordinate is derived
+from the die's southwest corner.
+
+Clusters use M1 to M6. Top signals cross over them only on M7, which is
+vertical, so horizontal top traffic stays in the spine and the west column.
+The pins are placed by edge as given in *Tetbury-GJK integration notes*,
+section *Pins*.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner and runs in a buffered trunk, on M6
+and M7 with a wide-wire rule, to the centre of the spine. From there a
+balanced H-tree reaches the clock pin of each cluster. The top's own flops
+hang on the trunk at the same delay as the cluster flops. The SRAM clock
+pins are disconnected while the tree is built and hung on the register tree
+afterwards.
+
+The limits come from the CPU cluster that we exchange data with. The
+insertion delay from the corner pin to any flop is at most 595 ps, with a
+skew within 100 ps. They are shared out between the levels at SS with
+extracted parasitics:
+
+========================================== ============= =================
+part                                       insertion     skew
+========================================== ============= =================
+top trunk, corner pin to each cluster pin  <= 300 ps     <= 25 ps spread
+cluster, clock pin to each flop            <= 230 ps     <= 40 ps
+both levels                                <= 530 ps     <= 65 ps
+limit                                      595 ps        100 ps
+========================================== ============= =================
+
+That leaves 65 ps of insertion margin, and 35 ps of skew margin for the
+top's own flops on the trunk.
+
+Power grid and IR drop
+----------------------
+
+The cluster grid has M1 and M2 rails, M5 and M6 straps and a macro grid
+over the SRAMs' M4 supply pins. The cluster's supply pins are on M6. The
+top grid has M7 straps down to the clusters' M6 pins, with M8 and M9 above.
+For IR analysis the supply enters on M9 at feed points 50 um apart on each
+rail, as the SoC grid above delivers it. Each 256x64 macro counts 2.0 mW and
+each 128x64 macro 1.0 mW.
+
+The static IR limit of 3% per rail is shared out because the drops of the
+two levels add. The top gets 2.5% and the cluster 0.5%. The top grid, fed at
+points, carries the larger share. By estimate a cluster draws about 15 mW,
+9 mW of it in SRAM, in about 13,200 um2 (about 1.2 W/mm2). A top grid of
+this kit fed at points 50 um apart drops about 2% at that density, while a
+block fed at its own pins drops about 0.2%.
+
+Threshold voltages
+------------------
+
+Cells are LVT. SLVT is used only where a path needs it, for at most 25% of
+the cells of each level, and is chosen during timing repair, not in
+synthesis. Flops and clock buffers are always LVT.
+
+Narrow revision
+---------------
+
+Once the change is approved for the chip, the top gives a strip 5% of its width along the
+east edge to the neighbouring block. Until then the top keeps the base
+outline, so both outlines are delivered. The narrow revision is laid out
+from the frozen netlist with no RTL change, and the same targets apply to
+it.
+
+* The die keeps its southwest origin and its height, and its east edge moves
+  west.
+* The clock, west and south pins keep identical coordinates.
+* The east pins keep their order and their relative spacing along the edge.
+* Each cluster column gets narrower, and cluster utilization may rise to at
+  most 56%. The channels and the west column stay as they are.
+
+5% of 401 um is about 20 um, which takes 5 um from each of the four cluster
+columns. A 75 x 165 um cluster holds the same 6,570 um2 at 53%, within the
+56% limit, which would allow a width down to about 71 um.
+
+The base floorplan prepares for this. It keeps every south pin clear of
+the strip, as *Tetbury-GJK integration notes*, section *Pins*, gives. It
+derives every coordinate from the die's southwest corner, and writes the
+cluster and top outlines from one place in the flow.
+
+The job is done when both revisions pass sign-off from the same netlist and
+a pin comparison shows the clock, west and south pins unchanged and the
+east pins in the same order and spacing.
+
+Verification and sign-off
+-------------------------
+
+This specification and a bit-exact reference model in SystemVerilog come
+before the RTL. The self-checking top-level testbench is written from this
+document and *Tetbury-GJK interface* by an engineer other than the RTL's
+author, and it checks every result against the model, matching results by
+their tags. Its runs cover random and directed geometry, each reset alone
+and both together in mid-traffic, resets at their minimum length from a
+random start state and in each cycle of a register access across the
+clocks, and an access in the first cycle after each reset. One run is the
+sustained workload, which measures the throughput and gives the activity
+for power. The clusters are tested where they stand, through the top's
+ports.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``
+for each level and run on the cluster first. It checks the testbench on the
+RTL and the netlists, coverage and mutants, equivalence, the clock-domain
+crossings, timing in every mode at the slow and fast corners with extracted
+parasitics, port budgets, electrical rules, placement, routing, the power
+grid, static IR drop, DRC and LVS. CI runs
+``signoff run --only lock,design,bench``, with mutants from the first
+landing whose testbench passes and coverage from RTL freeze on. It also runs
+the flow of the cluster through global placement, ``signoff run --early``
+on every level, and an equivalence proof of the placed netlist against the
+RTL. ``make signoff``
+rebuilds every level from a clean checkout to GDS and runs the whole
+command and the project's own scripts. Each miss that is not yet fixed is
+listed in ``signoff/pending`` with its figure.
+
+The project's own short scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain of both levels,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* flat timing across both levels,
+* clock insertion and skew over every flop of both levels,
+* a floorplan check in CI of the placed design against the floorplan and
+  scan targets (utilization, halos, pin sides, macro orientation, chains,
+  routing layers),
+* the channel widths and the Vt mix,
+* the pin comparison between the two revisions.

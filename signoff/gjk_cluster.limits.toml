@@ -1,0 +1,32 @@
+# Tetbury-GJK cluster partition: the specification's limits
+kind = "block"
+kit = "asap7"
+# ceiling: twice the planned 26,000 placed cells
+cells = 52000
+
+# cluster share of the 3% static drop; the top has 2.5%
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for IR analysis
+[power.macro_mw]
+fakeram_256x64 = 2.0
+fakeram7_128x64 = 1.0
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]

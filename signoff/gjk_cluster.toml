@@ -1,0 +1,31 @@
+# Tetbury-GJK cluster partition
+include = "signoff/gjk_cluster.limits.toml"
+design = "designs/gjk_cluster.json"
+
+[files]
+synth = "build/gjk_cluster/synth/synth.v"
+def = "build/gjk_cluster/5_final.def"
+gds = "build/gjk_cluster/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gjk_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gjk_cluster.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,36 @@
+# Tetbury-GJK top level
+include = "signoff/gjk_top.limits.toml"
+design = "designs/gjk_top.json"
+
+[files]
+synth = "build/gjk_top/synth/synth.v"
+def = "build/gjk_top/5_final.def"
+gds = "build/gjk_top/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gjk_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gjk_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "gjk_cluster"
+lef = "build/gjk_cluster/views/gjk_cluster.lef"
+gds = "build/gjk_cluster/5_final.gds"
+lib = { slow = "build/gjk_cluster/views/gjk_cluster_SS.lib", typical = "build/gjk_cluster/views/gjk_cluster_TT.lib", fast = "build/gjk_cluster/views/gjk_cluster_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
