@@ -1,0 +1,23 @@
+# Top level, scan shift mode (ps, fF)
+
+set constraints_dir [file dirname [info script]]
+
+# shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# register ring clock, asynchronous to clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# shift mode
+# scan_en selects the chains, and both resets are held inactive so that no register clears while
+# a pattern shifts.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+source [file join $constraints_dir gjk_environment.sdc]
+source [file join $constraints_dir gjk_top.ports.sdc]
