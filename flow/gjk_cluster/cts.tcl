@@ -1,0 +1,110 @@
+# Cluster clock tree and post-tree repair
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_place.odb
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires
+# The platform prices clock wires at about 51 ohm/um; the tree's wires run on M5, which has 19.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# Left off while the tree is built, so the tree builder does not put the SRAMs on a macro tree of
+# their own that runs early against the flops.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# Net at the head of a chain of buffers, which is the net that the tree was built on
+proc tree_root_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Tree
+# It starts from the clock pin in the middle of the north edge. LVT buffers only, and no smaller
+# than BUFx8: on the full cluster the stronger set took 15 ps off the insertion and 9 ps off the
+# skew against one from BUFx4 up.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the nearest leaf net of the tree grown from its own clock net, never one behind
+# a clock gate.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set flop_clock ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {$flop_clock eq "" && [[$pin getMTerm] getName] eq "CLK" && [scan_is_flop [$pin getInst]]} {
+      set flop_clock $pin
+    }
+  }
+  if {$driver ne "" && $flop_clock ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $net $driver [tree_root_net $net]
+  }
+}
+foreach {inst source} $sram_clocks {
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  set best_distance 0
+  foreach {net driver leaf_source} $leaves {
+    if {$leaf_source ne $source} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of clock '$source' for [$inst getName]"
+  }
+  $pin connect $best
+  puts "cts: [$inst getName] clock on [$best getName]"
+}
+
+# Timing with the tree
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+estimate_parasitics -placement
+set clock_report $build_dir/reports/3_cts_clock.rpt
+report_clock_latency -scenes $timing_corner > $clock_report
+report_clock_sinks $clock_report 230 40
+
+# Setup and hold repair
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build_dir 3_cts
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def

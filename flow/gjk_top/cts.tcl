@@ -1,0 +1,125 @@
+# Top clock trunk, tree and post-tree repair
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_place.odb
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+# The trunk runs on M6 and M7; M7 is the layer that crosses the clusters.
+set_wire_rc -clock -layer M7
+set trunk_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# One trunk buffer at a place, driving a new net
+proc add_trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::trunk_buffer $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# Trunk
+# A buffer right at clk takes the port's weak drive off the long wire. From there the trunk runs
+# north through the west column to the middle of the spine, and east to the root midway between
+# the outer cluster columns. Buffer delay, not the wire on M6 and M7, is most of the insertion, so
+# the trunk has as few stages as the slew allows (one per 200 um or so).
+set trunk_nets {}
+set clock_net [[$block findBTerm clk] getNet]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+set trunk_x [expr {$west_column_width / 2}]
+set pin_offset [expr {$cluster_width / 2}]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend columns [expr {[lindex $cluster_origins $column 0] + $pin_offset}]
+}
+set root_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+
+set net [add_trunk_buffer clock_trunk_port 1.0 1.08 $clock_net]
+set net [add_trunk_buffer clock_trunk_north $trunk_x $spine_y $net]
+set root_net [add_trunk_buffer clock_trunk_root $root_x $spine_y $net]
+
+# H-tree
+# The root feeds a buffer at each cluster column, pairs of columns lying symmetric about it. Each
+# column buffer drives the clock pins of its south and north cluster, which face each other across
+# the spine at equal distance.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gjk_cluster"} {
+    regexp {cluster\\?\[(\d+)\\?\]} [$inst getName] -> index
+    set cluster_of($index) $inst
+  }
+}
+for {set column 0} {$column < 4} {incr column} {
+  set net [add_trunk_buffer clock_tree_column_$column [lindex $columns $column] $spine_y $root_net]
+  foreach index [list $column [expr {$column + 4}]] {
+    set pin [$cluster_of($index) findITerm clk]
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# Top registers
+# The top's own flops and clock gates on clk hang on a tap beside the root, and the tree builder
+# grows their tree from there. The tap sits one stage before the cluster pins, which leaves the
+# top flops a tree's depth behind them, near the cluster flops that lie a cluster tree further on.
+set tap_net [add_trunk_buffer clock_tree_top_tap $root_x [expr {$spine_y + 1.08}] $root_net]
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $tap_net
+}
+
+# Wide wires
+# Double width and spacing on the trunk and the H-tree.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+foreach net $trunk_nets {
+  if {$net ne $tap_net} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+detailed_placement
+
+# Trees behind the tap
+# Only the tap net, the gated clocks behind it and ring_clk get trees; the trunk stays as built.
+set tree_nets [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
+
+# Timing with the tree
+# Targets at SS: at most 300 ps to every cluster clock pin, within 25 ps of each other.
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+estimate_parasitics -placement
+set clock_report $build_dir/reports/3_cts_clock.rpt
+report_clock_latency -scenes $timing_corner > $clock_report
+report_clock_sinks $clock_report 300 25 macro
+report_clock_sinks $clock_report - - flop
+
+# Setup and hold repair
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build_dir 3_cts
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def

@@ -1,0 +1,69 @@
+# Top placement, scan stitching and repair
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/1_floorplan.odb
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement
+# The target density is 0.65, or ten points over the cells' share of the free rows where that is
+# higher. Timing-driven where it converges; the plain placer is the fallback. Top cells have rows
+# only in the west column and the spine.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
+}
+set density [format %.2f [expr {min(0.95, max(0.65, $cell_area / $free_area + 0.10))}]]
+if {[catch {global_placement -timing_driven -density $density} message]} {
+  puts "place: timing-driven placement failed ($message), placing by wire length"
+  global_placement -density $density
+}
+
+# Scan chains
+# Stitched by location now that the flops have places; chains never mix clocks.
+scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt
+global_connect
+
+# Electrical repair
+# scan_en reaches every scan flop and clock gate unregistered and needs a buffer tree. Repair
+# builds one from the fanout limit, but passes over a net held by case analysis, so the case
+# value is lifted for this step and the constraints are read again after it.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $mode_sdc
+set scan_enable_fanout [llength [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
+puts "place: scan_en drives $scan_enable_fanout pins after repair"
+
+# Setup repair
+# LVT first; SLVT is freed for data cells only if LVT leaves negative slack.
+estimate_parasitics -placement
+repair_timing -setup
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+  puts "place: freeing SLVT for data cells"
+  unset_dont_use $slvt_data_cells
+  set_dont_use {*SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL BUFx*f_ASAP7_75t_SL}
+  repair_timing -setup
+}
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build_dir 2_place
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+save_picture $build_dir/2_place.def $build_dir/reports/2_place.png $lef_files

@@ -1,0 +1,90 @@
+# Top settings shared by every stage
+
+set level gjk_top
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/outlines.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+file mkdir $build_dir/reports $build_dir/logs
+
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+set mode_sdc constraints/$level.func.sdc
+if {[info exists ::env(MODE_SDC)]} {
+  set mode_sdc $::env(MODE_SDC)
+}
+
+set netlist $build_dir/synth/synth.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+
+# Cluster views
+# The abstract and timing views that the cluster's flow writes from its placed database.
+set cluster_dir [file dirname $build_dir]/gjk_cluster
+if {[info exists ::env(CLUSTER_DIR)]} {
+  set cluster_dir $::env(CLUSTER_DIR)
+}
+set cluster_views $cluster_dir/views
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $cluster_views/gjk_cluster.lef]
+
+# Timing corners
+# A session that only reads the settings (the floorplan check) sets ::settings_only first.
+if {![info exists ::settings_only]} {
+  # Setup is repaired at SS and hold at SS and FF together. A timing view is written with one corner
+  # loaded (CORNERS=TT, for example), because a second corner leaks into the view.
+  set corners {SS FF}
+  if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+  }
+  set corner_dates [dict create AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120]
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach vt {LVT SLVT} {
+      dict for {group date} $corner_dates {
+        set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
+        if {![file exists $lib]} {
+          set lib $lib.gz
+        }
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+
+    read_liberty -corner [string tolower $corner] $cluster_views/gjk_cluster_$corner.lib
+  }
+  set timing_corner [string tolower [lindex $corners 0]]
+
+  # Cells left out
+  # Flops and clock buffers stay LVT. SLVT is freed for data cells only when LVT repair falls short.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4* *_ASAP7_75t_SL}
+  set slvt_data_cells {*_ASAP7_75t_SL}
+}
+
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Layers
+# Signals up to M7, which runs vertically over the clusters; power on M7 to M9.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set horizontal_pin_layer M6
+set vertical_pin_layer M5
+
+# Scan chains of the top's own flops, by clock
+# The clusters' chains pass straight through scan_in[15:0] and scan_out[15:0].
+set scan_chains [dict create clk {16} ring_clk {17}]
