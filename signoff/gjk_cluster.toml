@@ -15,6 +15,15 @@ sdc = ["constraints/gjk_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/gjk_cluster.shift.sdc"]
 
+# Every boundary signal is registered on both sides, so each side gets half the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

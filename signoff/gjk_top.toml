@@ -15,6 +15,24 @@ sdc = ["constraints/gjk_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/gjk_top.shift.sdc"]
 
+# scan chains shift at the shift clock, half a period each side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -1,0 +1,173 @@
+# Tetbury-GJK build: synthesis, layout stages, checks and simulation (tool commands in tools/tools.mk)
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL ?= gjk_cluster
+MODE ?= func
+THREADS ?= 4
+TEST ?=
+SIM_ARGS ?=
+BUILD_DIR ?= build/$(LEVEL)
+MODE_SDC := constraints/$(LEVEL).$(MODE).sdc
+
+# trial sizes: LANES=N reads a copy of the package with that many lanes, in a build folder of its own
+ifneq ($(LANES),)
+BUILD_DIR := build/$(LEVEL)-lanes$(LANES)
+GJK_PKG := $(BUILD_DIR)/gjk_pkg.sv
+endif
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+CLUSTER_DIR ?= build/gjk_cluster
+ifeq ($(LEVEL),gjk_cluster)
+override CLUSTER_DIR := $(BUILD_DIR)
+endif
+STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$(MODE_SDC) CLUSTER_DIR=$(CLUSTER_DIR)
+
+# stage inputs
+# A stage is redone when the checksum of its inputs changes, not when a file is merely touched.
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+DESIGN_FILE := $(wildcard designs/$(LEVEL).json)
+RTL := $(shell tclsh scripts/design_files.tcl $(LEVEL) rtl)
+FLOW_COMMON := flow/outlines.tcl $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
+CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_DIR)/views/,gjk_cluster.lef gjk_cluster_SS.lib gjk_cluster_TT.lib \
+  gjk_cluster_FF.lib)
+CLUSTER_VIEWS := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_VIEW_FILES))
+
+SYNTH_INPUTS := tools/synth.tcl scripts/design_files.tcl $(DESIGN_FILE) $(RTL) $(CONSTRAINTS) $(GJK_PKG)
+FLOORPLAN_INPUTS := flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pdn.tcl) $(FLOW_COMMON) \
+  $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/synth/synth.v
+PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/1_floorplan.odb
+CTS_INPUTS := flow/$(LEVEL)/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/2_place.odb
+ROUTE_INPUTS := flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/3_cts.odb
+
+# Writes the checksums of $(1) and the words $(2) to the target, replacing it only when they differ.
+define signature
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs flow/LEVEL/$(1).tcl in the place-and-route tool, logged as $(2).
+define stage
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) $(PNR_RUN) flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+.PHONY: synth floorplan place cts route views cluster-views ci ci-cluster equiv sim lint clean FORCE
+
+# synthesis
+synth: $(BUILD_DIR)/synth/synth.v
+
+$(STAMPS)/synth.sig: $(GJK_PKG) FORCE
+	$(call signature,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LEVEL) $(GJK_PKG))
+
+$(BUILD_DIR)/gjk_pkg.sv: rtl/gjk_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )[0-9]+;/\1$(LANES);/' $< > $@
+	grep -q 'parameter int LANES = $(LANES);' $@
+
+$(BUILD_DIR)/synth/synth.v: $(STAMPS)/synth.sig
+	@mkdir -p $(LOGS) $(@D)
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) GJK_PKG=$(GJK_PKG) $(SYNTH_RUN) $(LEVEL) 2>&1 | tee $(LOGS)/synth.log
+	cat $(BUILD_DIR)/synth/cell_counts.rpt
+
+# layout stages
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+place: $(BUILD_DIR)/2_place.odb
+cts: $(BUILD_DIR)/3_cts.odb
+route: $(BUILD_DIR)/4_route.odb
+
+$(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth/synth.v FORCE
+	$(call signature,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(STAMPS)/floorplan.sig
+	$(call stage,floorplan,1_floorplan)
+
+$(STAMPS)/place.sig: $(BUILD_DIR)/1_floorplan.odb FORCE
+	$(call signature,$(PLACE_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_place.def &: $(STAMPS)/place.sig
+	$(call stage,place,2_place)
+
+$(STAMPS)/cts.sig: $(BUILD_DIR)/2_place.odb FORCE
+	$(call signature,$(CTS_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/3_cts.odb $(BUILD_DIR)/3_cts.def &: $(STAMPS)/cts.sig
+	$(call stage,cts,3_cts)
+
+$(STAMPS)/route.sig: $(BUILD_DIR)/3_cts.odb FORCE
+	$(call signature,$(ROUTE_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def &: $(STAMPS)/route.sig
+	$(call stage,route,4_route)
+
+# cluster views for the top: LEF and one Liberty file a corner, from the latest cluster database
+VIEW_INPUTS := flow/gjk_cluster/abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+  $(wildcard $(addprefix $(BUILD_DIR)/,2_place.odb 3_cts.odb 4_route.odb 5_final.odb))
+
+views:
+	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func place
+	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func cluster-views
+
+cluster-views: $(CLUSTER_VIEW_FILES)
+
+$(STAMPS)/views.sig: FORCE
+	$(call signature,$(VIEW_INPUTS),$(PNR_VERSION))
+
+$(CLUSTER_VIEW_FILES) &: $(STAMPS)/views.sig
+	$(call stage,abstract,abstract)
+
+ifeq ($(LEVEL),gjk_top)
+$(STAMPS)/floorplan.sig: views
+endif
+
+# equivalence
+# The placed netlist, as the flow leaves it with scan stitched, is proved equal to the RTL.
+$(BUILD_DIR)/2_place.v: $(BUILD_DIR)/2_place.odb scripts/write_netlist.tcl
+	ODB=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(LOGS)/2_place_netlist.log
+
+equiv: $(BUILD_DIR)/2_place.v
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) $(EQUIV_RUN) $(LEVEL) $< $(BUILD_DIR)/equiv $(BUILD_DIR)/synth/stages 2>&1 \
+	  | tee $(LOGS)/equiv.log
+
+# continuous integration
+ci-cluster:
+	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func place
+	LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(CLUSTER_DIR)/logs/check_floorplan.log
+	signoff run signoff/gjk_cluster.toml --early $(CLUSTER_DIR)/2_place.def
+	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func equiv
+
+ci:
+	signoff run signoff/gjk_cluster.toml --only lock,design,bench
+	signoff run signoff/gjk_top.toml --only lock,design,bench
+	$(MAKE) ci-cluster
+	$(MAKE) LEVEL=gjk_top synth
+	signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v
+
+# simulation of the top-level testbench: make sim TEST=name
+# A run passes only when the bench ends with BENCH PASS and reports no failure.
+SIM_TOP = $(shell tclsh scripts/design_files.tcl gjk_top bench_top)
+SIM_FILES = $(shell tclsh scripts/design_files.tcl gjk_top sim)
+SIM_LOG = build/sim/$(or $(TEST),default).log
+
+sim:
+	@mkdir -p build/sim
+	$(SIM_RUN) --top $(SIM_TOP) --timescale 1ns/1ps $(SIM_FILES) $(if $(TEST),+test=$(TEST)) $(SIM_ARGS) 2>&1 \
+	  | tee $(SIM_LOG)
+	grep -q '^BENCH PASS' $(SIM_LOG)
+	! grep -q 'BENCH FAIL' $(SIM_LOG)
+
+# lint of the RTL with the macro and clock gate models
+lint:
+	verilator --lint-only --top-module gjk_top \
+	  $(shell tclsh scripts/design_files.tcl gjk_top rtl) $(wildcard tb/models/*.sv)
+
+clean:
+	rm -rf $(BUILD_DIR)
