@@ -14,9 +14,9 @@ set height_grid 2160
 
 # Cluster outline
 # The narrow revision takes 5% of the top's width from the four cluster columns only.
-set cluster_columns [dict create base 185 narrow 173]
+set cluster_columns [dict create base 212 narrow 199]
 set cluster_width_nm [expr {[dict get $cluster_columns $revision] * $column_grid}]
-set cluster_height_nm [expr {153 * $height_grid / 2}]
+set cluster_height_nm [expr {174 * $height_grid / 2}]
 set cluster_margin_x_nm [expr {2 * $column_grid}]
 set cluster_margin_y_nm $height_grid
 

@@ -60,9 +60,9 @@ foreach {name x y orientation} $sram_places {
 
 # Pin-edge keep-outs
 # A placement halo of 2.16 um along each SRAM's pin edge keeps its M4 pins open for routing. Beyond
-# it, and past the end caps of the rows, a band of 4.32 um is held at half density, which leaves
-# room for the hold buffers that the SRAM inputs need (about five per input) without a routing
-# blockage.
+# it, and past the end caps of the rows, a soft blockage of 4.32 um keeps the global placer out,
+# which leaves room for the hold buffers that the SRAM inputs need (about five per input) without a
+# routing blockage. It is soft because a tap column can fall inside it.
 set pin_halo 2.16
 set end_cap_width 0.216
 set hold_band 4.32
@@ -75,12 +75,12 @@ foreach {name x y orientation} $sram_places {
     set edge [expr {[$box xMax] / double($dbu)}]
     set band_x0 [expr {$edge + $pin_halo + $end_cap_width}]
     create_blockage -region [list $edge $y0 [expr {$edge + $pin_halo}] $y1]
-    create_blockage -region [list $band_x0 $y0 [expr {$band_x0 + $hold_band}] $y1] -max_density 50
+    create_blockage -region [list $band_x0 $y0 [expr {$band_x0 + $hold_band}] $y1] -soft
   } else {
     set edge [expr {[$box xMin] / double($dbu)}]
     set band_x1 [expr {$edge - $pin_halo - $end_cap_width}]
     create_blockage -region [list [expr {$edge - $pin_halo}] $y0 $edge $y1]
-    create_blockage -region [list [expr {$band_x1 - $hold_band}] $y0 $band_x1 $y1] -max_density 50
+    create_blockage -region [list [expr {$band_x1 - $hold_band}] $y0 $band_x1 $y1] -soft
   }
 }
 

@@ -1,0 +1,67 @@
+# Cluster routing and fill
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Global route
+# M2 keeps half its tracks for the cells' pin access, M3 most of its own for the vias down to
+# them. The upper layers keep a small reserve so that detailed routing has room where the
+# crossbar meets the bank pins.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.15
+global_route -guide_file $build_dir/4_route.guide \
+  -congestion_report_file $build_dir/reports/4_route_congestion.rpt -verbose
+
+# Repair on global routes
+# Hold gets 6 ps over the target, because hold inside the cluster reads a few ps worse in flat
+# timing across both levels than in the cluster alone.
+estimate_parasitics -global_routing
+report_stage $build_dir 4_route_global
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
+# Antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so the check normally finds
+# nothing. Any violation is bridged in metal.
+set antenna_violations [check_antennas -report_file $build_dir/reports/4_route_antenna.rpt]
+puts "route: $antenna_violations antenna violations on global routes"
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only
+}
+
+# Detailed route
+# Signals stay on M2 to M6, with pins on M5 and supply on M6.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $build_dir/reports/4_route_drc.rpt -verbose 1
+set violations [detailed_route -check_only -output_drc $build_dir/reports/4_route_drc_check.rpt]
+puts "route: $violations detailed route violations"
+
+# Fill
+# Filler cells only: decap placed after routing can break spacing to the wires above it.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Database before extraction
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def
+
+# Timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage $build_dir 4_route
