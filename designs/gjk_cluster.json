@@ -47,16 +47,17 @@
     "seconds": 40,
     "instance": "dut.cluster[0].u_cluster",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
       "+test=directed",
-      "+test=ready +seed=2",
-      "+test=reload",
-      "+test=reset_core +seed=3",
-      "+test=reset_ring +seed=4",
-      "+test=reset_both +seed=5",
-      "+test=ring +seed=6",
-      "+test=crossing +seed=7"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ready +seed=3",
+      "+test=reload +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=ring +seed=8",
+      "+test=crossing +seed=9",
+      "+test=workload +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
