@@ -261,7 +261,7 @@ index name          type reset       meaning
 0x00  ID            RO   0x474A4B01  identification
 0x01  CTRL          RW   0x00000001  bit 0 enable, 0 holds ``query_ready`` low
 0x02  ITER_CAP      RW   0x00000020  bits 7:0 iteration cap (0 acts as 1)
-0x03  TOLERANCE     RW   0x00000000  bits 15:0 termination tolerance
+0x03  TOLERANCE     RW   0x00000800  bits 15:0 termination tolerance
 0x04  STATUS        RO   0           bit 0 busy (a query is in the engine)
 0x05  QUERY_COUNT   RO   0           queries taken
 0x06  RESULT_COUNT  RO   0           results delivered

@@ -210,7 +210,8 @@ Two settings come from the registers. The cluster latches them when it
 accepts a query, so a change affects only later queries.
 
 * ``cap`` is the iteration cap, 8 bits. A value of 0 acts as 1.
-* ``tol`` is the termination tolerance, 16 bits, unsigned.
+* ``tol`` is the termination tolerance, 16 bits, unsigned, in units of
+  2^8 of ``p``. Its reset value is 2048.
 
 Support step
 ~~~~~~~~~~~~
@@ -276,7 +277,7 @@ The simplex ``S`` is a list of 0 to 3 points stored between iterations,
 newest first. After a support step with result ``(w, p)`` for direction
 ``d``, at iteration number ``it`` (1 for the first), the step is:
 
-1. If ``S`` is not empty, ``q = DOT(d, S[0])``. If ``p - q <= tol``, the
+1. If ``S`` is not empty, ``q = DOT(d, S[0])``. If ``p - q <= tol x 2^8``, the
    query ends with FINAL(S, d) and status SEPARATED.
 2. ``S := [w] + S``.
 3. ``(S, d, hit) := REDUCE(S)``. If ``hit`` is set, the query ends with
@@ -285,9 +286,17 @@ newest first. After a support step with result ``(w, p)`` for direction
 5. Otherwise ``S`` and ``d`` are kept and the next iteration scans with
    ``d``.
 
-Note that ``d`` is not a unit vector, so ``p - q`` is the gap in LSB times
-``|d|``, which lies between 2^22 and about 2^23.8. The largest tolerance
-therefore covers gaps below 1/64 LSB.
+Note that ``d`` is not a unit vector, so ``p - q`` is the gain in LSB of
+distance times ``|d|``, which lies between 2^22 and about 2^23.8. A
+tolerance of 2^14 is therefore about one LSB of gain, and the reset value of
+2048 is at most 1/8 LSB. A nonzero tolerance is needed, because ``NORM``
+rounds the direction of a segment or face slightly differently depending on
+which end is the newest point. Without it the direction can alternate
+between two values that differ in their last bits while every new support
+point is a vertex already in the simplex, and the query runs to the cap. The
+gain that such an alternation shows is ``d . (B - A)`` for two points of the
+feature, at most about 2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far
+above zero but within the error bound below.
 
 In REDUCE, ``A = S[0]`` is the newest point and ``ao = -A``. ``SEG(A, X)``
 is the segment case below with ``X`` as the second point.

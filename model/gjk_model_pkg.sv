@@ -255,7 +255,7 @@ package gjk_model_pkg;
       cap_value = cap & 255;
       if (cap_value == 0)
         cap_value = 1;
-      tol_value = tol & 64'hffff;
+      tol_value = (tol & 64'hffff) << 8;
       done = 0;
       status = STATUS_SEPARATED;
       dist2 = 0;

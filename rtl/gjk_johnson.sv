@@ -788,12 +788,12 @@ module gjk_johnson
     end
   end
 
-  // p - q <= tol, as q >= limit with limit = p - tol formed in the cycle after the job is taken
+  // p - q <= tol x 2^8, as q >= limit with limit = p - tol x 2^8 formed in the cycle after the job is taken
   always_ff @(posedge clk) begin
     if (accept) begin
       limit <= 44'(job_p);
     end else if (limit_adjust) begin
-      limit <= limit - 44'(tolerance);
+      limit <= limit - 44'({tolerance, 8'd0});
     end
   end
 

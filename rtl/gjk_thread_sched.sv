@@ -309,12 +309,12 @@ module gjk_thread_sched
       lane_vertex_b = '0;
       lane_tag_b = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_res_thread[lane] == 3'(thread) && !lane_res_hull[lane]) begin
+        if (lane_res_valid[lane] && lane_res_thread[lane] == 3'(thread) && !lane_res_hull[lane]) begin
           lane_support_a = lane_support_a | lane_res_max[lane];
           lane_vertex_a = lane_vertex_a | lane_res_vertex[lane];
           lane_tag_a = lane_tag_a | lane_res_tag[lane];
         end
-        if (lane_res_thread[lane] == 3'(thread) && lane_res_hull[lane]) begin
+        if (lane_res_valid[lane] && lane_res_thread[lane] == 3'(thread) && lane_res_hull[lane]) begin
           lane_support_b = lane_support_b | lane_res_max[lane];
           lane_vertex_b = lane_vertex_b | lane_res_vertex[lane];
           lane_tag_b = lane_tag_b | lane_res_tag[lane];
