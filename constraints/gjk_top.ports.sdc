@@ -37,10 +37,12 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan chains
-# Scan ports get half the period of the clock that shifts them: bits 15:0 carry the clusters' chains
-# and bit 16 the top's core chain on clk, bit 17 the ring chain on ring_clk.
-set core_half [expr {[get_property [get_clocks clk] period] / 2.0}]
-set ring_half [expr {[get_property [get_clocks ring_clk] period] / 2.0}]
+# In shift mode scan ports get half the period of the clock that shifts them: bits 15:0 carry the
+# clusters' chains and bit 16 the top's core chain on clk, bit 17 the ring chain on ring_clk. In
+# func mode they carry no function, so the mode file sets scan_share to 0 and they keep only a zero
+# budget, which still times them.
+set core_half [expr {$scan_share * [get_property [get_clocks clk] period]}]
+set ring_half [expr {$scan_share * [get_property [get_clocks ring_clk] period]}]
 set core_scan_inputs [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[17]}]]
 set core_scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[17]}]]
 set_input_delay {*}$outside -max $core_half $core_scan_inputs

@@ -20,4 +20,5 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 source [file join $constraints_dir gjk_environment.sdc]
+set scan_share 0.5
 source [file join $constraints_dir gjk_top.ports.sdc]

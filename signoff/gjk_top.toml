@@ -18,8 +18,16 @@ sdc = ["constraints/gjk_top.shift.sdc"]
 # scan chains shift at the shift clock, half a period each side
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# in func mode the scan ports carry no function
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # functional ports keep their budgets in shift mode
 [[timing.port]]

@@ -1,0 +1,22 @@
+Runs
+====
+
+One line per run. WNS and TNS are setup at SS, hold is the worst hold slack at
+SS, all at the stage reached, on ideal clocks before the tree. Area is the
+standard-cell area of the level without taps. Overflow and DRC are blank
+until the run reaches global and detailed routing.
+
+==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
+run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area um2 record
+==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
+01   gjk_cluster  synthesis      -38       n/a      n/a                     4,505    01_lanes (LANES = 1)
+02   gjk_cluster  placement      0         0        -15                     5,157    02_cluster_outline
+03   gjk_cluster  placement      failed                                              02_cluster_outline
+04   gjk_cluster  placement      0         0        -14.8                   5,157    02_cluster_outline
+05   gjk_top      placement      -159      -797     +1.9                             05_top_place
+06   gjk_top      placement      0         0        +5.6                             05_top_place
+==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
+
+The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
+The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
+``LANES`` = 1) are recorded in the README.
