@@ -17,7 +17,7 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints_dir gjk_environment.sdc]
-set scan_share 0.0
+set scan_share 0.1
 source [file join $constraints_dir gjk_top.ports.sdc]
 
 # asynchronous resets

@@ -39,8 +39,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # scan chains
 # In shift mode scan ports get half the period of the clock that shifts them: bits 15:0 carry the
 # clusters' chains and bit 16 the top's core chain on clk, bit 17 the ring chain on ring_clk. In
-# func mode they carry no function, so the mode file sets scan_share to 0 and they keep only a zero
-# budget, which still times them.
+# func mode they carry no function, and the mode file sets scan_share to a tenth of the period, which
+# still times them without holding the cluster chains' long spine wires to a functional budget.
 set core_half [expr {$scan_share * [get_property [get_clocks clk] period]}]
 set ring_half [expr {$scan_share * [get_property [get_clocks ring_clk] period]}]
 set core_scan_inputs [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[17]}]]

@@ -26,9 +26,13 @@ module gjk_result_merge
 
   localparam int POINTER_BITS = $clog2(ENTRIES);
 
+  // Bit 47 of a result word is reserved and always 0, so it is not stored: a register fed by the
+  // cluster's constant pin would have no timing path.
+  localparam int STORED = 63;
+
   logic [CLUSTERS-1:0]       pick;
   logic [CLUSTERS-1:0]       not_empty;
-  logic [CLUSTERS-1:0][63:0] head;
+  logic [CLUSTERS-1:0][STORED-1:0] head;
   logic                      skid_valid;
   logic                      take;
 
@@ -38,7 +42,7 @@ module gjk_result_merge
   for (genvar i = 0; i < CLUSTERS; i++) begin : buffer
     // registers beside the cluster pins
     logic        arrival_valid;
-    logic [63:0] arrival_data;
+    logic [STORED-1:0] arrival_data;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -49,11 +53,11 @@ module gjk_result_merge
     end
 
     always_ff @(posedge clk) begin
-      arrival_data <= cluster_data[i];
+      arrival_data <= {cluster_data[i][63:48], cluster_data[i][46:0]};
     end
 
     // four entries, one per result credit
-    logic [ENTRIES-1:0][63:0]  entry;
+    logic [ENTRIES-1:0][STORED-1:0] entry;
     logic [POINTER_BITS-1:0]   write_pointer;
     logic [POINTER_BITS-1:0]   read_pointer;
     logic [POINTER_BITS:0]     count;
@@ -110,7 +114,7 @@ module gjk_result_merge
   );
 
   // picked word
-  logic [63:0] picked;
+  logic [STORED-1:0] picked;
 
   always_comb begin
     picked = '0;
@@ -122,7 +126,8 @@ module gjk_result_merge
   end
 
   // output and skid registers
-  logic [63:0] skid_data;
+  logic [STORED-1:0] skid_data;
+  logic [STORED-1:0] result_word;
   logic        output_load;
 
   assign output_load = result_ready || !result_valid;
@@ -141,9 +146,11 @@ module gjk_result_merge
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      result_data <= skid_valid ? skid_data : picked;
+      result_word <= skid_valid ? skid_data : picked;
     end
   end
+
+  assign result_data = {result_word[62:47], 1'b0, result_word[46:0]};
 
   // An empty skid register follows the picked word in every cycle, so that only its
   // valid bit waits for result_ready.

@@ -38,3 +38,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# reserved bit of the result word
+[[allow]]
+what = "constant_output"
+names = ["result_data[47]"]
+reason = "bit 47 of the result word is reserved and always 0"

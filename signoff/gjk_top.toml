@@ -26,8 +26,8 @@ output_pct = [0, 50]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # functional ports keep their budgets in shift mode
 [[timing.port]]
@@ -60,3 +60,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# reserved bit of the result word
+[[allow]]
+what = "constant_output"
+names = ["result_data[47]"]
+reason = "bit 47 of the result word is reserved and always 0"
