@@ -44,6 +44,13 @@ FLOORPLAN_INPUTS := flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/1_floorplan.odb
 CTS_INPUTS := flow/$(LEVEL)/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/2_place.odb
 ROUTE_INPUTS := flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/3_cts.odb
+ECO_INPUTS := flow/$(LEVEL)/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_route.odb
+# A level with an ECO script finishes from the ECO's database, any other from the routed one.
+ROUTED := $(if $(wildcard flow/$(LEVEL)/eco.tcl),4_eco,4_route)
+CLUSTER_LAYOUT := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_DIR)/5_final.gds)
+FINAL_INPUTS := flow/$(LEVEL)/final.tcl flow/common/gds_merge.py $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) \
+  $(CLUSTER_LAYOUT) $(BUILD_DIR)/$(ROUTED).odb
+FINAL_FILES := $(addprefix $(BUILD_DIR)/5_final.,odb def gds v SS.spef TT.spef FF.spef)
 
 # Writes the checksums of $(1) and the words $(2) to the target, replacing it only when they differ.
 define signature
@@ -58,7 +65,7 @@ define stage
 	$(STAGE_ENV) $(PNR_RUN) flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan place cts route views cluster-views ci ci-cluster equiv sim lint clean FORCE
+.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint clean FORCE
 
 # synthesis
 synth: $(BUILD_DIR)/synth/synth.v
@@ -81,6 +88,8 @@ floorplan: $(BUILD_DIR)/1_floorplan.odb
 place: $(BUILD_DIR)/2_place.odb
 cts: $(BUILD_DIR)/3_cts.odb
 route: $(BUILD_DIR)/4_route.odb
+eco: $(BUILD_DIR)/4_eco.odb
+final: $(BUILD_DIR)/5_final.odb
 
 $(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth/synth.v FORCE
 	$(call signature,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(MODE_SDC))
@@ -106,12 +115,26 @@ $(STAMPS)/route.sig: $(BUILD_DIR)/3_cts.odb FORCE
 $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def &: $(STAMPS)/route.sig
 	$(call stage,route,4_route)
 
-# cluster views for the top: LEF and one Liberty file a corner, from the latest cluster database
+$(STAMPS)/eco.sig: $(BUILD_DIR)/4_route.odb FORCE
+	$(call signature,$(ECO_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/4_eco.odb $(BUILD_DIR)/4_eco.def &: $(STAMPS)/eco.sig
+	$(call stage,eco,4_eco)
+
+# final database, netlist, GDS, parasitics by corner and timing by mode and corner
+$(STAMPS)/final.sig: $(BUILD_DIR)/$(ROUTED).odb $(CLUSTER_LAYOUT) FORCE
+	$(call signature,$(FINAL_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(FINAL_FILES) &: $(STAMPS)/final.sig
+	$(call stage,final,5_final)
+
+# cluster views for the top: LEF and one Liberty file a corner, from the final cluster database and its
+# parasitics, next to its GDS
 VIEW_INPUTS := flow/gjk_cluster/abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-  $(wildcard $(addprefix $(BUILD_DIR)/,2_place.odb 3_cts.odb 4_route.odb 5_final.odb))
+  $(addprefix $(BUILD_DIR)/5_final.,odb SS.spef TT.spef FF.spef)
 
 views:
-	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func place
+	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func final
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func cluster-views
 
 cluster-views: $(CLUSTER_VIEW_FILES)
@@ -137,16 +160,22 @@ equiv: $(BUILD_DIR)/2_place.v
 	  | tee $(LOGS)/equiv.log
 
 # continuous integration
+# The floorplan check must also fail on a copy of the placed cluster with one bank turned away from
+# the lanes, which shows that it can fail.
 ci-cluster:
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func place
 	LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(CLUSTER_DIR)/logs/check_floorplan.log
+	tclsh tests/cases/flip_bank.tcl $(CLUSTER_DIR)/2_place.def $(CLUSTER_DIR)/flipped_bank.def
+	status=0; LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) DEF=$(CLUSTER_DIR)/flipped_bank.def \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CLUSTER_DIR)/logs/check_flipped.log 2>&1 || status=$$?; \
+	  grep 'FAIL' $(CLUSTER_DIR)/logs/check_flipped.log; test $$status -eq 1
 	signoff run signoff/gjk_cluster.toml --early $(CLUSTER_DIR)/2_place.def
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func equiv
 
 ci:
 	signoff run signoff/gjk_cluster.toml --only lock,design,bench
-	signoff run signoff/gjk_top.toml --only lock,design,bench
+	signoff run signoff/gjk_top.toml --only lock,design,bench,mutants
 	$(MAKE) ci-cluster
 	$(MAKE) LEVEL=gjk_top synth
 	signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v
@@ -165,8 +194,9 @@ sim:
 	! grep -q 'BENCH FAIL' $(SIM_LOG)
 
 # lint of the RTL with the macro and clock gate models
+# Case statements over the Johnson unit's register and program codes list only the codes in use.
 lint:
-	verilator --lint-only --top-module gjk_top \
+	verilator --lint-only -Wno-CASEINCOMPLETE --top-module gjk_top \
 	  $(shell tclsh scripts/design_files.tcl gjk_top rtl) $(wildcard tb/models/*.sv)
 
 clean:
