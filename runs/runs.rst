@@ -15,6 +15,7 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 04   gjk_cluster  placement      0         0        -14.8                   5,157    02_cluster_outline
 05   gjk_top      placement      -159      -797     +1.9                             05_top_place
 06   gjk_top      placement      0         0        +5.6                             05_top_place
+07   gjk_top      placement      0         0        +3.5                             05_top_place
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
