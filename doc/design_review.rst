@@ -8,8 +8,6 @@ it. The plan and the drafts were fixed for every finding, in
 *Tetbury-GJK specification* and *Tetbury-GJK interface*. Later changes to
 the architecture get the same treatment and are entered here.
 
-Where a test of the testbench is not yet named, the last column says
-"bench run to be named" and describes the run.
 
 Review of the plan
 ------------------
@@ -32,7 +30,7 @@ Review of the plan
      - ``result_ready`` drives the load enable of the result register and
        its skid buffer directly, within the port budget of
        ``result_ready``.
-     - bench run to be named (random ``result_ready`` with single-cycle
+     - bench run ``test=ready`` (random ``result_ready`` with single-cycle
        drops, no result lost or repeated)
    * - R2
      - A query scans hull A five times over about 1,300 cycles. Software
@@ -44,8 +42,8 @@ Review of the plan
      - The thread latches each hull's tag at its first scan and checks every
        vertex of every later scan against it. Software gives every reload a
        new tag.
-     - bench run to be named (reload between two scans of a running query,
-       TAG_ERROR expected)
+     - bench run ``test=reload`` (reload between two scans of a running
+       query, TAG_ERROR expected)
    * - R3
      - The core raises the read data and the acknowledge, and a core reset
        clears them one cycle later. A ``ring_clk`` edge inside that 1.25 ns
@@ -56,8 +54,8 @@ Review of the plan
        data are held and captured with an enable. A reset blocks new
        accesses, and an access in flight completes or is dropped as a
        whole.
-     - bench run to be named (a reset in each cycle of a ring access, for
-       each reset, every reply a correct word or a stated error)
+     - bench run ``test=crossing`` (a reset in each ring cycle of an
+       access, for each reset, every reply a correct word or a stated error)
    * - R4
      - Every cluster-boundary signal was registered, ``scan_en`` included. In
        shift mode that register is a scan flop, so the clusters' scan enables
@@ -75,8 +73,8 @@ Review of the plan
        is taken.
        The hull register leaves reset together with the clusters' last reset
        stage.
-     - bench run to be named (a hull write and a ring frame in the first
-       cycle after each reset and in the cycle before)
+     - bench runs ``test=reset_core`` and ``test=reset_ring`` (a hull
+       write at edges 5 and 6, a ring frame at ring edges 3 and 4)
    * - R6
      - At ``LANES`` = 3 a cluster must finish a query every 122 cycles. Five
        Johnson steps of 20 cycles plus a 34-cycle radix-2 division in the
@@ -102,8 +100,8 @@ Review of the plan
        maximizes the wrong function and the iteration can stop early.
      - low
      - ``NORM`` clamps every component to plus or minus (2^23 - 1).
-     - bench run to be named (a simplex whose normal floors to -2^23,
-       compared with the model)
+     - bench run ``test=directed`` (a segment whose cross product floors to
+       -2^23, compared with the model)
    * - R9
      - Both SRAMs have all signal pins on one edge on M4, and M1 to M4 are
        obstructed over the macro. A routing blockage along that edge leaves
@@ -135,8 +133,8 @@ Review of the specification drafts
      - high
      - Every vertex of every scan is checked against the latched tag,
        including the rest of the first scan.
-     - bench run to be named (reload paused after vertex 0 during a first
-       scan, TAG_ERROR expected)
+     - bench run ``test=reload`` (reload paused after vertex 0 during a
+       first scan, TAG_ERROR expected)
    * - S2
      - ``rst_n`` falls between two clock edges. The synchronizer's output
        falls at once and gates ``query_ready`` and ``result_valid``, so the
@@ -146,7 +144,8 @@ Review of the specification drafts
      - Two plain register stages follow each synchronizer, so both edges of
        every reset are synchronous, and the outputs come straight from
        registers.
-     - bench run to be named (each reset alone and both together in
+     - bench runs ``test=reset_core``, ``test=reset_ring`` and
+       ``test=reset_both`` (each reset alone and both together in
        mid-traffic), and the sign-off ``crossings`` check
    * - S3
      - The cluster's ``result_ready`` is registered on both sides of the
@@ -156,8 +155,8 @@ Review of the specification drafts
      - high
      - Credits in both directions. ``result_credit`` replaces
        ``result_ready``, and the cluster holds four result credits.
-     - workload run (``test=workload``) and bench run to be named (random
-       ``result_ready``), each result counted exactly once
+     - bench runs ``test=workload`` and ``test=ready``, each result
+       counted exactly once
    * - S4
      - The Johnson datapath has 24-bit operands, but the cross product of
        two 18-bit edges has 36-bit components, and the next cross or dot
@@ -169,8 +168,8 @@ Review of the specification drafts
      - Exact cross products before any rounding, ``NORM`` to 24 bits, every
        operand at most 24 bits, and a stated error bound. The thin triangle
        returns 25 exactly.
-     - bench run to be named (the model against a real-valued distance on
-       thin simplexes, and the thin triangle)
+     - bench run ``test=directed`` (the thin triangle returns 25, and the
+       model against a real-valued distance on thin simplexes)
    * - S5
      - A ring reset ends in the middle of a frame for this node. The node
        takes the next byte as byte 0, and if the remaining data bytes read
@@ -179,7 +178,8 @@ Review of the specification drafts
      - Frames are separated by an idle cycle. A byte is a header only after
        an idle cycle, which is tracked through the reset, and a frame for
        this node that is not seven bytes long is discarded.
-     - bench run to be named (a ring frame cut by a reset, and short frames)
+     - bench runs ``test=ring`` and ``test=reset_ring`` (short and long
+       frames, a ring frame cut by a reset)
    * - S6
      - A register read arrives while the core is in reset, or a core reset
        falls during its handshake. The core never acknowledges, the ring
@@ -189,4 +189,5 @@ Review of the specification drafts
        reset. Status 1 answers a request
        that arrives while the core is in reset, and status 2 an access
        dropped by a reset.
-     - bench run to be named (a reset in each cycle of a ring access)
+     - bench runs ``test=crossing`` (a reset in each ring cycle of an
+       access) and ``test=ring`` (status 1 during a core reset)
