@@ -21,25 +21,28 @@ the ports and registers, reset timing included, is specified in
 Levels and names
 ----------------
 
-=========== ================ ====== ================== =========================================
-level       module           copies planned cells      memories
-=========== ================ ====== ================== =========================================
-cluster     ``gjk_cluster``  8      26,000 each        4 x ``fakeram_256x64`` (vertex banks),
-                                                       1 x ``fakeram7_128x64`` (simplex state)
-top         ``gjk_top``      1      14,000 of its own  none
-=========== ================ ====== ================== =========================================
+=========== ================ ====== ========= ================ =========================================
+level       module           copies planned   placed           memories
+=========== ================ ====== ========= ================ =========================================
+cluster     ``gjk_cluster``  8      26,000    31,251 each      4 x ``fakeram_256x64`` (vertex banks),
+                                                               1 x ``fakeram7_128x64`` (simplex state)
+top         ``gjk_top``      1      14,000    15,426 own       none
+=========== ================ ====== ========= ================ =========================================
 
-The whole design is about 222,000 placed cells and 40 SRAMs. A cell count
-means the placed standard cells of one level, without taps, fill or decap.
-The figures above are the planned ones. The measured counts replace them
-after the first synthesis.
+The whole design is 265,434 placed cells and 40 SRAMs, against the 222,000
+planned. A cell count means the placed standard cells of one level, without
+taps, fill or decap. The placed counts are those of runs 04 and 07 (see the
+run records), after scan swap, repair and detailed placement and before the
+clock tree.
 
 The one sizing parameter is ``LANES``, the number of support lanes per
-cluster (1 to 3, planned 2). It lives in the package ``gjk_pkg``, so the top
-instantiates the cluster with no parameter override. After the first
-synthesis, ``LANES`` is set to the value whose cluster count comes nearest
-26,000, and the sizes in this document are corrected from there. Nothing is
-added to or removed from the design to reach a size.
+cluster (1 to 3). It lives in the package ``gjk_pkg``, so the top
+instantiates the cluster with no parameter override. The plan had 2. At the
+first synthesis a cluster came to 29,309 logic cells with one lane, 34,324
+with two and 39,156 with three, because the Johnson unit alone takes about
+15,000 cells. ``LANES`` is therefore 1, the value nearest 26,000. A lane
+still delivers its share of the throughput (see `Throughput budget`_).
+Nothing is added to or removed from the design to reach a size.
 
 The design has two modes, ``func`` and ``shift``, and two revisions of the
 layout, ``base`` and ``narrow`` (see `Narrow revision`_). The sign-off
@@ -396,7 +399,10 @@ iteration scans both hulls, so such a query costs 5 x 64 = 320 lane cycles.
 Per lane, the target leaves 800 MHz x 8 / 17.5 million = 366 cycles per
 query, so every lane must be busy 320 / 366 = 87% of the time. With two
 lanes a cluster must finish a query every 183 cycles on average, and with
-three every 122.
+three every 122. At the chosen ``LANES`` = 1 the cluster must finish a query
+every 366 cycles, and the sustained workload measures 320 cycles per query
+per cluster (20.33 million queries per second), because the single lane
+scans on every cycle.
 
 The Johnson sequencer is shared by the eight threads of a cluster. Its
 budget is 20 cycles per step on average, simplex RAM traffic included,
@@ -480,24 +486,24 @@ placed netlist after scan insertion and before timing repair.
 Cluster outline
 ~~~~~~~~~~~~~~~
 
-The cluster is a tall rectangle of about 80 x 165 um, at 50% utilization.
-The outline comes from the area at that utilization:
+The cluster is a tall rectangle of 91.58 x 187.92 um, at 50% utilization.
+The plan's 80 x 165 um assumed 26,000 cells of about 0.13 um2. The measured
+cluster is larger, and the outline comes from its area at 50%:
 
-========================================= ===============
-item                                      area (um2)
-========================================= ===============
-four ``fakeram_256x64`` (16.72 x 42.0)    2,809
-one ``fakeram7_128x64`` (16.72 x 21.6)    361
-26,000 cells at about 0.13 um2 each       3,400
-total                                     6,570
-core at 50% utilization                   13,140
-========================================= ===============
+========================================= =============== ===============
+item                                      planned (um2)   measured (um2)
+========================================= =============== ===============
+four ``fakeram_256x64`` (16.72 x 42.0)    2,809           2,809
+one ``fakeram7_128x64`` (16.72 x 21.6)    361             361
+standard cells after scan swap, and taps  3,400           5,060
+total                                     6,570           8,230
+core at 50% utilization                   13,140          16,460
+========================================= =============== ===============
 
-80 x 165 um is 13,200 um2. The average cell area is the planning
-assumption that the first synthesis checks. An ASAP7 scan flop (SDFHx1) is
-0.36 um2 and a two-input gate about 0.06 um2, so the figure holds for a
-design with about a quarter flops. The cluster outline is set at RTL freeze
-to give 50%.
+The die is 212 columns of 0.432 um across and 87 double rows of 2.16 um up,
+which puts the core (16,500 um2) at 49.9% in the placement of run 04. The
+column and row grids keep every cluster pin on the top's tracks wherever
+the cluster is placed. The outline is confirmed at RTL freeze.
 
 All signal pins of the cluster are on the edge that faces the spine, on M5,
 with the clock pin in the middle of that edge. Two banks stand on the west
@@ -528,13 +534,14 @@ channels between cluster columns are plain (no cells, no rows) and at most
 
 The outline follows from the cluster:
 
-* across, 45 + 4 x 80 + 3 x 12 = 401 um (west column, four clusters, three
-  channels),
-* up, 2 x 165 + 35 = 365 um (two clusters and the spine).
+* across, 45.36 + 4 x 91.58 + 3 x 11.66 = 446.69 um (west column, four
+  clusters, three channels),
+* up, 2 x 187.92 + 35.1 = 410.94 um (two clusters and the spine).
 
-The die is therefore about 400 x 370 um. Its exact figures are written at
-RTL freeze from the cluster outline, and every top coordinate is derived
-from the die's southwest corner.
+The die is therefore 446.69 x 410.94 um, against the plan's 400 x 370 um,
+and its aspect ratio is 1.09. The figures are written in the flow from the
+cluster outline, and every top coordinate is derived from the die's
+southwest corner.
 
 Clusters use M1 to M6. Top signals cross over them only on M7, which is
 vertical, so horizontal top traffic stays in the spine and the west column.
@@ -608,9 +615,10 @@ it.
 * Each cluster column gets narrower, and cluster utilization may rise to at
   most 56%. The channels and the west column stay as they are.
 
-5% of 401 um is about 20 um, which takes 5 um from each of the four cluster
-columns. A 75 x 165 um cluster holds the same 6,570 um2 at 53%, within the
-56% limit, which would allow a width down to about 71 um.
+5% of 446.69 um is 22.3 um, which takes 13 columns (5.62 um) from each of
+the four clusters. The narrow die is 424.22 um across, 5.03% less. An
+85.97 x 187.92 um cluster holds the same area at about 53%, within the 56%
+limit.
 
 The base floorplan prepares for this. It keeps every south pin clear of
 the strip, as *Tetbury-GJK integration notes*, section *Pins*, gives. It
