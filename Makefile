@@ -65,7 +65,7 @@ define stage
 	$(STAGE_ENV) $(PNR_RUN) flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint picture clean FORCE
+.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint picture power-sources clean FORCE
 
 # synthesis
 synth: $(BUILD_DIR)/synth/synth.v
@@ -180,8 +180,16 @@ ci:
 	$(MAKE) LEVEL=gjk_top synth
 	signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v
 
-# small layout picture of the placed top for the README
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# feed points of the top's supply for the IR check, from the top's grid
+power-sources:
+	POWER_DEF=build/gjk_top/2_place.def POWER_TOML=signoff/gjk_top.sources.toml \
+	  POWER_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(CLUSTER_DIR)/views/gjk_cluster.lef" \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# small layout picture of the placed top for the README
 picture:
 	@mkdir -p doc/images
 	PICTURE_DEF=build/gjk_top/2_place.def PICTURE_PNG=doc/images/gjk_top_placed.png PICTURE_WIDTH=480 \
