@@ -57,7 +57,8 @@
       "+test=reset_both +seed=7",
       "+test=ring +seed=8",
       "+test=crossing +seed=9",
-      "+test=workload +seed=10"
+      "+test=workload +seed=10",
+      "+test=clusters +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,3 +44,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "constant_output"
 names = ["result_data[47]"]
 reason = "bit 47 of the result word is reserved and always 0"
+
+# lane pointer with a single lane
+[[coverage.exclude]]
+module = "gjk_thread_sched"
+text = ["lane_pointer <= lane_chosen == LANE_BITS'(LANES - 1)"]
+reason = "with LANES = 1 the chosen lane is always lane 0, which is also the last, so the pointer always wraps and no input reaches the increment arm"

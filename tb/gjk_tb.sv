@@ -243,6 +243,9 @@ module gjk_tb;
   int results_seen = 0;
   int results_total = 0;
   real result_ns [$];
+  // cycles from the edge that took a query to the edge that took its result, over the results since the last clear
+  longint latency_low = 0;
+  longint latency_high = 0;
   bit previous_result_valid = 0;
   bit previous_result_taken = 0;
   logic [63:0] previous_result_data = '0;
@@ -315,6 +318,10 @@ module gjk_tb;
     e = expected[qtag];
     expected.delete(qtag);
     tag_busy.delete(qtag);
+    if (latency_high == 0 || core_cycle + 1 - e.taken_cycle > latency_high)
+      latency_high = core_cycle + 1 - e.taken_cycle;
+    if (latency_low == 0 || core_cycle + 1 - e.taken_cycle < latency_low)
+      latency_low = core_cycle + 1 - e.taken_cycle;
     if (word[47])
       fail($sformatf("result %h has reserved bit 47 set", word));
 
@@ -1741,6 +1748,221 @@ module gjk_tb;
     check_registers();
   endtask
 
+  // test: every cluster, and the Johnson counters of queries that run side by side
+  localparam int CLUSTERS = 8;
+
+  // hull pairs placed one after another in memory, with the query fields of each pair
+  word_queue_t case_words;
+  int case_a_addr [$];
+  int case_a_count [$];
+  int case_b_addr [$];
+  int case_b_count [$];
+
+  function automatic void add_case(input word_queue_t a_words, input word_queue_t b_words);
+    logic [15:0] tag;
+    tag = new_hull_tag();
+    case_a_addr.push_back(case_words.size());
+    case_a_count.push_back(a_words.size());
+    foreach (a_words[i])
+      case_words.push_back({tag, a_words[i][47:0]});
+    tag = new_hull_tag();
+    case_b_addr.push_back(case_words.size());
+    case_b_count.push_back(b_words.size());
+    foreach (b_words[i])
+      case_words.push_back({tag, b_words[i][47:0]});
+  endfunction
+
+  function automatic logic [63:0] point_word(input longint x, input longint y, input longint z);
+    return model_vertex_word(clip16(x), clip16(y), clip16(z), 16'h0000);
+  endfunction
+
+  // Queues one copy of a query for each cluster. The dispatcher hands queries to the clusters with credit in
+  // turn, so copies offered back to back to an idle engine run side by side, one per cluster.
+  function automatic void queue_on_every_cluster(input int a_addr, input int a_count, input int b_addr,
+      input int b_count);
+    for (int copy = 0; copy < CLUSTERS; copy++)
+      queue_query(new_query(a_addr, a_count, b_addr, b_count));
+  endfunction
+
+  task automatic read_counter(input int index, output longint value);
+    int status;
+    logic [31:0] data;
+    ring_access(0, index, 0, 400, status, data);
+    if (status != RING_OK)
+      fail($sformatf("ring read of register %0d gives status %0d", index, status));
+    value = longint'(data);
+  endtask
+
+  // One query alone, then eight copies side by side: the copies must take the latency of the one alone, and
+  // JOHNSON_STEPS and JOHNSON_BUSY must grow by exactly eight times as much.
+  task automatic check_side_by_side(input string name, input int a_addr, input int a_count, input int b_addr,
+      input int b_count);
+    longint steps [3];
+    longint busy [3];
+    longint alone;
+    logic [63:0] result;
+
+    wait_idle(200000);
+    read_counter(REG_JOHNSON_STEPS, steps[0]);
+    read_counter(REG_JOHNSON_BUSY, busy[0]);
+    latency_low = 0;
+    latency_high = 0;
+    run_query(new_query(a_addr, a_count, b_addr, b_count), result);
+    alone = latency_high;
+    read_counter(REG_JOHNSON_STEPS, steps[1]);
+    read_counter(REG_JOHNSON_BUSY, busy[1]);
+    latency_low = 0;
+    latency_high = 0;
+    queue_on_every_cluster(a_addr, a_count, b_addr, b_count);
+    wait_idle(200000);
+    read_counter(REG_JOHNSON_STEPS, steps[2]);
+    read_counter(REG_JOHNSON_BUSY, busy[2]);
+    $display("case %s side by side: status %0d, %0d steps, %0d busy cycles, latency %0d alone, %0d to %0d side by side",
+        name, result[46:44], steps[1] - steps[0], busy[1] - busy[0], alone, latency_low, latency_high);
+
+    if (result[46:44] <= STATUS_CAP && steps[1] - steps[0] != longint'(result[43:36]))
+      fail($sformatf("%s: JOHNSON_STEPS grew by %0d for a query of %0d steps", name, steps[1] - steps[0],
+          result[43:36]));
+    if (busy[1] - busy[0] < 2 * (steps[1] - steps[0]))
+      fail($sformatf("%s: JOHNSON_BUSY grew by %0d for %0d steps", name, busy[1] - busy[0], steps[1] - steps[0]));
+    if (steps[2] - steps[1] != CLUSTERS * (steps[1] - steps[0]))
+      fail($sformatf("%s: JOHNSON_STEPS grew by %0d for eight copies, %0d for one", name, steps[2] - steps[1],
+          steps[1] - steps[0]));
+    if (busy[2] - busy[1] != CLUSTERS * (busy[1] - busy[0]))
+      fail($sformatf("%s: JOHNSON_BUSY grew by %0d for eight copies, %0d for one", name, busy[2] - busy[1],
+          busy[1] - busy[0]));
+    // Offered one per cycle and merged one per cycle, the copies finish within a few cycles of each other.
+    if (latency_high > alone + 2 * CLUSTERS)
+      fail($sformatf("%s: eight copies side by side take up to %0d cycles, one alone %0d", name, latency_high,
+          alone));
+  endtask
+
+  // random points around a centre
+  function automatic word_queue_t make_points(input int count, input int cx, input int cy, input int cz,
+      input int spread);
+    word_queue_t words;
+    for (int i = 0; i < count; i++)
+      words.push_back(point_word(cx + int'($urandom_range(2 * spread)) - spread,
+          cy + int'($urandom_range(2 * spread)) - spread, cz + int'($urandom_range(2 * spread)) - spread));
+    return words;
+  endfunction
+
+  task automatic test_clusters();
+    logic [63:0] result;
+    word_queue_t a_words;
+    word_queue_t b_words;
+    int corner [3];
+    longint centre [3];
+    int weight [4];
+    int total;
+    int tetrahedron_case;
+    logic [31:0] tolerances [3];
+    tolerances = '{0, 3, 2000};
+
+    // boxes and points of the directed test, cases at the clamp of NORM, and the origin inside a tetrahedron
+    add_case(make_box(0, 0, 0, 1000, 1000, 1000, 0), make_box(3000, 4000, 5000, 4000, 5000, 6000, 0));
+    add_case(make_box(0, 0, 0, 1000, 1000, 1000, 0), make_box(1000, 1000, 1000, 2000, 2000, 2000, 0));
+    add_case(make_box(0, 0, 0, 1000, 1000, 1000, 0), make_box(500, 500, 500, 1500, 1500, 1500, 0));
+    add_case(make_box(200, 200, 200, 300, 300, 300, 0), make_box(0, 0, 0, 1000, 1000, 1000, 0));
+    add_case('{point_word(100, 200, 300)}, '{point_word(-400, 500, -600)});
+    add_case('{point_word(-32768, 0, 0)}, '{point_word(32767, 0, 0)});
+    add_case('{point_word(-32768, -32768, -32768), point_word(-32768, 32767, -32768),
+        point_word(-32768, -32768, 32767)}, '{point_word(32767, 32767, 32767), point_word(32767, -32768, 32767),
+        point_word(32767, 32767, -32768)});
+    add_case('{point_word(-25903, -30000, 0), point_word(-30000, -25905, 0)}, '{point_word(-30000, -30000, 0)});
+    add_case('{point_word(-29500, -7, 5), point_word(500, -7, 5), point_word(500, 7, 5)},
+        '{point_word(29500, 0, 0), point_word(-500, 0, 0)});
+    add_case('{point_word(-1000, -1000, 80), point_word(1000, -1000, 80), point_word(1000, 1000, 80),
+        point_word(-1000, 1000, 80), point_word(0, 0, 80)}, '{point_word(0, 0, 0)});
+    tetrahedron_case = case_a_addr.size();
+    add_case('{point_word(-5000, 3000, -1000), point_word(5000, 3000, -1000), point_word(0, -6000, -1000),
+        point_word(0, 0, 9000)}, '{point_word(0, 0, 0)});
+
+    // Tetrahedra against a point inside, just beyond a face, or at a distance, so that REDUCE meets every face
+    // test of four points; and nearly flat ones, whose fourth vertex is within one unit of the plane.
+    for (int trial = 0; trial < 24; trial++) begin
+      a_words.delete();
+      for (int v = 0; v < 3; v++) begin
+        for (int k = 0; k < 3; k++)
+          corner[k] = int'($urandom_range(60000)) - 30000;
+        a_words.push_back(point_word(corner[0], corner[1], corner[2]));
+      end
+      total = 0;
+      for (int v = 0; v < 4; v++) begin
+        weight[v] = 1 + $urandom_range(99);
+        total += weight[v];
+      end
+      if (trial % 3 == 2) begin
+        // fourth vertex in the plane of the first three, moved by at most one unit
+        for (int k = 0; k < 3; k++)
+          centre[k] = (longint'(weight[0]) * $signed(a_words[0][16 * k +: 16]) + longint'(weight[1]) *
+              $signed(a_words[1][16 * k +: 16]) + longint'(weight[2]) * $signed(a_words[2][16 * k +: 16])) /
+              (weight[0] + weight[1] + weight[2]) + int'($urandom_range(2)) - 1;
+        a_words.push_back(point_word(centre[0], centre[1], centre[2]));
+      end else begin
+        for (int k = 0; k < 3; k++)
+          corner[k] = int'($urandom_range(60000)) - 30000;
+        a_words.push_back(point_word(corner[0], corner[1], corner[2]));
+      end
+      for (int k = 0; k < 3; k++) begin
+        centre[k] = 0;
+        for (int v = 0; v < 4; v++)
+          centre[k] += longint'(weight[v]) * $signed(a_words[v][16 * k +: 16]);
+        centre[k] = centre[k] / total;
+      end
+      case (trial % 4)
+        0: b_words = '{point_word(centre[0], centre[1], centre[2])};
+        1: b_words = make_points(1 + $urandom_range(2), centre[0], centre[1], centre[2], 20000);
+        2: b_words = '{point_word((longint'($signed(a_words[1][15:0])) + $signed(a_words[2][15:0]) +
+            $signed(a_words[3][15:0])) / 3 + $urandom_range(200), (longint'($signed(a_words[1][31:16])) +
+            $signed(a_words[2][31:16]) + $signed(a_words[3][31:16])) / 3, (longint'($signed(a_words[1][47:32])) +
+            $signed(a_words[2][47:32]) + $signed(a_words[3][47:32])) / 3)};
+        default: b_words = make_points(1, 0, 0, 0, 32000);
+      endcase
+      add_case(a_words, b_words);
+    end
+
+    // Near ties at full scale: vertices a few units apart, where support values differ in their low bits and
+    // the vertex chosen changes the distance.
+    for (int trial = 0; trial < 16; trial++) begin
+      for (int k = 0; k < 3; k++)
+        corner[k] = $urandom_range(1) ? 32760 : -32760;
+      a_words = make_points(3 + $urandom_range(5), corner[0], corner[1], corner[2], 4);
+      b_words = make_points(1 + $urandom_range(2), -corner[0] + int'($urandom_range(8000)) - 4000,
+          -corner[1] + int'($urandom_range(8000)) - 4000, -corner[2] + int'($urandom_range(8000)) - 4000, 3);
+      add_case(a_words, b_words);
+    end
+
+    // larger clouds for several iterations
+    for (int trial = 0; trial < 6; trial++)
+      add_case(make_cloud(24, int'($urandom_range(40000)) - 20000, int'($urandom_range(40000)) - 20000,
+          int'($urandom_range(40000)) - 20000, 2000 + $urandom_range(8000), 0), make_cloud(24,
+          int'($urandom_range(40000)) - 20000, int'($urandom_range(40000)) - 20000,
+          int'($urandom_range(40000)) - 20000, 2000 + $urandom_range(8000), 0));
+    if (case_words.size() > 1024)
+      fail($sformatf("cluster cases need %0d words", case_words.size()));
+    write_hull(0, case_words);
+
+    // every case on every cluster, at zero, small and large tolerance
+    set_register(REG_ITER_CAP, 32);
+    foreach (tolerances[t]) begin
+      set_register(REG_TOLERANCE, tolerances[t]);
+      foreach (case_a_addr[i])
+        queue_on_every_cluster(case_a_addr[i], case_a_count[i], case_b_addr[i], case_b_count[i]);
+      wait_idle(400000);
+    end
+
+    // exact counters for a multi-step separation, a collision inside a tetrahedron and a cap
+    set_register(REG_TOLERANCE, 0);
+    check_side_by_side("clouds", case_a_addr[$], case_a_count[$], case_b_addr[$], case_b_count[$]);
+    check_side_by_side("tetrahedron", case_a_addr[tetrahedron_case], case_a_count[tetrahedron_case],
+        case_b_addr[tetrahedron_case], case_b_count[tetrahedron_case]);
+    set_register(REG_ITER_CAP, 3);
+    check_side_by_side("cap", case_a_addr[$ - 1], case_a_count[$ - 1], case_b_addr[$ - 1], case_b_count[$ - 1]);
+    set_register(REG_ITER_CAP, 32);
+    check_counters();
+  endtask
+
   // test: sustained workload of 32-vertex pairs that converge in five steps
   task automatic test_workload();
     int pairs_a [$];
@@ -1873,6 +2095,7 @@ module gjk_tb;
       "ring": test_ring();
       "crossing": test_crossing();
       "workload": test_workload();
+      "clusters": test_clusters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
