@@ -31,12 +31,15 @@ gates, 5% OCV and 40 ps setup uncertainty, on ideal clocks before the tree.
 | top cells (own) | 14,000 planned | 12,859 at synthesis, 15,426 placed | 07 |
 | cluster utilization | 50% at RTL freeze | 49.9% (91.58 x 187.92 um) | 04 |
 | SLVT share | at most 25% | 0% at both levels | 04, 07 |
-| bench | every run passes | 11 of 11 in Verilator and the simulator | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 control | 23 of 30, control met | `signoff --only mutants` |
+| bench | every run passes | 12 of 12 in Verilator, 9.9 s in all | `signoff --only bench` |
+| coverage | 90% of lines and branches | top 100% and 99.8%, cluster 100% and 100% | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` |
 | equivalence | placed netlist equal to RTL | proved for the placed cluster | `make equiv` |
 | insertion, skew, hold, IR, DRC, LVS | see the specification | not run yet | |
 
-Open items stand in `signoff/pending`.
+The two surviving mutants change only which waiting thread one cluster's
+Johnson unit serves next (the interface leaves that order free) and a held
+register value that no instruction reads after its first cycle.
 
 ## Layout of the repository
 
@@ -57,8 +60,9 @@ Open items stand in `signoff/pending`.
 
 The project needs the installed `signoff` command, which is its sign-off;
 only its SIGNOFF PASS counts. Synthesis, place and route, simulation and
-equivalence use the team's tools, which `tools/README.rst` names with their
-versions and the step each one runs. Verilator, OpenROAD, KLayout and the
+equivalence use the team's tools. Everything that names them stands in
+`tools/`, whose notes (*Tools*) give their versions and the step each one
+runs. Verilator, OpenROAD, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts are also used where they are
 installed.
 
