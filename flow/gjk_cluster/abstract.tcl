@@ -21,7 +21,7 @@ file mkdir $views_dir
 # Source database
 # The latest stage present, unless ABSTRACT_STAGE names one.
 set stage ""
-foreach candidate {5_final 4_route 3_cts 2_place} {
+foreach candidate {5_final 4_eco 4_route 3_cts 2_place} {
   if {$stage eq "" && [file exists $build_dir/$candidate.odb]} {
     set stage $candidate
   }
@@ -43,8 +43,10 @@ if {$stage ne "2_place"} {
 }
 read_sdc $mode_sdc
 source $platform/setRC.tcl
-if {$stage in {4_route 5_final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage eq "5_final"} {
+  read_spef $build_dir/5_final.$view_corner.spef
+} elseif {$stage in {4_route 4_eco}} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

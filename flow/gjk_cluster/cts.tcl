@@ -49,7 +49,10 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 # SRAM clock pins onto the register tree
 # Each SRAM takes the nearest leaf net of the tree grown from its own clock net, never one behind
-# a clock gate.
+# a clock gate. It gets a buffer of its own, a copy of that leaf's driver fed from the same net,
+# so it sits at the leaf's depth, placed 3 um off the pin edge just past the halo. Hung on the
+# leaf net itself, its 25 fF pin and the wire to it slowed the leaf's edges past the clock slew
+# limit at the flops beside it.
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -80,14 +83,29 @@ foreach {inst source} $sram_clocks {
     set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
+      set best_driver $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "cts: no leaf net of clock '$source' for [$inst getName]"
   }
-  $pin connect $best
-  puts "cts: [$inst getName] clock on [$best getName]"
+  set buffer [odb::dbInst_create $block [$best_driver getMaster] clock_[string map {. _} [$inst getName]]]
+  set macro_box [$inst getBBox]
+  set gap [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  if {[$inst getOrient] eq "MY"} {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [[$best_driver getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best_driver findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block [$buffer getName]_net]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  puts "cts: [$inst getName] clock by [$buffer getName] beside [$best getName]"
 }
 
 # Timing with the tree

@@ -40,7 +40,9 @@ set banks [lsort -dictionary $banks]
 # 0.432 um in x and 0.048 um in y, which puts the M4 pins on M4 tracks.
 set dbu [$block getDbUnitsPerMicron]
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+# Stacked SRAMs stand 0.096 um apart: the lowest M4 pin of the upper macro is only 0.048 um above
+# its own edge, and the lower macro's M4 obstruction needs 0.072 um of spacing to it.
+set bank_height [expr {[$bank_master getHeight] / double($dbu) + 0.096}]
 set sram_width [expr {[$bank_master getWidth] / double($dbu)}]
 set core_x0 [lindex $cluster_core 0]
 set core_y0 [lindex $cluster_core 1]

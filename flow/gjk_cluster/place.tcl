@@ -33,6 +33,11 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
 scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt
 global_connect
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside the pin, so that its load and drive are
+# the buffer's whatever the logic behind it becomes.
+buffer_ports -inputs -outputs
+
 # Electrical repair
 # scan_en reaches every scan flop and clock gate unregistered and needs a buffer tree. Repair
 # builds one from the fanout limit, but passes over a net held by case analysis, so the case

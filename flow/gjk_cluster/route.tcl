@@ -7,15 +7,14 @@ read_sdc $mode_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # Global route
-# M2 keeps half its tracks for the cells' pin access, M3 most of its own for the vias down to
-# them. The upper layers keep a small reserve so that detailed routing has room where the
-# crossbar meets the bank pins.
+# M2 keeps half its tracks for the cells' pin access and M3 a quarter for the vias down to them.
+# The upper layers keep a tenth: with 0.3 on M3 and 0.15 above, two edges in the Johnson unit's
+# datapath ended over the reduced capacity.
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.1
 global_route -guide_file $build_dir/4_route.guide \
   -congestion_report_file $build_dir/reports/4_route_congestion.rpt -verbose
 
@@ -46,14 +45,16 @@ if {$antenna_violations > 0} {
 
 # Detailed route
 # Signals stay on M2 to M6, with pins on M5 and supply on M6.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-  -output_drc $build_dir/reports/4_route_drc.rpt -verbose 1
-set violations [detailed_route -check_only -output_drc $build_dir/reports/4_route_drc_check.rpt]
+set drc_report $build_dir/reports/4_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc_report -verbose 1
+set file [open $drc_report]
+set violations [regexp -all {violation type:} [read $file]]
+close $file
 puts "route: $violations detailed route violations"
 
 # Fill
 # Filler cells only: decap placed after routing can break spacing to the wires above it.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
@@ -63,5 +64,5 @@ write_db $build_dir/4_route.odb
 write_def $build_dir/4_route.def
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage $build_dir 4_route

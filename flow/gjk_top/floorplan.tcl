@@ -70,6 +70,12 @@ foreach column {1 2 3} {
   create_blockage -region [list $x0 $spine_top $x1 [lindex $top_die 3]]
 }
 
+# Taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Power grid
+source [file dirname [info script]]/pdn.tcl
+
 # Pins
 # clk and rst_n stand on the west edge next to the southwest corner, where the SoC clock spine
 # ends. Query, result and ring input take the rest of the west edge, the hull load and then scan
@@ -136,12 +142,6 @@ if {$revision eq "narrow"} {
   }
   close $file
 }
-
-# Taps
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
-
-# Power grid
-source [file dirname [info script]]/pdn.tcl
 
 # Scan flops
 set swapped [scan_swap]

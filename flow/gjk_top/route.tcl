@@ -1,0 +1,72 @@
+# Top routing and fill
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+# The clusters block M1 to M6 over their whole outline, so top signals cross them on M7 alone and
+# every horizontal bus runs in the spine or the west column. M4 and M6 carry those buses and keep
+# no reserve: with 0.15 on them, 0.3 on M3 and 0.5 on M2, 75 gcell edges of the spine's lower half
+# ended over the reduced capacity, with tracks to spare on each. M2 and M3 keep a quarter for pin
+# access.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
+global_route -guide_file $build_dir/4_route.guide \
+  -congestion_report_file $build_dir/reports/4_route_congestion.rpt -verbose
+
+# Repair on global routes
+# Hold gets 6 ps over the target, as in the cluster.
+estimate_parasitics -global_routing
+report_stage $build_dir 4_route_global
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
+# Antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so the check normally finds
+# nothing. Any violation is bridged in metal.
+set antenna_violations [check_antennas -report_file $build_dir/reports/4_route_antenna.rpt]
+puts "route: $antenna_violations antenna violations on global routes"
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only
+}
+
+# Detailed route
+# Signals stay on M2 to M7, with M8 and M9 left to the supply.
+set drc_report $build_dir/reports/4_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+set file [open $drc_report]
+set violations [regexp -all {violation type:} [read $file]]
+close $file
+puts "route: $violations detailed route violations"
+
+# Fill
+# Filler cells only: decap placed after routing can break spacing to the wires above it.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Database before extraction
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def
+
+# Timing on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage $build_dir 4_route
