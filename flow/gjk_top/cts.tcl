@@ -11,11 +11,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock wires
 # The trunk runs on M6 and M7; M7 is the layer that crosses the clusters.
 set_wire_rc -clock -layer M7
-set trunk_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # One trunk buffer at a place, driving a new net
-proc add_trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create $::block $::trunk_buffer $name]
+proc add_trunk_buffer {name x y input {master BUFx24_ASAP7_75t_L}} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -29,8 +28,9 @@ proc add_trunk_buffer {name x y input} {
 # Trunk
 # A buffer right at clk takes the port's weak drive off the long wire. From there the trunk runs
 # north through the west column to the middle of the spine, and east to the root midway between
-# the outer cluster columns. Buffer delay, not the wire on M6 and M7, is most of the insertion, so
-# the trunk has as few stages as the slew allows (one per 200 um or so).
+# the outer cluster columns. The trunk has as few stages as the slew allows (one per 200 um or so),
+# each the largest buffer on wide wires: with BUFx12 on double-width wires the outer clusters' pins
+# ended 17 ps over their 300 ps after routing.
 set trunk_nets {}
 set clock_net [[$block findBTerm clk] getNet]
 set spine_y [expr {($spine_bottom + $spine_top) / 2}]
@@ -56,8 +56,15 @@ foreach inst [$block getInsts] {
     set cluster_of($index) $inst
   }
 }
+# The inner columns lie about 100 um of trunk nearer the root than the outer ones, so they get a
+# smaller buffer, which evens the arrival at the eight pins.
 for {set column 0} {$column < 4} {incr column} {
-  set net [add_trunk_buffer clock_tree_column_$column [lindex $columns $column] $spine_y $root_net]
+  set column_buffer BUFx16f_ASAP7_75t_L
+  if {$column == 1 || $column == 2} {
+    set column_buffer BUFx8_ASAP7_75t_L
+  }
+  set net [add_trunk_buffer clock_tree_column_$column [lindex $columns $column] $spine_y $root_net \
+    $column_buffer]
   foreach index [list $column [expr {$column + 4}]] {
     set pin [$cluster_of($index) findITerm clk]
     $pin disconnect
@@ -67,9 +74,11 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Top registers
 # The top's own flops and clock gates on clk hang on a tap beside the root, and the tree builder
-# grows their tree from there. The tap sits one stage before the cluster pins, which leaves the
-# top flops a tree's depth behind them, near the cluster flops that lie a cluster tree further on.
-set tap_net [add_trunk_buffer clock_tree_top_tap $root_x [expr {$spine_y + 1.08}] $root_net]
+# grows their tree from there. The tap takes the place of a column buffer, and the tap and the
+# tree's five levels take about as long as a column buffer and a cluster's own tree, so the top
+# flops arrive inside the window of the cluster flops.
+set tap_net [add_trunk_buffer clock_tree_top_tap $root_x [expr {$spine_y + 1.08}] $root_net \
+  BUFx12_ASAP7_75t_L]
 foreach pin [$clock_net getITerms] {
   set inst [$pin getInst]
   if {[string match clock_trunk_* [$inst getName]]} {
@@ -80,8 +89,13 @@ foreach pin [$clock_net getITerms] {
 }
 
 # Wide wires
-# Double width and spacing on the trunk and the H-tree.
-create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# The trunk and the H-tree take the kit's first wide width (five times the minimum) with double
+# spacing. Their wire, not their buffers, sets the insertion once the buffers are the largest: at
+# double width the outer pins still ended near 304 ps after routing. The router also lays long
+# horizontal trunk runs on M4, so M4 gets the wide rule too. M5 keeps its minimum width for the
+# short drops to the cluster pins, which are on M5: wide there, detailed routing took six times as
+# long to clear the spacing at those pins.
+create_ndr -name clock_trunk -spacing {M4 0.048 M6 0.064 M7 0.064} -width {M4 0.12 M6 0.16 M7 0.16}
 foreach net $trunk_nets {
   if {$net ne $tap_net} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -104,14 +118,29 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
 
 # Timing with the tree
-# Targets at SS: at most 300 ps to every cluster clock pin, within 25 ps of each other.
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 estimate_parasitics -placement
+
+# Clock reports
+# Targets at SS: at most 300 ps to every cluster clock pin, within 25 ps of each other. The flop
+# line also counts the ring_clk flops, so the top's clk flops get a line of their own.
 set clock_report $build_dir/reports/3_cts_clock.rpt
 report_clock_latency -scenes $timing_corner > $clock_report
 report_clock_sinks $clock_report 300 25 macro
 report_clock_sinks $clock_report - - flop
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ne "gjk_cluster"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set line [format "top clk flops: %d, from %.1f to %.1f ps" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals]]
+puts $line
+set file [open $clock_report a]
+puts $file $line
+close $file
 
 # Setup and hold repair
 repair_timing -setup

@@ -33,7 +33,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   exit
 }
 
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_eco.odb
 
 # Final database and netlist
 # The netlist leaves out taps and fill, which have no function.
