@@ -7,11 +7,13 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Standard cell grid
 # M1 and M2 rails under every row, M5 and M6 straps over the whole core, supply pins on M6.
+# The thin M2 rails carry the current to the nearest M5 strap, so the M5 pitch is 2.7 um: at 5.4 um
+# the drop reached 0.52% in the corner of the pin edge, above the cluster's 0.5% share.
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
