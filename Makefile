@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/1_floorplan.odb
 CTS_INPUTS := flow/$(LEVEL)/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/2_place.odb
 ROUTE_INPUTS := flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/3_cts.odb
-ECO_INPUTS := flow/$(LEVEL)/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_route.odb
+ECO_INPUTS := flow/$(LEVEL)/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/4_route.odb
 # A level with an ECO script finishes from the ECO's database, any other from the routed one.
 ROUTED := $(if $(wildcard flow/$(LEVEL)/eco.tcl),4_eco,4_route)
 CLUSTER_LAYOUT := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_DIR)/5_final.gds)
@@ -65,7 +65,7 @@ define stage
 	$(STAGE_ENV) $(PNR_RUN) flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint picture power-sources clean FORCE
+.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint picture power-sources signoff clean FORCE
 
 # synthesis
 synth: $(BUILD_DIR)/synth/synth.v
@@ -218,3 +218,199 @@ lint:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# full sign-off
+# Every level from its sources to GDS, the cluster's views in between, the sign-off command on each
+# level, cluster first, and then the project's own checks. Every step runs even after a miss, and the
+# target fails at the end if any of them failed.
+signoff:
+	$(MAKE) LEVEL=gjk_cluster views
+	$(MAKE) LEVEL=gjk_top final
+	status=0; \
+	  signoff run signoff/gjk_cluster.toml || status=1; \
+	  signoff run signoff/gjk_top.toml || status=1; \
+	  $(MAKE) -k check-own || status=1; \
+	  exit $$status
+
+# own checks
+# Targets that the sign-off command does not measure, on the latest stage that each level has
+# reached: make check-own. Every check is also run on a bad input written by tests/cases, on which
+# it must fail: make check-own-bad. Inputs come from CHECK_TOP_DIR and CHECK_CLUSTER_DIR, results go
+# to CHECKS_DIR, and CHECK_THREADS sets the threads of each timing session and each compile.
+CHECKS_DIR ?= build/checks
+CHECK_TOP_DIR ?= build/gjk_top
+CHECK_CLUSTER_DIR ?= $(CLUSTER_DIR)
+CHECK_THREADS ?= 3
+STA_RUN = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+OPENROAD_RUN = openroad -no_init -no_splash -threads 1 -exit
+CHECK_LOGS := $(CHECKS_DIR)/logs
+
+latest_stage = $(firstword $(foreach stage,5_final 4_eco 4_route 3_cts 2_place,$(if $(wildcard $(1)/$(stage).odb),$(stage))))
+CHECK_TOP_STAGE ?= $(call latest_stage,$(CHECK_TOP_DIR))
+CHECK_CLUSTER_STAGE ?= $(call latest_stage,$(CHECK_CLUSTER_DIR))
+CHECK_TOP_NETLIST := $(CHECKS_DIR)/gjk_top/$(CHECK_TOP_STAGE).v
+CHECK_CLUSTER_NETLIST := $(CHECKS_DIR)/gjk_cluster/$(CHECK_CLUSTER_STAGE).v
+CHECK_NETLISTS := $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
+
+.PHONY: check-own check-own-bad check-flat-timing check-clock-insertion check-channels check-vt check-scan \
+  check-reset-x check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
+  check-reset-x-bad
+
+check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x
+
+check-own-bad: check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
+  check-reset-x-bad
+
+# stitched netlists of the stage, without taps, fill and decap
+# They are written afresh on every call and never make a layout stage run.
+$(CHECK_TOP_NETLIST): FORCE
+	@mkdir -p $(@D)
+	test -f $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
+	ODB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1
+
+$(CHECK_CLUSTER_NETLIST): FORCE
+	@mkdir -p $(@D)
+	test -f $(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).odb
+	ODB=$(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1
+
+# parasitics
+# A stage's own SPEF of the corner where it has one. Before that, the wires are estimated from the
+# stage's placement, written from its DEF; a final database without SPEF fails.
+CHECK_TOP_ESTIMATE := $(CHECKS_DIR)/gjk_top/$(CHECK_TOP_STAGE).estimated.spef
+CHECK_CLUSTER_ESTIMATE := $(CHECKS_DIR)/gjk_cluster/$(CHECK_CLUSTER_STAGE).estimated.spef
+level_spef = $(or $(wildcard $(1)/$(2).$(3).spef),$(if $(filter 5_final,$(2)),$(1)/$(2).$(3).spef,$(4)))
+top_spef = $(call level_spef,$(CHECK_TOP_DIR),$(CHECK_TOP_STAGE),$(1),$(CHECK_TOP_ESTIMATE))
+cluster_spef = $(call level_spef,$(CHECK_CLUSTER_DIR),$(CHECK_CLUSTER_STAGE),$(1),$(CHECK_CLUSTER_ESTIMATE))
+CHECK_ESTIMATES := $(filter %.estimated.spef,$(call top_spef,SS) $(call cluster_spef,SS))
+
+$(CHECK_TOP_ESTIMATE): FORCE
+	@mkdir -p $(@D)
+	LEVEL=gjk_top DEF=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def SPEF=$@ BUILD_DIR=$(@D) CLUSTER_DIR=$(CHECK_CLUSTER_DIR) \
+	  THREADS=1 $(OPENROAD_RUN) scripts/estimate_spef.tcl > $(@:.spef=.log) 2>&1 || { tail -n 5 $(@:.spef=.log); exit 1; }
+
+$(CHECK_CLUSTER_ESTIMATE): FORCE
+	@mkdir -p $(@D)
+	LEVEL=gjk_cluster DEF=$(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def SPEF=$@ BUILD_DIR=$(@D) THREADS=1 \
+	  $(OPENROAD_RUN) scripts/estimate_spef.tcl > $(@:.spef=.log) 2>&1 || { tail -n 5 $(@:.spef=.log); exit 1; }
+
+# flat timing
+# One session for each corner and mode: setup is judged at SS, hold at SS and FF.
+FLAT_RUNS := SS.func SS.shift FF.func FF.shift
+flat_corner = $(word 1,$(subst ., ,$(1)))
+flat_mode = $(word 2,$(subst ., ,$(1)))
+flat_env = TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
+  TOP_SPEF=$(call top_spef,$(1)) CLUSTER_SPEF=$(call cluster_spef,$(1)) \
+  SPEF_REQUIRED=$(if $(filter 5_final,$(CHECK_TOP_STAGE)),1,0) CLOCK_TREE=$(if $(filter 2_place,$(CHECK_TOP_STAGE)),0,1) \
+  REPORT_DIR=$(CHECKS_DIR)/reports CORNER=$(1) MODE=$(2)
+
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+
+check-flat-timing-%: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECK_LOGS)
+	$(call flat_env,$(call flat_corner,$*),$(call flat_mode,$*)) $(STA_RUN) scripts/flat_timing.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/flat_timing.$*.log
+
+check-flat-timing-bad: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/fast_clock.tcl constraints/gjk_top.func.sdc $(CHECKS_DIR)/bad/fast_clock.sdc
+	status=0; $(call flat_env,SS,func) SDC=$(CHECKS_DIR)/bad/fast_clock.sdc REPORT_DIR=$(CHECKS_DIR)/bad \
+	  $(STA_RUN) scripts/flat_timing.tcl \
+	  > $(CHECK_LOGS)/flat_timing.bad.log 2>&1 || status=$$?; \
+	  grep 'flat_timing: FAIL' $(CHECK_LOGS)/flat_timing.bad.log; test $$status -eq 1
+
+# clock insertion and skew over every flop of both levels, flat at SS
+check-clock-insertion: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECK_LOGS)
+	$(call flat_env,SS,func) $(STA_RUN) scripts/clock_insertion.tcl 2>&1 | tee $(CHECK_LOGS)/clock_insertion.log
+
+check-clock-insertion-bad: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/late_flop_clock.tcl $(CHECK_CLUSTER_NETLIST) $(CHECKS_DIR)/bad/late_flop_clock.v
+	status=0; $(call flat_env,SS,func) CLUSTER_NETLIST=$(CHECKS_DIR)/bad/late_flop_clock.v $(STA_RUN) \
+	  scripts/clock_insertion.tcl > $(CHECK_LOGS)/clock_insertion.bad.log 2>&1 || status=$$?; \
+	  grep 'clock_insertion: FAIL' $(CHECK_LOGS)/clock_insertion.bad.log; test $$status -eq 1
+
+# channels of the top and utilization of the cluster
+# The cluster's utilization is the floorplan check's, which measures it as the plan defines it.
+check-channels:
+	@mkdir -p $(CHECK_LOGS)
+	BUILD_DIR=$(CHECKS_DIR)/gjk_top CLUSTER_DIR=$(CHECK_CLUSTER_DIR) THREADS=1 \
+	  DEF=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def $(OPENROAD_RUN) scripts/check_channels.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/check_channels.log
+	LEVEL=gjk_cluster BUILD_DIR=$(CHECKS_DIR)/gjk_cluster THREADS=1 DEF=$(CHECK_CLUSTER_DIR)/2_place.def \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECK_LOGS)/cluster_utilization.log 2>&1 \
+	  || { grep 'check_floorplan:' $(CHECK_LOGS)/cluster_utilization.log; exit 1; }
+	grep 'utilization' $(CHECK_LOGS)/cluster_utilization.log
+
+check-channels-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/wide_channel.tcl $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def $(CHECKS_DIR)/bad/wide_channel.def
+	status=0; BUILD_DIR=$(CHECKS_DIR)/gjk_top CLUSTER_DIR=$(CHECK_CLUSTER_DIR) THREADS=1 \
+	  DEF=$(CHECKS_DIR)/bad/wide_channel.def $(OPENROAD_RUN) scripts/check_channels.tcl \
+	  > $(CHECK_LOGS)/check_channels.bad.log 2>&1 || status=$$?; \
+	  grep 'check_channels: FAIL' $(CHECK_LOGS)/check_channels.bad.log; test $$status -eq 1
+
+# SLVT share of each level
+check-vt:
+	@mkdir -p $(CHECK_LOGS)
+	tclsh scripts/vt_share.tcl $(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def \
+	  | tee $(CHECK_LOGS)/vt_share.log
+
+check-vt-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/slvt_swap.tcl $(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def $(CHECKS_DIR)/bad/slvt_swap.def
+	status=0; tclsh scripts/vt_share.tcl $(CHECKS_DIR)/bad/slvt_swap.def > $(CHECK_LOGS)/vt_share.bad.log 2>&1 \
+	  || status=$$?; grep 'vt_share: FAIL' $(CHECK_LOGS)/vt_share.bad.log; test $$status -eq 1
+
+# scan shift through every chain of both levels
+# Verilator runs the stitched netlists with cell models written from the kit's Liberty files at run
+# time and the models of the clock gate and the SRAMs in tb/models.
+CELL_MODELS := $(CHECKS_DIR)/cells/cell_models.v
+SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+SCAN_VERILATOR = verilator --binary --timing -j $(CHECK_THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module scan_shift_tb
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	CELL_MODELS=$@ yosys -q -c scripts/cell_models.tcl > $(@:.v=.log) 2>&1
+
+# Traces the chains of level $(1) in the netlists $(3), then builds the bench with TOP=$(2) in folder
+# $(4) and shifts; the log is $(5).
+define scan_shift
+	@mkdir -p $(4) $(CHECK_LOGS)
+	tclsh scripts/scan_chains.tcl $(1) $(4)/scan.plusargs $(3) | tee $(5)
+	$(SCAN_VERILATOR) -GTOP=$(2) --Mdir $(4)/obj -o scan_shift $(CELL_MODELS) $(SCAN_MODELS) $(3) \
+	  tests/scan/scan_shift_tb.sv > $(4)/build.log 2>&1 || { tail -n 20 $(4)/build.log; exit 1; }
+	$(4)/obj/scan_shift +verilator+rand+reset+2 $$(cat $(4)/scan.plusargs) | tee -a $(5)
+	grep -q '^scan_shift: PASS' $(5)
+endef
+
+check-scan: $(CHECK_NETLISTS) $(CELL_MODELS)
+	$(call scan_shift,gjk_cluster,0,$(CHECK_CLUSTER_NETLIST),$(CHECKS_DIR)/gjk_cluster/scan,$(CHECK_LOGS)/scan_gjk_cluster.log)
+	$(call scan_shift,gjk_top,1,$(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST),$(CHECKS_DIR)/gjk_top/scan,$(CHECK_LOGS)/scan_gjk_top.log)
+
+check-scan-bad: $(CHECK_NETLISTS) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	tclsh tests/cases/scan_enable_cut.tcl $(CHECK_CLUSTER_NETLIST) $(CHECKS_DIR)/bad/scan_enable_cut.v
+	status=0; $(MAKE) --no-print-directory check-scan-bad-run || status=$$?; \
+	  grep 'scan_shift: FAIL' $(CHECK_LOGS)/scan.bad.log; test $$status -ne 0
+
+.PHONY: check-scan-bad-run
+check-scan-bad-run:
+	$(call scan_shift,gjk_cluster,0,$(CHECKS_DIR)/bad/scan_enable_cut.v,$(CHECKS_DIR)/bad/scan,$(CHECK_LOGS)/scan.bad.log)
+
+# four-state reset check of the RTL top in the simulator
+RESET_X_FILES = $(shell tclsh scripts/design_files.tcl gjk_top rtl) $(SCAN_MODELS) tests/reset/gjk_reset_x_tb.sv
+
+check-reset-x:
+	@mkdir -p $(CHECK_LOGS)
+	$(SIM_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps $(RESET_X_FILES) 2>&1 | tee $(CHECK_LOGS)/reset_x.log
+	grep -q '^reset_x: PASS' $(CHECK_LOGS)/reset_x.log
+
+check-reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/drop_reset.tcl rtl/gjk_result_merge.sv $(CHECKS_DIR)/bad/gjk_result_merge.sv
+	status=0; $(SIM_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps \
+	  $(subst rtl/gjk_result_merge.sv,$(CHECKS_DIR)/bad/gjk_result_merge.sv,$(RESET_X_FILES)) \
+	  > $(CHECK_LOGS)/reset_x.bad.log 2>&1 || status=$$?; \
+	  grep 'reset_x: FAIL' $(CHECK_LOGS)/reset_x.bad.log; test $$status -ne 0

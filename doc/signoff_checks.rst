@@ -1,0 +1,93 @@
+Tetbury-GJK own sign-off checks
+===============================
+
+The ``signoff`` command judges each level on its own. A few targets of
+*Tetbury-GJK specification* span both levels or are not measured by it, so
+the project checks them with short scripts of its own. Each one prints what
+it measured, ends with ``PASS`` or with a ``FAIL`` line that names the
+target and the figure, and exits non-zero on a miss or when it cannot run.
+
+Checks
+------
+
+================ ============================== =====================================================
+check            make target                    fails on
+================ ============================== =====================================================
+flat timing      ``check-flat-timing``          setup WNS below 0 at SS, or hold WNS below 0 at SS or
+                                                FF, in the func or the shift mode, timed flat, or a
+                                                final database without SPEF
+clock insertion  ``check-clock-insertion``      insertion above 595 ps from ``clk`` to any flop of
+                                                either level, or skew above 100 ps over all of them,
+                                                at SS, or no clock tree yet
+channels         ``check-channels``             a channel between cluster columns wider than 12 um
+                                                or holding a row or a cell, or cluster utilization
+                                                above 50% or any other miss of the floorplan check,
+                                                which measures the utilization
+Vt mix           ``check-vt``                   more than 25% SLVT among the standard cells of a level
+scan shift       ``check-scan``                 a chain of either level that does not return a random
+                                                pattern after its length with its polarity
+reset            ``check-reset-x``              an unknown ``query_ready``, ``result_valid`` or
+                                                ``ring_out_valid`` once a reset has acted
+================ ============================== =====================================================
+
+``make check-own`` runs them all, and ``make check-own-bad`` runs each one on
+a bad input that tests/cases writes, where it must fail. The bad inputs are a
+clock of 400 ps, a flop clocked through twelve more buffers, clusters moved
+apart with a cell in a channel, a third of the cells swapped to SLVT, a scan
+flop whose enable is tied low, and a result merger without the reset of
+``result_valid``.
+
+Inputs
+------
+
+The checks run on the latest stage that each level has reached in
+``CHECK_TOP_DIR`` and ``CHECK_CLUSTER_DIR`` (by default the build folders),
+or on the stages named by ``CHECK_TOP_STAGE`` and ``CHECK_CLUSTER_STAGE``.
+The stitched netlists are written from those databases for each run. The
+results go to ``CHECKS_DIR``. For example, the routed databases of another
+folder are checked with::
+
+    make check-own CHECK_TOP_DIR=/path/gjk_top CHECK_CLUSTER_DIR=/path/gjk_cluster \
+      CHECKS_DIR=/path/checks CHECK_THREADS=3
+
+Flat timing and clock insertion read the top's netlist with the cluster's
+netlist in every one of the eight instances, in OpenSTA, one corner and one
+mode a session, with the mode's constraints from constraints/. Each cluster
+copy takes the cluster's SPEF under its instance path, and the top its own.
+Before the final stage a level has no SPEF, so its wires are estimated from
+the placement in its DEF, which the log notes. Before the tree, clocks are
+ideal and the clock insertion check fails, because there is nothing to
+measure.
+
+Insertion and skew come from the late arrival of the rising edge at the
+clock pin of every flop on ``clk``, with the constraints' 5% derate. SRAMs
+and clock gates are left out. The check also reports the plan's shares of
+the limits, which are design targets and fail nothing: the top trunk at most
+300 ps to every cluster clock pin with at most 25 ps spread, and each
+cluster's own tree at most 230 ps with at most 40 ps skew. A cluster's clock
+pin is timed at the first cell that its clock net meets inside the cluster.
+
+The scan shift simulation runs in Verilator, on the stitched netlists with
+cell models written from the kit's Liberty files at run time and the clock
+gate and SRAM models in tb/models. The chains are traced in the netlist
+first, which gives each chain's length and its number of inversions (every
+ASAP7 scan flop drives only QN). At the top, chains 0 to 15 pass through the
+clusters' own chains, chain 16 is the top's ``clk`` chain and chain 17 its
+``ring_clk`` chain. With ``scan_en`` at 1 and both resets inactive, a random
+pattern is shifted in for the longest chain's length and 256 more cycles,
+and every chain must return it after its own length.
+
+The reset check runs the RTL top with the SRAM models in the simulator,
+from an unknown state at power-up. Both resets are held for their minimum
+length, then hulls are loaded, a query and a register read pass, and each
+reset is applied alone once more. The control outputs are checked at every
+edge of their clock from the end of the first reset on.
+
+Run times
+---------
+
+On the routed databases (about 300,000 instances flat) each timing session
+takes five to seven minutes with three threads, and the whole of
+``make check-own`` about half an hour. Before routing, with estimated wires,
+a session takes about two minutes. Building the top's scan bench in
+Verilator takes three to four minutes, and the shift itself under a second.
