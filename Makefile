@@ -174,8 +174,8 @@ ci-cluster:
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func equiv
 
 ci:
-	signoff run signoff/gjk_cluster.toml --only lock,design,bench
-	signoff run signoff/gjk_top.toml --only lock,design,bench,mutants
+	signoff run signoff/gjk_cluster.toml --only lock,design,bench,coverage
+	signoff run signoff/gjk_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-cluster
 	$(MAKE) LEVEL=gjk_top synth
 	signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v

@@ -629,6 +629,19 @@ The job is done when both revisions pass sign-off from the same netlist and
 a pin comparison shows the clock, west and south pins unchanged and the
 east pins in the same order and spacing.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a9403c5``, the last change to ``rtl/`` and
+``model/``. From here on an RTL change needs a reason from a report, a review
+or a failing test, and is recorded with that reason. At freeze the cluster
+has 29,309 logic cells at synthesis and 31,251 placed standard cells, and
+its outline of 91.584 x 187.92 um (17,210 um2) gives 49.9% utilization as
+the plan measures it. The top that follows is 446.688 x 410.94 um
+(183,562 um2), with 12,859 logic cells of its own at synthesis and 15,426
+placed. Coverage is then 100% of lines and 99.8% of branches at the top and
+100% of both at the cluster, and it is part of CI from freeze on.
+
 Verification and sign-off
 -------------------------
 
