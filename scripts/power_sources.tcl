@@ -1,8 +1,10 @@
 # Feed points of the top's supply for the IR check, written as a sign-off include
 #   POWER_DEF=top.def POWER_LEFS="tech.lef ..." POWER_TOML=out.toml openroad -exit scripts/power_sources.tcl
 # The SoC grid above the block delivers each rail through bumps 50 um apart. Each rail gets a 50 um
-# lattice of points, the VSS lattice shifted by half a pitch, and every point moves to the centre
-# line of the nearest M9 strap of its rail.
+# lattice of bumps, the VSS lattice shifted by half a pitch, and every bump moves to the centre line
+# of the nearest M9 strap of its rail. A bump is a pad of about 16 um, so it feeds its strap over
+# that length: five points 4 um apart stand for it, since a single point would add the spreading
+# resistance of the thin M9 around one contact, which the real pad does not have.
 
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
@@ -33,7 +35,8 @@ proc rail_straps {block net_name layer_name dbu} {
   return $straps
 }
 
-# A point moves across the strap direction onto the nearest strap that spans it.
+# A point moves across the strap direction onto the nearest strap that spans it. The result is the
+# point and the strap it landed on.
 proc snap_point {straps x y} {
   set best ""
   set best_distance ""
@@ -43,13 +46,13 @@ proc snap_point {straps x y} {
       if {$x < $x0 || $x > $x1} {
         continue
       }
-      set candidate [list $x [expr {($y0 + $y1) / 2.0}]]
+      set candidate [list $x [expr {($y0 + $y1) / 2.0}] $strap]
       set distance [expr {abs($y - ($y0 + $y1) / 2.0)}]
     } else {
       if {$y < $y0 || $y > $y1} {
         continue
       }
-      set candidate [list [expr {($x0 + $x1) / 2.0}] $y]
+      set candidate [list [expr {($x0 + $x1) / 2.0}] $y $strap]
       set distance [expr {abs($x - ($x0 + $x1) / 2.0)}]
     }
     if {$best_distance eq "" || $distance < $best_distance} {
@@ -71,8 +74,16 @@ foreach {net_name shift} {VDD 0.0 VSS 0.5} {
   for {set y [expr {($shift + 0.5) * $pitch}]} {$y < $die_y} {set y [expr {$y + $pitch}]} {
     for {set x [expr {($shift + 0.5) * $pitch}]} {$x < $die_x} {set x [expr {$x + $pitch}]} {
       set point [snap_point $straps $x $y]
-      if {$point ne ""} {
-        lappend points [format {["%s", %.3f, %.3f]} $layer_name {*}$point]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point bump_x bump_y strap
+      lassign $strap x0 y0 x1 y1
+      set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+      foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+        set point_x [expr {$along_x ? min(max($bump_x + $offset, $x0), $x1) : $bump_x}]
+        set point_y [expr {$along_x ? $bump_y : min(max($bump_y + $offset, $y0), $y1)}]
+        lappend points [format {["%s", %.3f, %.3f]} $layer_name $point_x $point_y]
       }
     }
   }

@@ -2,12 +2,14 @@
 #   klayout -zz -r gds_merge.py -rd def_file=DEF -rd top=TOP -rd out=GDS -rd tech=LYT -rd lefs="..."
 #     -rd layouts="..." [-rd empty=REGEX]
 
+import os
 import re
 import sys
 
 import klayout.db as db
 
-lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute first.
+lef_files = [os.path.abspath(path) for path in lefs.split()]
 layout_files = layouts.split()
 empty_allowed = re.compile(globals().get("empty", "") or "^$")
 

@@ -7,14 +7,15 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Standard cell grid
 # M1 and M2 rails in the rows of the west column and the spine, M7 straps over them, and an M8 and
-# M9 mesh over the whole die with the supply pins on M9. The via pitches keep the V6 and V8 cuts
+# M9 mesh over the whole die with the supply pins on M9. The mesh pitch is 10.8 um: at 21.6 um the
+# drop from the 50 um bumps to the middle of the clusters reached 3.6% against the top's 2.5%. The via pitches keep the V6 and V8 cuts
 # apart as the kit's rules want.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
