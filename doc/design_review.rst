@@ -62,7 +62,8 @@ Review of the plan
        follow chain data and the shift fails.
      - medium
      - ``scan_en`` crosses the boundary as a buffered static net.
-     - scan shift simulation through every chain of both levels
+     - ``make check-scan``: a scan shift through every chain of both levels
+       (2 cluster chains, 18 top chains), passing on the final netlists
    * - R5
      - A hull write in the first cycle after ``rst_n`` rises meets a hull
        register still in reset and is dropped, and a later one can land in a
@@ -92,7 +93,8 @@ Review of the plan
        own pins drops about 0.2%.
      - medium
      - The split is 2.5% to the top and 0.5% to the cluster.
-     - sign-off ``ir`` check of both levels
+     - sign-off ``ir`` check of both levels: 0.299% at the cluster (run 09)
+       and a pass at the top with bumps as 16 um pads (run 11)
    * - R8
      - A cross product with a component just above -2^L, such as
        -(2^24 - 1), normalizes by a right shift with floor to -2^23. Hull B's
@@ -109,8 +111,9 @@ Review of the plan
        each near the pins.
      - low
      - Placement halos only, sized for routing and the hold buffers.
-     - the cluster's global and detailed routing, and the halo rule of the
-       floorplan check
+     - the cluster's global and detailed routing (no overflow, no router
+       violations, sign-off ``routing`` and ``drc`` pass in run 09), and the
+       halo rule of the floorplan check
 
 Review of the specification drafts
 ----------------------------------

@@ -84,6 +84,18 @@ if {[worst_slack -max] < 0} {
   repair_timing -setup
 }
 
+# Port buffers stay
+# Timing repair after the tree removed the buffer of the ring reset pin, whose only loads are the
+# two flops of its synchronizer, so the buffer at every input pin is kept from here on.
+foreach port [get_ports -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+    }
+  }
+}
+
 # Detailed placement
 detailed_placement
 check_placement -verbose

@@ -16,30 +16,43 @@ of clusters), written by `make picture` from its DEF.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the whole `signoff` run come next.
-All figures below come from the runs in `runs/` on the RTL of commit
-`a9403c5`, at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock
-gates, 5% OCV and 40 ps setup uncertainty, on ideal clocks before the tree.
+The cluster is **signed off**: its whole `signoff` run gave SIGNOFF PASS
+(run 09). The top is **not signed off**: its last whole run (run 11) failed
+three checks, which stand in `signoff/pending` with their causes, and the
+fixes for two of them are in the flow but have not been through a whole run
+yet. The RTL is frozen at commit `a9403c5`. Figures come from the runs in
+`runs/`, on the flow of commit `61520aa` plus the changes named in run 11's
+record, at SS (0.63 V, 100 C) for setup and SS and FF for hold, with
+extracted parasitics, 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.25 ns | cluster WNS 0 (worst +71.8 ps), top WNS 0 (worst +238 ps) | 04, 07 |
+| core clock, setup at SS | 1.25 ns | cluster +56.9 ps, top +266.4 ps, flat +45.7 ps | 09, 11, check-own |
+| hold at SS and FF | met | cluster +7.9 ps, top +8.5 ps, flat +8.2 ps | 09, 11, check-own |
+| clock insertion and skew, all flops | 595 ps, 100 ps | 461.4 ps, 49.8 ps | check-own on run 11 |
+| cluster tree (design target) | 230 ps, 40 ps skew | about 194 ps, 22.6 ps | check-own on run 11 |
+| static IR drop | 0.5% cluster, 2.5% top | 0.299% cluster, pass at the top | 09, 11 |
 | throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | bench `test=workload` |
 | Johnson sequencer | 20 cycles per step | 13.52 cycles per step | bench `test=workload` |
-| cluster cells | 26,000 planned | 29,309 at synthesis, 31,251 placed | 01, 04 |
+| cluster cells | 26,000 planned | 29,309 at synthesis, 31,251 placed, 35,284 final | 01, 04, 09 |
 | top cells (own) | 14,000 planned | 12,859 at synthesis, 15,426 placed | 07 |
-| cluster utilization | 50% at RTL freeze | 49.9% (91.58 x 187.92 um) | 04 |
-| SLVT share | at most 25% | 0% at both levels | 04, 07 |
-| bench | every run passes | 12 of 12 in Verilator, 9.9 s in all | `signoff --only bench` |
-| coverage | 90% of lines and branches | top 100% and 99.8%, cluster 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| equivalence | placed netlist equal to RTL | proved for the placed cluster | `make equiv` |
-| insertion, skew, hold, IR, DRC, LVS | see the specification | not run yet | |
+| cluster utilization | 50% at RTL freeze | 49.9% (91.584 x 187.92 um) | 04 |
+| plain channels | at most 12 um | 11.664 um, empty | check-own |
+| SLVT share | at most 25% | 0% at both levels | check-own |
+| bench | every run passes | 12 of 12 | 09, 11 |
+| coverage | 90% of lines and branches | top 100% and 99.8%, cluster 100% and 100% | 09, 11 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 09, 11 |
+| top DRC, port buffers, levels | pass | fail, see `signoff/pending` | 11 |
 
-The two surviving mutants change only which waiting thread one cluster's
-Johnson unit serves next (the interface leaves that order free) and a held
-register value that no instruction reads after its first cycle.
+The SRAM views are typical only, so timing through the SRAMs, power and IR
+drop are estimates. The kit has no antenna rules and no LVS deck: LVS traces
+the GDS's metal and vias to every pin without extracting devices, and DRC
+runs the flow's deck on a sample of windows. The two surviving mutants
+change only which waiting thread one cluster's Johnson unit serves next (the
+interface leaves that order free) and a held register value that no
+instruction reads after its first cycle. The scan shift simulation through every
+chain of both levels (2 cluster chains, 18 top chains) and the four-state
+reset simulation of the top passed in `make check-own` on run 11's layout.
 
 ## Layout of the repository
 
@@ -72,6 +85,7 @@ installed.
     make synth LEVEL=gjk_cluster        # and floorplan, place, cts, route, final
     make place LEVEL=gjk_top            # needs the cluster's views
     make sim TEST=workload              # one bench run in the simulator
+    make signoff                        # both levels to GDS, sign-off, own checks
 
 `make ci` runs sign-off's lock, design, bench and mutant checks, the cluster
 flow through placement with the floorplan check (also shown failing on a
