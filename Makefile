@@ -223,12 +223,16 @@ clean:
 # Every level from its sources to GDS, the cluster's views in between, the sign-off command on each
 # level, cluster first, and then the project's own checks. Every step runs even after a miss, and the
 # target fails at the end if any of them failed.
+# SIGNOFF_ARGS passes options to each sign-off run, for example --record.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) LEVEL=gjk_cluster views
 	$(MAKE) LEVEL=gjk_top final
 	status=0; \
-	  signoff run signoff/gjk_cluster.toml || status=1; \
-	  signoff run signoff/gjk_top.toml || status=1; \
+	  signoff run signoff/gjk_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/gjk_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k check-own || status=1; \
 	  exit $$status
 

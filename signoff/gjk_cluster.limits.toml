@@ -1,7 +1,7 @@
 # Tetbury-GJK cluster partition: the specification's limits
 kind = "block"
 kit = "asap7"
-# ceiling: twice the planned 26,000 placed cells
+# planned 26,000 cells, doubled because synthesis settings alone move the count by half
 cells = 52000
 
 # cluster share of the 3% static drop; the top has 2.5%
@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# outline at RTL freeze: 91.584 x 187.92 um, 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17210.5

@@ -1,7 +1,7 @@
 # Tetbury-GJK top level: the specification's limits
 kind = "block"
 kit = "asap7"
-# ceiling: twice the planned 14,000 placed cells of the top's own
+# planned 14,000 cells of the top's own, doubled because synthesis settings alone move the count by half
 cells = 28000
 
 # top share of the 3% static drop; the cluster has 0.5%
@@ -84,3 +84,8 @@ against = "mean"
 figure = "mqps_per_lane"
 value = "bench_mqps / bench_lanes"
 min = 17.5
+
+# outline at RTL freeze: 446.688 x 410.94 um, from the cluster outline
+[[goal]]
+figure = "die_area_um2"
+max = 183562.0
