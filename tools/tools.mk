@@ -15,5 +15,9 @@ PNR_RUN = laypnr -no_init -no_splash -exit
 # simulation: poppy compiles and runs at once, four-state
 SIM_RUN = poppy sim
 
+# gate-level checks: one thread each, because every run also forks a helper process and takes only
+# seconds
+SIM_CHECK_RUN = $(SIM_RUN) --threads 1 --build-threads 1
+
 # equivalence: writes the eqcheck job for a level and a netlist, then runs it
 EQUIV_RUN = tools/equiv/run.sh
