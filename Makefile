@@ -11,8 +11,17 @@ MODE ?= func
 THREADS ?= 4
 TEST ?=
 SIM_ARGS ?=
-BUILD_DIR ?= build/$(LEVEL)
 MODE_SDC := constraints/$(LEVEL).$(MODE).sdc
+
+# revisions
+# The narrow revision (REVISION=narrow) is laid out in build/narrow from the base revision's synthesized
+# netlists, with no synthesis of its own, and its top restores the base revision's pin file.
+REVISION ?= base
+export REVISION
+REVISION_DIR := $(if $(filter narrow,$(REVISION)),build/narrow,build)
+BUILD_DIR ?= $(REVISION_DIR)/$(LEVEL)
+BASE_NETLIST := build/$(LEVEL)/synth/synth.v
+BASE_PINS := build/gjk_top/pins.tcl
 
 # trial sizes: LANES=N reads a copy of the package with that many lanes, in a build folder of its own
 ifneq ($(LANES),)
@@ -22,11 +31,16 @@ endif
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
-CLUSTER_DIR ?= build/gjk_cluster
+CLUSTER_DIR ?= $(REVISION_DIR)/gjk_cluster
 ifeq ($(LEVEL),gjk_cluster)
 override CLUSTER_DIR := $(BUILD_DIR)
 endif
-STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$(MODE_SDC) CLUSTER_DIR=$(CLUSTER_DIR)
+SYNTH_NETLIST := $(if $(filter narrow,$(REVISION)),$(BASE_NETLIST),$(BUILD_DIR)/synth/synth.v)
+NARROW_PINS := $(if $(and $(filter narrow,$(REVISION)),$(filter gjk_top,$(LEVEL))),$(BASE_PINS))
+NARROW_SCAN_ORDER := $(if $(filter narrow,$(REVISION)),build/$(LEVEL)/scan_order.txt)
+STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$(MODE_SDC) CLUSTER_DIR=$(CLUSTER_DIR) \
+  REVISION=$(REVISION) NETLIST=$(SYNTH_NETLIST) $(if $(NARROW_PINS),BASE_PINS=$(NARROW_PINS)) \
+  $(if $(NARROW_SCAN_ORDER),SCAN_ORDER=$(NARROW_SCAN_ORDER))
 
 # stage inputs
 # A stage is redone when the checksum of its inputs changes, not when a file is merely touched.
@@ -40,8 +54,9 @@ CLUSTER_VIEWS := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_VIEW_FILES))
 
 SYNTH_INPUTS := tools/synth.tcl scripts/design_files.tcl $(DESIGN_FILE) $(RTL) $(CONSTRAINTS) $(GJK_PKG)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pdn.tcl) $(FLOW_COMMON) \
-  $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/synth/synth.v
-PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/1_floorplan.odb
+  $(CONSTRAINTS) $(CLUSTER_VIEWS) $(SYNTH_NETLIST) $(NARROW_PINS)
+PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/1_floorplan.odb \
+  $(NARROW_SCAN_ORDER)
 CTS_INPUTS := flow/$(LEVEL)/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/2_place.odb
 ROUTE_INPUTS := flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/3_cts.odb
 ECO_INPUTS := flow/$(LEVEL)/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/4_route.odb
@@ -91,13 +106,25 @@ route: $(BUILD_DIR)/4_route.odb
 eco: $(BUILD_DIR)/4_eco.odb
 final: $(BUILD_DIR)/5_final.odb
 
-$(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth/synth.v FORCE
-	$(call signature,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+$(STAMPS)/floorplan.sig: $(SYNTH_NETLIST) $(NARROW_PINS) FORCE
+	$(call signature,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(MODE_SDC) $(REVISION))
+
+# The narrow revision takes the base revision's netlist and top pin file, made by the base's own stages.
+ifeq ($(REVISION),narrow)
+$(BASE_NETLIST): FORCE
+	$(MAKE) LEVEL=$(LEVEL) REVISION=base BUILD_DIR=build/$(LEVEL) synth
+
+$(BASE_PINS): FORCE
+	$(MAKE) LEVEL=gjk_top REVISION=base BUILD_DIR=build/gjk_top CLUSTER_DIR=build/gjk_cluster floorplan
+
+$(NARROW_SCAN_ORDER): FORCE
+	$(MAKE) LEVEL=$(LEVEL) REVISION=base BUILD_DIR=build/$(LEVEL) CLUSTER_DIR=build/gjk_cluster place
+endif
 
 $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(STAMPS)/floorplan.sig
 	$(call stage,floorplan,1_floorplan)
 
-$(STAMPS)/place.sig: $(BUILD_DIR)/1_floorplan.odb FORCE
+$(STAMPS)/place.sig: $(BUILD_DIR)/1_floorplan.odb $(NARROW_SCAN_ORDER) FORCE
 	$(call signature,$(PLACE_INPUTS),$(PNR_VERSION) $(MODE_SDC))
 
 $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_place.def &: $(STAMPS)/place.sig
@@ -184,18 +211,29 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # feed points of the top's supply for the IR check, from the top's grid
 power-sources:
-	POWER_DEF=build/gjk_top/2_place.def POWER_TOML=signoff/gjk_top.sources.toml \
+	POWER_DEF=$(REVISION_DIR)/gjk_top/2_place.def \
+	  POWER_TOML=signoff/gjk_top$(if $(filter narrow,$(REVISION)),-narrow).sources.toml \
 	  POWER_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(CLUSTER_DIR)/views/gjk_cluster.lef" \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
-# small layout picture of the placed top for the README
+# layout pictures of the final layouts
+# The base top goes into the README, and each level of each revision into the run records. The
+# pictures are drawn from the final DEF, because the open viewer reads an older database format.
+PICTURE_SUFFIX := $(if $(filter narrow,$(REVISION)),-narrow)
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+  $(PLATFORM_LEF)/fakeram7_128x64.lef
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
+
 picture:
-	@mkdir -p doc/images
-	PICTURE_DEF=build/gjk_top/2_place.def PICTURE_PNG=doc/images/gjk_top_placed.png PICTURE_WIDTH=480 \
-	  PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(CLUSTER_DIR)/views/gjk_cluster.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
+	@mkdir -p doc/images runs/images
+	PICTURE_DEF=$(REVISION_DIR)/gjk_cluster/5_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_PNG=runs/images/gjk_cluster$(PICTURE_SUFFIX).png PICTURE_WIDTH=400 $(PICTURE_RUN)
+	PICTURE_DEF=$(REVISION_DIR)/gjk_top/5_final.def \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(REVISION_DIR)/gjk_cluster/views/gjk_cluster.lef" \
+	  PICTURE_PNG=runs/images/gjk_top$(PICTURE_SUFFIX).png PICTURE_WIDTH=800 $(PICTURE_RUN)
+	$(if $(PICTURE_SUFFIX),,cp runs/images/gjk_top.png doc/images/gjk_top.png)
 
 # simulation of the top-level testbench: make sim TEST=name
 # A run passes only when the bench ends with BENCH PASS and reports no failure.
@@ -220,20 +258,27 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # full sign-off
-# Every level from its sources to GDS, the cluster's views in between, the sign-off command on each
-# level, cluster first, and then the project's own checks. Every step runs even after a miss, and the
-# target fails at the end if any of them failed.
-# SIGNOFF_ARGS passes options to each sign-off run, for example --record.
+# Both revisions, each from its sources to GDS with the cluster's views in between and then the
+# sign-off command on each level, cluster first. The own checks of each revision and the pin
+# comparison follow. Every step runs even after a miss, and the target fails at the end if any of
+# them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) LEVEL=gjk_cluster views
-	$(MAKE) LEVEL=gjk_top final
 	status=0; \
-	  signoff run signoff/gjk_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/gjk_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k check-own || status=1; \
+	  for revision in base narrow; do \
+	    suffix=$$([ $$revision = narrow ] && echo -narrow); \
+	    $(MAKE) REVISION=$$revision LEVEL=gjk_cluster views || status=1; \
+	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
+	    for level in gjk_cluster gjk_top; do \
+	      signoff run signoff/$$level$$suffix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	    done; \
+	  done; \
+	  for revision in base narrow; do \
+	    $(MAKE) -k REVISION=$$revision check-own || status=1; \
+	  done; \
+	  $(MAKE) REVISION=base check-pins || status=1; \
 	  exit $$status
 
 # own checks
@@ -241,8 +286,8 @@ signoff:
 # reached: make check-own. Every check is also run on a bad input written by tests/cases, on which
 # it must fail: make check-own-bad. Inputs come from CHECK_TOP_DIR and CHECK_CLUSTER_DIR, results go
 # to CHECKS_DIR, and CHECK_THREADS sets the threads of each timing session and each compile.
-CHECKS_DIR ?= build/checks
-CHECK_TOP_DIR ?= build/gjk_top
+CHECKS_DIR ?= $(REVISION_DIR)/checks
+CHECK_TOP_DIR ?= $(REVISION_DIR)/gjk_top
 CHECK_CLUSTER_DIR ?= $(CLUSTER_DIR)
 CHECK_THREADS ?= 3
 STA_RUN = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -263,7 +308,30 @@ CHECK_NETLISTS := $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
 check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x
 
 check-own-bad: check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
-  check-reset-x-bad
+  check-reset-x-bad check-pins-bad
+
+# pins of the narrow top against the base
+# The bad inputs are written from the narrow DEF, one with a west pin a track off and one with two
+# east pins swapped, and the comparison must fail on each.
+BASE_TOP_DEF ?= build/gjk_top/5_final.def
+NARROW_TOP_DEF ?= build/narrow/gjk_top/5_final.def
+PIN_CASES := move_west_pin swap_east_pins
+
+.PHONY: check-pins check-pins-bad
+
+check-pins:
+	@mkdir -p $(CHECK_LOGS)
+	tclsh scripts/compare_pins.tcl $(BASE_TOP_DEF) $(NARROW_TOP_DEF) 2>&1 | tee $(CHECK_LOGS)/compare_pins.log
+
+check-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	for case in $(PIN_CASES); do \
+	  tclsh tests/cases/$$case.tcl $(NARROW_TOP_DEF) $(CHECKS_DIR)/bad/$$case.def; \
+	  status=0; tclsh scripts/compare_pins.tcl $(BASE_TOP_DEF) $(CHECKS_DIR)/bad/$$case.def \
+	    > $(CHECK_LOGS)/compare_pins.$$case.bad.log 2>&1 || status=$$?; \
+	  grep 'compare_pins: FAIL' $(CHECK_LOGS)/compare_pins.$$case.bad.log; test $$status -eq 1; \
+	  rm -f $(CHECKS_DIR)/bad/$$case.def; \
+	done
 
 # stitched netlists of the stage, without taps, fill and decap
 # They are written afresh on every call and never make a layout stage run.
@@ -367,25 +435,23 @@ check-vt-bad:
 	  || status=$$?; grep 'vt_share: FAIL' $(CHECK_LOGS)/vt_share.bad.log; test $$status -eq 1
 
 # scan shift through every chain of both levels
-# Verilator runs the stitched netlists with cell models written from the kit's Liberty files at run
-# time and the models of the clock gate and the SRAMs in tb/models.
+# The simulator runs the stitched netlists in four states, with cell models written from the kit's
+# Liberty files at run time and the models of the clock gate and the SRAMs in tb/models. Every flop
+# starts unknown, so each one has to be filled by the shift before its chain can pass.
 CELL_MODELS := $(CHECKS_DIR)/cells/cell_models.v
 SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
-SCAN_VERILATOR = verilator --binary --timing -j $(CHECK_THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --top-module scan_shift_tb
 
 $(CELL_MODELS): scripts/cell_models.tcl
 	@mkdir -p $(@D)
 	CELL_MODELS=$@ yosys -q -c scripts/cell_models.tcl > $(@:.v=.log) 2>&1
 
-# Traces the chains of level $(1) in the netlists $(3), then builds the bench with TOP=$(2) in folder
-# $(4) and shifts; the log is $(5).
+# Traces the chains of level $(1) in the netlists $(3) into folder $(4), then runs the bench with
+# TOP=$(2) and shifts; the log is $(5).
 define scan_shift
 	@mkdir -p $(4) $(CHECK_LOGS)
 	tclsh scripts/scan_chains.tcl $(1) $(4)/scan.plusargs $(3) | tee $(5)
-	$(SCAN_VERILATOR) -GTOP=$(2) --Mdir $(4)/obj -o scan_shift $(CELL_MODELS) $(SCAN_MODELS) $(3) \
-	  tests/scan/scan_shift_tb.sv > $(4)/build.log 2>&1 || { tail -n 20 $(4)/build.log; exit 1; }
-	$(4)/obj/scan_shift +verilator+rand+reset+2 $$(cat $(4)/scan.plusargs) | tee -a $(5)
+	$(SIM_CHECK_RUN) --top scan_shift_tb --timescale 1ns/1ps -GTOP=$(2) $(CELL_MODELS) $(SCAN_MODELS) $(3) \
+	  tests/scan/scan_shift_tb.sv $$(cat $(4)/scan.plusargs) 2>&1 | tee -a $(5)
 	grep -q '^scan_shift: PASS' $(5)
 endef
 
@@ -408,13 +474,13 @@ RESET_X_FILES = $(shell tclsh scripts/design_files.tcl gjk_top rtl) $(SCAN_MODEL
 
 check-reset-x:
 	@mkdir -p $(CHECK_LOGS)
-	$(SIM_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps $(RESET_X_FILES) 2>&1 | tee $(CHECK_LOGS)/reset_x.log
+	$(SIM_CHECK_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps $(RESET_X_FILES) 2>&1 | tee $(CHECK_LOGS)/reset_x.log
 	grep -q '^reset_x: PASS' $(CHECK_LOGS)/reset_x.log
 
 check-reset-x-bad:
 	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
 	tclsh tests/cases/drop_reset.tcl rtl/gjk_result_merge.sv $(CHECKS_DIR)/bad/gjk_result_merge.sv
-	status=0; $(SIM_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps \
+	status=0; $(SIM_CHECK_RUN) --top gjk_reset_x_tb --timescale 1ns/1ps \
 	  $(subst rtl/gjk_result_merge.sv,$(CHECKS_DIR)/bad/gjk_result_merge.sv,$(RESET_X_FILES)) \
 	  > $(CHECK_LOGS)/reset_x.bad.log 2>&1 || status=$$?; \
 	  grep 'reset_x: FAIL' $(CHECK_LOGS)/reset_x.bad.log; test $$status -ne 0

@@ -476,6 +476,48 @@ gets half the period. ``scan_en`` is left unregistered and buffered as a
 static net, because a register on it would be a scan flop and would shift
 chain data into every scan enable.
 
+Timing constraints
+------------------
+
+Each level has one constraints file per mode (``constraints/LEVEL.MODE.sdc``),
+which defines the clocks and the mode's case analysis and then reads two
+shared files: ``gjk_environment.sdc`` (derates, port drivers and clock
+propagation) and ``LEVEL.ports.sdc`` (port budgets and loads). Times are in
+ps and loads in fF. Port budgets count from the mean clock arrival at our
+own registers, because the CPU cluster's insertion delay matches ours. At
+the cluster boundary both sides register every signal, so each side gets
+half the period.
+
+The sign-off command counts every case analysis and path exception as an
+exception, once per level however many modes read it. The cluster has 3 and
+the top 12, and the top's path exceptions reach 252 endpoints. They are all
+listed here.
+
+===== ======= =============================================== ==========================================================
+level mode    statement                                       reason
+===== ======= =============================================== ==========================================================
+both  func    ``set_case_analysis 0 scan_en``                 ``scan_en`` is a static test input, low outside shift
+both  shift   ``set_case_analysis 1 scan_en``                 selects the chains
+both  shift   ``set_case_analysis 1 rst_n``                   no register clears while a pattern shifts
+top   shift   ``set_case_analysis 1 ring_rst_n``              as for ``rst_n``, in the ring domain
+top   func    ``set_max_delay 1250 -ignore_clock_latency``    asynchronous assertion of the core reset, bounded to one
+              ``-from rst_n``                                 core period to the synchronizer's flops
+top   func    ``set_false_path -hold -from rst_n``            removal is taken by the two-stage synchronizer, so no hold
+                                                              check against ``clk`` applies
+top   func    the same two for ``ring_rst_n``                 the ring reset, released through its own synchronizer
+top   both    ``set_max_delay 1250 -ignore_clock_latency``    acknowledge, read data and the core's reset state cross to
+              ``-from clk -to ring_clk``                      the ring through synchronized strobes, and the bound keeps
+                                                              the held data inside the two-flop settling time
+top   both    ``set_false_path -hold -from clk -to ring_clk`` the clocks are asynchronous, so no hold relation exists
+top   both    the same two from ``ring_clk`` to ``clk``       request, index, write data and the ring's reset state
+===== ======= =============================================== ==========================================================
+
+The two ``set_case_analysis`` lines on ``scan_en`` and the one on ``rst_n``
+appear at both levels. No exception lies inside one clock: the false paths
+are hold checks from an asynchronous reset pin or between the two
+asynchronous clocks, and the register access that crosses between them is
+tested by the testbench's ``crossing`` and ``reset_ring`` runs.
+
 Floorplan
 ---------
 

@@ -23,17 +23,17 @@ gjk_top,bench_lanes,1
 gjk_top,bench_mqps,20.33
 gjk_top,bench_steady_end_ns,36500
 gjk_top,bench_steady_start_ns,10817.5
-gjk_top,cell_area_um2,3150.01
+gjk_top,cell_area_um2,3165.57
 gjk_top,core_area_um2,183562
 gjk_top,die_area_um2,183562
 gjk_top,excepted_endpoints,252
 gjk_top,exceptions,12
-gjk_top,hold_slack_ns,0.008497
+gjk_top,hold_slack_ns,0.006762
 gjk_top,max_delays_ns,1.25
 gjk_top,mqps_per_lane,20.33
 gjk_top,period_ns,1.25
-gjk_top,power_mw,9.07263
-gjk_top,setup_slack_ns,0.266371
+gjk_top,power_mw,231.836
+gjk_top,setup_slack_ns,0.25294
 gjk_top,synth_cells,12864
 gjk_top,timed_endpoints,23932
-gjk_top,wire_length_um,259846
+gjk_top,wire_length_um,260459

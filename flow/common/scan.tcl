@@ -212,12 +212,39 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# Chain order of an earlier layout
+# The order file holds one line per flop: clock, chain index and instance name, in shift order.
+proc scan_read_order {block order_file} {
+  set order [dict create]
+  set file [open $order_file r]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      close $file
+      error "scan: cannot read '$line' in $order_file"
+    }
+    lassign $line clock index name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![scan_is_flop $inst]} {
+      close $file
+      error "scan: $name of $order_file is not a scan flop of this design"
+    }
+    dict lappend order $clock $index $inst
+  }
+  close $file
+  return $order
+}
+
 # Chain stitching by location
 # chains is a dict from clock port to the indices of its chains. The flops of each clock are
 # ordered in a serpentine of horizontal bands, starting at the edge of the scan ports, and cut
 # into chains of nearly equal length. A synchronizer's stages stay together in order, so a chain
-# never ends on a first stage. Writes the chains to the report file.
-proc scan_stitch {chains band_um report} {
+# never ends on a first stage. Writes the chains to the report file and the full order to
+# order_out. With order_in, the chains of that file are wired instead, which keeps an earlier
+# layout's chains and scan patterns.
+proc scan_stitch {chains band_um report order_out {order_in ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
@@ -244,7 +271,14 @@ proc scan_stitch {chains band_um report} {
     dict lappend units [lindex $key 0] [scan_order_stages $flops]
   }
 
+  set given [dict create]
+  if {$order_in ne ""} {
+    set given [scan_read_order $block $order_in]
+  }
+  set given_count 0
   set file [open $report w]
+  set order_file [open $order_out w]
+  puts $order_file "# clock, chain and flop in shift order"
   dict for {clock unit_list} $units {
     if {![dict exists $chains $clock]} {
       close $file
@@ -288,10 +322,27 @@ proc scan_stitch {chains band_um report} {
     }
     lappend chain_flops $current
 
+    # Chains of the order file
+    if {$order_in ne ""} {
+      if {![dict exists $given $clock]} {
+        error "scan: $order_in has no chain on clock '$clock'"
+      }
+      set chain_flops [lmap index $indices {list}]
+      foreach {index flop} [dict get $given $clock] {
+        set position [lsearch -exact $indices $index]
+        if {$position < 0} {
+          error "scan: chain $index of $order_in is not a chain of clock '$clock'"
+        }
+        lset chain_flops $position [concat [lindex $chain_flops $position] [list $flop]]
+        incr given_count
+      }
+    }
+
     # Wire the chains
     foreach index $indices flops $chain_flops {
       set previous [scan_port_net $block "scan_in\[$index\]"]
       foreach flop $flops {
+        puts $order_file [list $clock $index [$flop getName]]
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
@@ -314,4 +365,18 @@ proc scan_stitch {chains band_um report} {
     }
   }
   close $file
+  close $order_file
+
+  # Every flop of the order file, and no other, must be on a chain.
+  if {$order_in ne ""} {
+    set flop_count 0
+    foreach inst [$block getInsts] {
+      if {[scan_is_flop $inst]} {
+        incr flop_count
+      }
+    }
+    if {$given_count != $flop_count} {
+      error "scan: $order_in orders $given_count flops, the design has $flop_count"
+    }
+  }
 }

@@ -6,6 +6,11 @@ foreach lef $lef_files {
 }
 read_verilog $netlist
 link_design $level
+
+# Repair keeps the synthesized logic
+# Timing repair may size and buffer but never swap pins or rebuild logic, so every revision of the
+# layout holds the synthesized netlist's gates and both revisions can be compared cell by cell.
+set_opt_config -keep_logic 1
 read_sdc $mode_sdc
 source $platform/setRC.tcl
 

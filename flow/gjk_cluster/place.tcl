@@ -6,6 +6,16 @@ read_sdc $mode_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Scan chains of the base revision
+# The narrow revision keeps the base revision's chains (SCAN_ORDER), so its scan patterns and its
+# netlist stay those of the base. They are wired before global placement, so that the placer keeps
+# each flop near its neighbours on the chain.
+set scan_order_in ""
+if {[info exists ::env(SCAN_ORDER)]} {
+  set scan_order_in $::env(SCAN_ORDER)
+  scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt $build_dir/scan_order.txt $scan_order_in
+}
+
 # Global placement
 # The target density is 0.65, or ten points over the cells' share of the free rows where that is
 # higher. Timing-driven where it converges; the plain placer is the fallback.
@@ -30,7 +40,9 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
 
 # Scan chains
 # Stitched by location now that the flops have places; chains never mix clocks.
-scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt
+if {$scan_order_in eq ""} {
+  scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt $build_dir/scan_order.txt
+}
 global_connect
 
 # Port buffers

@@ -6,6 +6,11 @@ foreach lef $lef_files {
 }
 read_verilog $netlist
 link_design $level
+
+# Repair keeps the synthesized logic
+# Timing repair may size and buffer but never swap pins or rebuild logic, so every revision of the
+# layout holds the synthesized netlist's gates and both revisions can be compared cell by cell.
+set_opt_config -keep_logic 1
 read_sdc $mode_sdc
 source $platform/setRC.tcl
 
@@ -86,7 +91,7 @@ source [file dirname [info script]]/pdn.tcl
 set east_x [expr {round([lindex $top_die 2] * $dbu)}]
 
 # One pin from the pin file, in database units; east pins count from the east edge.
-proc restore_pin {name layer anchor x0 y0 x1 y1} {
+proc restore_pin {name layer anchor status x0 y0 x1 y1} {
   if {$anchor eq "east"} {
     set x0 [expr {$::east_x + $x0}]
     set x1 [expr {$::east_x + $x1}]
@@ -97,7 +102,7 @@ proc restore_pin {name layer anchor x0 y0 x1 y1} {
   }
   set pin [odb::dbBPin_create $port]
   odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
-  $pin setPlacementStatus PLACED
+  $pin setPlacementStatus $status
 }
 
 if {$revision eq "narrow"} {
@@ -138,7 +143,8 @@ if {$revision eq "narrow"} {
       set anchor east
       set shape [list [expr {[$box xMin] - $east_x}] [$box yMin] [expr {[$box xMax] - $east_x}] [$box yMax]]
     }
-    puts $file "restore_pin {[$port getName]} $layer $anchor $shape"
+    set status [[lindex [$port getBPins] 0] getPlacementStatus]
+    puts $file "restore_pin {[$port getName]} $layer $anchor $status $shape"
   }
   close $file
 }

@@ -16,7 +16,7 @@ module scan_shift_tb;
   int cycles;
   int chains;
   bit [CHAINS-1:0] sent [$];
-  bit [CHAINS-1:0] seen [$];
+  logic [CHAINS-1:0] seen [$];
   int errors = 0;
 
   // shift clock, 10 ns
