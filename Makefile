@@ -47,7 +47,9 @@ STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 DESIGN_FILE := $(wildcard designs/$(LEVEL).json)
 RTL := $(shell tclsh scripts/design_files.tcl $(LEVEL) rtl)
-FLOW_COMMON := flow/outlines.tcl $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
+# The picture and hand-off scripts in flow/common read finished layouts and are no stage input.
+FLOW_COMMON := flow/outlines.tcl $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,\
+  $(wildcard flow/common/*.tcl)) flow/$(LEVEL)/setup.tcl
 CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_DIR)/views/,gjk_cluster.lef gjk_cluster_SS.lib gjk_cluster_TT.lib \
   gjk_cluster_FF.lib)
 CLUSTER_VIEWS := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_VIEW_FILES))
@@ -280,6 +282,48 @@ signoff:
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
 	  exit $$status
+
+# hand-off views of a revision
+# Every level's final files, renamed after the level, its SDC by mode and its pin table go to
+# build/handoff/REVISION/LEVEL, and the timing and IR summaries of both levels to runs/summary.
+# Nothing is rebuilt here, so a missing file fails the target. The summaries come from the
+# revision's whole sign-off runs and fail unless those runs judged the files in the build folders.
+HANDOFF_ROOT ?= build/handoff/$(REVISION)
+SUMMARY_DIR ?= runs/summary
+HANDOFF_CLUSTER_BUILD ?= $(REVISION_DIR)/gjk_cluster
+HANDOFF_TOP_BUILD ?= $(REVISION_DIR)/gjk_top
+HANDOFF_SUFFIX := $(if $(filter narrow,$(REVISION)),-narrow)
+HANDOFF_REPORTS ?= build/signoff/gjk_cluster$(HANDOFF_SUFFIX)/report.json build/signoff/gjk_top$(HANDOFF_SUFFIX)/report.json
+HANDOFF_CORNERS := SS TT FF
+
+handoff_level_files = $(addprefix $(HANDOFF_ROOT)/$(1)/,$(1).odb $(1).def $(1).gds $(1).v $(1).lef $(1).pins.txt \
+  $(1).func.sdc $(1).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib))
+HANDOFF_FILES = $(call handoff_level_files,gjk_cluster) $(call handoff_level_files,gjk_top) \
+  $(SUMMARY_DIR)/$(REVISION).timing.txt $(SUMMARY_DIR)/$(REVISION).ir.txt
+
+# Writes the SDC, pin table and, at the top, the abstract and timing views of level $(1) from build
+# folder $(2), then copies the final files of the folder.
+define handoff_level
+	@mkdir -p $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/logs
+	LEVEL=$(1) BUILD_DIR=$(2) CLUSTER_DIR=$(HANDOFF_CLUSTER_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	  REVISION=$(REVISION) THREADS=$(THREADS) $(PNR_RUN) flow/common/handoff.tcl 2>&1 | tee $(HANDOFF_ROOT)/logs/$(1).log
+	for type in odb def gds v; do cp $(2)/5_final.$$type $(HANDOFF_ROOT)/$(1)/$(1).$$type; done
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/5_final.$$corner.spef $(HANDOFF_ROOT)/$(1)/$(1)_$$corner.spef; done
+endef
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_ROOT)
+	@mkdir -p $(SUMMARY_DIR)
+	python3 scripts/handoff_summary.py --timing $(SUMMARY_DIR)/$(REVISION).timing.txt \
+	  --ir $(SUMMARY_DIR)/$(REVISION).ir.txt $(HANDOFF_REPORTS)
+	$(call handoff_level,gjk_cluster,$(HANDOFF_CLUSTER_BUILD))
+	cp $(HANDOFF_CLUSTER_BUILD)/views/gjk_cluster.lef $(HANDOFF_ROOT)/gjk_cluster/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_CLUSTER_BUILD)/views/gjk_cluster_$$corner.lib $(HANDOFF_ROOT)/gjk_cluster/; done
+	$(call handoff_level,gjk_top,$(HANDOFF_TOP_BUILD))
+	@missing=0; for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
+	  exit $$missing
+	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
 
 # own checks
 # Targets that the sign-off command does not measure, on the latest stage that each level has

@@ -13,7 +13,12 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# The last pair of M7 straps keeps 0.9 um clear of the east edge, where the ring output pins stand
+# on M6, whichever revision's width the die has. Without the limit the narrow die ends its grid
+# with a ground strap 0.08 um from the edge and its via landings short the pins.
+set m7_pairs [expr {int(floor(([lindex $top_die 2] - 0.9 - 2.0 - 0.944) / 10.8)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 \
+  -number_of_straps $m7_pairs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
