@@ -270,7 +270,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	  for revision in base narrow; do \
-	    suffix=$$([ $$revision = narrow ] && echo -narrow); \
+	    suffix=$$(if [ $$revision = narrow ]; then echo -narrow; fi); \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_cluster views || status=1; \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
 	    for level in gjk_cluster gjk_top; do \

@@ -28,20 +28,31 @@ scan shift       ``check-scan``                 a chain of either level that doe
                                                 pattern after its length with its polarity
 reset            ``check-reset-x``              an unknown ``query_ready``, ``result_valid`` or
                                                 ``ring_out_valid`` once a reset has acted
+pin comparison   ``check-pins``                 a west or south pin or ``clk`` of the narrow top that
+                                                differs from the base in layer, shape or place, an
+                                                east pin off the narrow east edge or out of the
+                                                base's order or spacing, a pin on another edge, a
+                                                changed direction, or a DEF that cannot be read
 ================ ============================== =====================================================
 
 ``make check-own`` runs them all, and ``make check-own-bad`` runs each one on
 a bad input that tests/cases writes, where it must fail. The bad inputs are a
 clock of 400 ps, a flop clocked through twelve more buffers, clusters moved
 apart with a cell in a channel, a third of the cells swapped to SLVT, a scan
-flop whose enable is tied low, and a result merger without the reset of
-``result_valid``.
+flop whose enable is tied low, a result merger without the reset of
+``result_valid``, and two narrow top layouts, one with a west pin moved by
+one track and one with two east pins swapped.
+
+Each check runs on one revision, chosen with ``REVISION`` (``base`` by
+default, or ``narrow``, whose results go to ``build/narrow/checks``). The pin
+comparison reads the final DEF of both top revisions.
 
 Inputs
 ------
 
 The checks run on the latest stage that each level has reached in
-``CHECK_TOP_DIR`` and ``CHECK_CLUSTER_DIR`` (by default the build folders),
+``CHECK_TOP_DIR`` and ``CHECK_CLUSTER_DIR`` (by default the revision's build
+folders),
 or on the stages named by ``CHECK_TOP_STAGE`` and ``CHECK_CLUSTER_STAGE``.
 The stitched netlists are written from those databases for each run. The
 results go to ``CHECKS_DIR``. For example, the routed databases of another
@@ -67,9 +78,10 @@ the limits, which are design targets and fail nothing: the top trunk at most
 cluster's own tree at most 230 ps with at most 40 ps skew. A cluster's clock
 pin is timed at the first cell that its clock net meets inside the cluster.
 
-The scan shift simulation runs in Verilator, on the stitched netlists with
-cell models written from the kit's Liberty files at run time and the clock
-gate and SRAM models in tb/models. The chains are traced in the netlist
+The scan shift simulation runs in the simulator in four states, on the
+stitched netlists with cell models written from the kit's Liberty files at
+run time and the clock gate and SRAM models in tb/models. Every flop starts
+unknown, and an unknown scan output counts as a wrong bit. The chains are traced in the netlist
 first, which gives each chain's length and its number of inversions (every
 ASAP7 scan flop drives only QN). At the top, chains 0 to 15 pass through the
 clusters' own chains, chain 16 is the top's ``clk`` chain and chain 17 its
@@ -89,5 +101,6 @@ Run times
 On the routed databases (about 300,000 instances flat) each timing session
 takes five to seven minutes with three threads, and the whole of
 ``make check-own`` about half an hour. Before routing, with estimated wires,
-a session takes about two minutes. Building the top's scan bench in
-Verilator takes three to four minutes, and the shift itself under a second.
+a session takes about two minutes. The top's scan shift takes about five
+seconds in the simulator, compile included (Verilator took three to four
+minutes to build the same bench). The pin comparison takes a few seconds.

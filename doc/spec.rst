@@ -46,7 +46,9 @@ Nothing is added to or removed from the design to reach a size.
 
 The design has two modes, ``func`` and ``shift``, and two revisions of the
 layout, ``base`` and ``narrow`` (see `Narrow revision`_). The sign-off
-configurations are ``signoff/gjk_cluster.toml`` and ``signoff/gjk_top.toml``.
+configurations are ``signoff/gjk_cluster.toml`` and ``signoff/gjk_top.toml``
+for the base, and ``signoff/gjk_cluster-narrow.toml`` and
+``signoff/gjk_top-narrow.toml`` for the narrow revision.
 
 Cluster
 -------
@@ -666,6 +668,28 @@ The base floorplan prepares for this. It keeps every south pin clear of
 the strip, as *Tetbury-GJK integration notes*, section *Pins*, gives. It
 derives every coordinate from the die's southwest corner, and writes the
 cluster and top outlines from one place in the flow.
+
+The narrow layout starts from the base revision's synthesized netlists of
+both levels and runs no synthesis of its own. Three rules keep its netlist
+the base's, so that a cell-by-cell comparison holds:
+
+* Timing repair at both revisions may size cells and add or remove buffers,
+  but never swaps pins or rebuilds logic.
+* The narrow revision wires the base revision's scan chains, read from the
+  base placement's chain file, before its own global placement. Its chains
+  and test patterns are therefore the base's, and the placer keeps each flop
+  near its neighbours on the chain. Stitched after placement instead, the
+  base order cost the narrow top about 40 mm of extra wire and 644 router
+  violations in the spine.
+* The narrow top restores the base revision's pin shapes from the base
+  floorplan's pin file, with the east pins counted from the east edge.
+
+The narrow sign-off configurations hold this with a ``[frozen]`` table,
+which compares the narrow final layout of each level with the base
+placement (ports and logic), and add the narrow outline as a goal on the
+die area. The top's M7 straps stop 0.9 um short of the east edge at either
+width, because on the narrow die the last ground strap fell 0.08 um from the
+edge and its via landings met the ring output pins.
 
 The job is done when both revisions pass sign-off from the same netlist and
 a pin comparison shows the clock, west and south pins unchanged and the

@@ -88,6 +88,9 @@ if {$trunk > $trunk_target || $spread > $trunk_spread_target} {
 }
 lassign [extremes [dict get $arrivals top]] top_earliest top_latest
 puts [format "%s: top flops from %.1f to %.1f ps" $check_name [lindex $top_earliest 0] [lindex $top_latest 0]]
+lassign [extremes [concat {*}[dict values [dict remove $arrivals top]]]] cluster_earliest cluster_latest
+puts [format "%s: cluster flops from %.1f to %.1f ps" $check_name [lindex $cluster_earliest 0] \
+  [lindex $cluster_latest 0]]
 
 foreach line $targets_missed {
   puts "$check_name: design target missed: $line"
