@@ -202,12 +202,19 @@ ci-cluster:
 	signoff run signoff/gjk_cluster.toml --early $(CLUSTER_DIR)/2_place.def
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func equiv
 
+# Each step prints its wall time, so that the log shows where the time goes.
+CI_START = start=$$(date +%s)
+ci_took = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+
 ci:
-	signoff run signoff/gjk_cluster.toml --only lock,design,bench,coverage
-	signoff run signoff/gjk_top.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) ci-cluster
-	$(MAKE) LEVEL=gjk_top synth
-	signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v
+	$(CI_START); signoff run signoff/gjk_cluster.toml --only lock,design,bench,coverage; \
+	  $(call ci_took,cluster bench and coverage)
+	$(CI_START); signoff run signoff/gjk_top.toml --only lock,design,bench,coverage,mutants; \
+	  $(call ci_took,top bench coverage and mutants)
+	$(CI_START); $(MAKE) ci-cluster; $(call ci_took,cluster placement and its checks)
+	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
+	$(CI_START); signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v; \
+	  $(call ci_took,top early sign-off)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
