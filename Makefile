@@ -270,7 +270,8 @@ clean:
 # Both revisions, each from its sources to GDS with the cluster's views in between and then the
 # sign-off command on each level, cluster first. The own checks of each revision and the pin
 # comparison follow. Every step runs even after a miss, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record.
+# them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record, and a release
+# run (--release) follows a recorded one, whose figures it compares.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
@@ -285,7 +286,7 @@ signoff:
 	    done; \
 	  done; \
 	  for revision in base narrow; do \
-	    $(MAKE) -k REVISION=$$revision check-own || status=1; \
+	    $(MAKE) -k -j 2 REVISION=$$revision check-own || status=1; \
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
 	  exit $$status
