@@ -286,7 +286,7 @@ signoff:
 	    done; \
 	  done; \
 	  for revision in base narrow; do \
-	    $(MAKE) -k -j 2 REVISION=$$revision check-own || status=1; \
+	    $(MAKE) -k -j 4 REVISION=$$revision check-own || status=1; \
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
 	  exit $$status

@@ -51,26 +51,31 @@ global_connect
 # the buffer's whatever the logic behind it becomes.
 buffer_ports -inputs -outputs
 
-# buffer_ports passes over some inputs (ring_rst_n among them), so any input other than a clock
-# that still meets logic directly gets its buffer here.
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in {clk ring_clk}} {
-    continue
-  }
-  set net [get_nets -of_objects $port]
-  set unbuffered 0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set unbuffered 1
+# Inputs without a buffer
+# buffer_ports passes over some inputs (ring_rst_n among them), and setup repair can take a port
+# buffer out again (query_valid in the narrow revision), so any input other than a clock that
+# meets logic directly gets its buffer here, once after buffer_ports and once after setup repair.
+proc buffer_open_inputs {} {
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk}} {
+      continue
+    }
+    set net [get_nets -of_objects $port]
+    set unbuffered 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set unbuffered 1
+      }
+    }
+    if {$unbuffered} {
+      insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name [string map {[ _ ] _} $name]_port_buffer -net_name [string map {[ _ ] _} $name]_buffered
+      puts "place: buffer added at input $name"
     }
   }
-  if {$unbuffered} {
-    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name [string map {[ _ ] _} $name]_port_buffer -net_name [string map {[ _ ] _} $name]_buffered
-    puts "place: buffer added at input $name"
-  }
 }
+buffer_open_inputs
 
 # Electrical repair
 # scan_en reaches every scan flop and clock gate unregistered and needs a buffer tree. Repair
@@ -99,6 +104,7 @@ if {[worst_slack -max] < 0} {
 # Port buffers stay
 # Timing repair after the tree removed the buffer of the ring reset pin, whose only loads are the
 # two flops of its synchronizer, so the buffer at every input pin is kept from here on.
+buffer_open_inputs
 foreach port [get_ports -filter "direction == input"] {
   foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
