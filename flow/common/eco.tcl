@@ -60,6 +60,9 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[llength [info procs eco_level_repair]]} {
+  eco_level_repair
+}
 
 # Legalize the new and resized cells only
 # Every other cell is locked for the detailed placer and released after it.
