@@ -242,7 +242,9 @@ picture:
 	PICTURE_DEF=$(REVISION_DIR)/gjk_top/5_final.def \
 	  PICTURE_LEFS="$(PICTURE_LEFS) $(REVISION_DIR)/gjk_cluster/views/gjk_cluster.lef" \
 	  PICTURE_PNG=runs/images/gjk_top$(PICTURE_SUFFIX).png PICTURE_WIDTH=800 $(PICTURE_RUN)
-	$(if $(PICTURE_SUFFIX),,cp runs/images/gjk_top.png doc/images/gjk_top.png)
+	$(if $(PICTURE_SUFFIX),,PICTURE_DEF=build/gjk_top/5_final.def \
+	  PICTURE_LEFS="$(PICTURE_LEFS) build/gjk_cluster/views/gjk_cluster.lef" \
+	  PICTURE_PNG=doc/images/gjk_top.png PICTURE_WIDTH=480 $(PICTURE_RUN))
 
 # simulation of the top-level testbench: make sim TEST=name
 # A run passes only when the bench ends with BENCH PASS and reports no failure.

@@ -4,57 +4,122 @@ Tetbury-GJK integration notes
 Tetbury-GJK is delivered as one hard block, ``gjk_top``, which contains eight
 placements of the hardened ``gjk_cluster``. The die is a near-square
 rectangle with the clock at the southwest corner, where the SoC clock spine
-ends beside the CPU cluster. Two outlines are
-delivered from the same netlist, ``base`` and ``narrow``. These notes give
-what the chip team needs to place and connect the block. The behaviour at
-the ports is specified in *Tetbury-GJK interface*, and the floorplan,
-clocking and power grid in *Tetbury-GJK specification*.
+ends beside the CPU cluster. Two outlines are delivered from the same
+netlist, ``base`` and ``narrow``. These notes give what the chip team needs
+to place and connect the block. The behaviour at the ports is specified in
+*Tetbury-GJK interface*, and the floorplan, clocking and power grid in
+*Tetbury-GJK specification*.
+
+Outlines
+--------
+
+Both revisions keep the southwest origin, the height, the west column and
+the spine. The narrow revision gives the east neighbour a strip of
+22.464 um, 5.03% of the base width, by taking 13 placement columns
+(5.616 um) from each of the four cluster columns.
+
+========================== ====================== ======================
+item                       base                   narrow
+========================== ====================== ======================
+top die (= core)           446.688 x 410.940 um   424.224 x 410.940 um
+top die area               183,562 um2            174,331 um2
+cluster die                91.584 x 187.920 um    85.968 x 187.920 um
+cluster core               89.856 x 183.600 um    84.240 x 183.600 um
+cluster utilization        49.8%                  53.1%
+west column, spine         45.360 um, 35.100 um   the same
+channels between clusters  11.664 um, empty       the same
+========================== ====================== ======================
+
+Utilization is measured as the specification defines it, on the floorplan
+after scan insertion and before repair (limits 50% and 56%). The cluster
+core is inset 0.864 um from the east and west edges and 2.16 um from the
+north and south edges. Signals of the top use M1 to M7 and the clusters M1
+to M6. M8 and M9 carry only the supply.
 
 Pins
 ----
 
-=========================== ======================================================= ==========================================
-edge                        pins                                                    placement
-=========================== ======================================================= ==========================================
-west, at the corner         ``clk``, ``rst_n``                                      ``clk`` within 5 um of the southwest
-                                                                                    corner, ``rst_n`` next to it
-west                        ``query_valid``, ``query_data[63:0]``,                  along the west column of top logic
-                            ``query_ready``, ``result_valid``,
-                            ``result_data[63:0]``, ``result_ready``,
-                            ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
-                            ``ring_in_data[7:0]``
-south, western part         ``hull_wr_valid``, ``hull_wr_addr[9:0]``,               beside the hull-load registers
-                            ``hull_wr_data[63:0]``
-south, east of hull load    ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``      every south pin in the western 90% of the
-                                                                                    edge
-east                        ``ring_out_valid``, ``ring_out_data[7:0]``              moves with the east edge (see `Narrow
-                                                                                    revision`_)
-=========================== ======================================================= ==========================================
+Every coordinate counts from the die's southwest corner, in um. West and
+east pins are on M6 and their coordinate is the centre in y. South pins are
+on M5 and their coordinate is the centre in x. The exact rectangle of every
+pin is in the hand-off pin table (``gjk_top.pins.txt``, name, direction,
+layer, edge and rectangle).
+
+===== ================================================ ============================= ===========
+edge  pins                                             centres                       pitch
+===== ================================================ ============================= ===========
+west  ``clk``                                          1.040 (0.192 x 0.032 um pin)
+west  ``rst_n``                                        1.552
+west  ``result_data[63:0]``                            3.024 to 209.232              0.128 or more
+west  ``ring_rst_n``                                   194.768
+west  ``ring_in_valid``, ``ring_clk``,                 196.304, 196.944,             0.128
+      ``ring_in_data[7:0]``                            197.072 to 197.968
+west  ``query_data[63:0]``                             203.600 to 220.240            0.128 or more
+west  ``query_valid``, ``query_ready``                 207.184, 207.312
+west  ``result_ready``, ``result_valid``               209.360, 209.488
+south ``hull_wr_valid``, ``hull_wr_data[63:0]``,       18.876, 18.972 to 26.172,     0.096 or more
+      ``hull_wr_addr[9:0]``                            26.268 to 27.132
+south ``scan_out[17:0]``, ``scan_in[17:0]``,           27.228 to 44.220,             0.096 or more
+      ``scan_en``                                      44.316
+east  ``ring_out_valid``                               200.016
+east  ``ring_out_data[7:0]``                           202.192 to 203.088            0.128
+===== ================================================ ============================= ===========
+
+The east pins stand on the east edge, at x = 446.688 um in the base and
+424.224 um in the narrow revision, with the same heights, order and spacing
+in both. Every west and south pin and ``clk`` has the same layer and
+rectangle in both revisions, and every south pin lies west of 44.4 um, far
+from the strip. ``make check-pins`` compares the two final layouts and fails
+on any other difference.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's mesh,
+1.6 um wide at a pitch of 10.8 um for each rail, over the whole die.
 
 Clocks and resets
 -----------------
 
 ``clk`` is the core clock and ``ring_clk`` the register-ring clock, which
 is asynchronous to it. Their periods in each mode are in
-*Tetbury-GJK specification*, section *Clocks, resets and modes*. The
-block's insertion delay and skew are matched to the CPU cluster, with the
-limits given in *Tetbury-GJK specification*, section *Clock tree*.
+*Tetbury-GJK specification*, section *Clocks, resets and modes*.
+
+The CPU cluster that exchanges data with the block matches its clock tree
+to ours. From the ``clk`` pin to any flop of either level, the block's
+insertion delay is at most 595 ps, and its skew over all flops at most
+100 ps, at SS with the 5% derate. The measured figures are:
+
+=========================================== ==================== ====================
+figure at SS                                base                 narrow
+=========================================== ==================== ====================
+latest flop (insertion)                     490.1 ps             507.7 ps
+skew over all flops                         65.8 ps              54.1 ps
+cluster clock pins, earliest to latest      243.0 to 282.3 ps    281.3 to 312.8 ps
+top flops                                   437.7 to 458.8 ps    455.1 to 473.8 ps
+cluster flops                               424.3 to 490.1 ps    453.6 to 507.7 ps
+mean arrival that the budgets count from    424.5 ps             439.9 ps
+=========================================== ==================== ====================
+
+The figures come from the project's flat clock check on the final layouts of
+runs 19 and 20 (base) and runs 21 and 22 (narrow). The mean arrival is the one
+that the constraints count the port budgets from, as the hand-off SDC lists it.
 
 ``rst_n`` and ``ring_rst_n`` are active low and can be asserted
 asynchronously, alone or together, in any order. Each must be held low for
-the minimum length given in *Tetbury-GJK interface*, section *Resets*,
-which also gives the first cycle at which each port takes a transfer after
-its reset ends, and what a reset of one domain alone does. In shift mode
-both resets are held inactive.
+at least 50 ns (40 ``clk`` and five ``ring_clk`` periods), as
+*Tetbury-GJK interface*, section *Resets*, gives with the first cycle at
+which each port takes a transfer after its reset ends and what a reset of
+one domain alone does. In shift mode both resets are held inactive.
 
 Port budgets
 ------------
 
 The budgets hold in func mode and count from the mean clock arrival at our
-registers, because the CPU cluster's insertion delay matches ours. The
-query input delay and the result output delay are the CPU cluster's own
-launch and capture figures, so the ready signals of the same partner get
-the opposite direction's figure.
+own registers (the last row of the table above), because the CPU
+cluster's insertion delay matches ours. The hand-off SDC gives every port
+delay as a number against a register clock pin at that mean arrival, and
+lists the mean arrival of each clock and corner in its comments. The query
+input delay and the result output delay are the CPU cluster's own launch
+and capture figures, so the ready signals of the same partner get the
+opposite direction's figure.
 
 =============================== ===== ================================ ================
 ports                           dir   budget                           clock
@@ -67,7 +132,7 @@ ports                           dir   budget                           clock
 ``hull_wr_*``                   in    input delay 500 ps               ``clk``
 ``ring_in_*``                   in    input delay 4 ns of 10 ns        ``ring_clk``
 ``ring_out_*``                  out   output delay 4 ns of 10 ns       ``ring_clk``
-``scan_*``                      both  shift mode only                  ``clk``
+``scan_*``                      both  half the shift period            ``clk``, ``ring_clk``
 =============================== ===== ================================ ================
 
 Every data input goes straight into a register and every output comes
@@ -75,56 +140,118 @@ straight from one. The one exception is ``result_ready``, which drives the
 load enable of the result output register and its skid buffer directly.
 That path has 585 ps left after the budget and the setup uncertainty. The
 hull-load port has no ready, so the NoC must deliver every write in the
-cycle that it presents it.
+cycle that it presents it. Inputs are timed with a ``BUFx4_ASAP7_75t_L``
+driver and outputs with a 10 fF load.
 
-The hardened cluster
---------------------
+Register ring
+-------------
 
-The cluster is hardened once and placed eight times, as
-*Tetbury-GJK specification*, section *Top outline*, gives. Its LEF abstract
-shows its outline, its signal pins along the spine edge and its supply pins.
-
-Each side of a cluster port has half the clock period, because both sides
-register it. The cluster's timing views are written from the placed and
-routed cluster, one Liberty file for each corner, from an SDC without
-driving cells.
-
-For each outline the hand-off holds:
-
-* the cluster and top databases, GDS and LEF abstracts,
-* the cluster's and the top's Liberty timing views for each corner,
-* the netlists, SPEF and the SDC of each mode,
-* the pin placements,
-* the timing and IR summaries,
-* the record of the runs.
-
-The Makefile builds the GDS, LEF, Liberty, netlist, SPEF and SDC views from
-a checkout. The power grid is fed on M9 at the feed points given in
-*Tetbury-GJK specification*, section *Power grid and IR drop*.
+The ring port is eight data bits and a valid bit in each direction, on
+``ring_clk`` at 100 MHz, with 4 ns of the period for the outside in each
+direction. The node number is ``8'h21``. Frames have seven bytes and are
+separated by at least one idle cycle. A request for this node is answered by
+exactly one reply, and every other frame is forwarded unchanged and in
+order. The frame format, the statuses and the registers are in
+*Tetbury-GJK interface*, sections *Register ring* and *Registers*.
 
 Scan
 ----
 
-Shift mode is described in *Tetbury-GJK specification*, section
-*Clocks, resets and modes*. ``scan_en`` reaches every cluster through a
-buffer tree. The chains are stitched by location after placement and are of
-about equal length, one clock to a chain:
+Shift mode runs both clocks at 100 MHz with ``scan_en`` at 1 and both resets
+inactive. ``scan_en`` is a static input that reaches every cluster through a
+buffer tree. Chains never mix clocks, and each one is passed straight to its
+ports. Every ASAP7 scan flop drives only QN, so a chain inverts its data once
+for every flop, and its polarity at ``scan_out`` follows from its length.
+The four flops of the two reset synchronizers have an asynchronous reset and
+are on no chain.
 
-=================================== ===================================== ==============
-ports                               chain                                 clock
-=================================== ===================================== ==============
-``scan_in[2i+1:2i]``,               the two chains of cluster ``i``       ``clk``
-``scan_out[2i+1:2i]`` (i = 0 to 7)  (passed straight through the top)
-``scan_in[16]``, ``scan_out[16]``   the top's own ``clk`` chain           ``clk``
-``scan_in[17]``, ``scan_out[17]``   the top's ``ring_clk`` chain          ``ring_clk``
-=================================== ===================================== ==============
+=================================== ===================================== ============== ===========
+ports                               chain                                 clock          flops
+=================================== ===================================== ============== ===========
+``scan_in[2i]``, ``scan_out[2i]``   first chain of cluster ``i``          ``clk``        3,354
+``scan_in[2i+1]``,                  second chain of cluster ``i``         ``clk``        3,355
+``scan_out[2i+1]``
+``scan_in[16]``, ``scan_out[16]``   the top's own ``clk`` chain           ``clk``        4,953
+``scan_in[17]``, ``scan_out[17]``   the top's ``ring_clk`` chain          ``ring_clk``   310
+=================================== ===================================== ============== ===========
 
-Narrow revision
----------------
+The narrow revision keeps the base revision's chains flop for flop, so scan
+patterns written for one outline serve both.
 
-Once the change is approved for the chip, the block gives a strip along its east edge to
-the trajectory-optimization block. Until then the base outline is used. The
-narrow outline is laid out from the same frozen netlist, and its rules and
-size are in *Tetbury-GJK specification*, section *Narrow revision*. For
-integration, only the east edge moves west, by the width of the strip, and
-the ring output pins move with it. Every other pin keeps its coordinates.
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal (0.63 V at the
+SS sign-off corner). Its static drop is shared between the levels, which
+add: the top may drop 2.5% and each cluster 0.5%, against the
+specification's 3% per rail.
+
+The top's figures assume a chip grid that feeds each rail through bumps on a
+50 um lattice, the ``VSS`` lattice shifted by half a pitch in both
+directions. Each bump is a pad of about 16 um that lands on the nearest M9
+strap of its rail, and it is modelled as five feed points 4 um apart along
+that strap. The chip's grid must deliver at least this: a bump pitch of
+50 um or less on each rail, pads of about 16 um over the block's M9 straps,
+and a negligible drop of its own above M9. Fed at one point a bump, the
+same grid read up to 3.65% (run 10).
+
+============== ===== ================= ================= ================
+level          rail  base              narrow            limit
+============== ===== ================= ================= ================
+cluster        VDD   0.296%            0.240%            0.5%
+cluster        VSS   0.250%            0.242%            0.5%
+top            VDD   0.970%            0.950%            2.5%
+top            VSS   1.189%            1.037%            2.5%
+sum            worst 1.439% (VSS)      1.279% (VSS)      3%
+============== ===== ================= ================= ================
+
+The figures are those of runs 19 to 22. The cluster's drop is taken with its
+own M6 supply pins as ideal sources, and the top's with the clusters' power
+inside it, so the sum bounds the drop at a cluster's cells. Each 256x64 SRAM counts 2.0 mW and each 128x64 SRAM
+1.0 mW, as the specification gives.
+
+Estimates
+---------
+
+The SRAMs have typical views only. Timing through them carries a 10%
+derate at every corner, and the cluster's timing views, which contain those
+paths, are estimates there, as are the power figures and the static drop.
+The SRAMs have no layout, so DRC and LVS take them as their LEF pins. The
+kit has no LVS deck, so LVS traces the GDS's metal and vias to every pin
+and extracts no devices, and the DRC deck runs on a sample of windows.
+
+Hand-off
+--------
+
+``make handoff REVISION=base`` (or ``narrow``) writes, for each level, into
+``build/handoff/REVISION/LEVEL``: the final database and DEF, the GDS (the
+top's merged with its clusters), the LEF abstract, Liberty timing views at
+SS, TT and FF, the final netlist, SPEF for each corner, the plain SDC of each
+mode and the pin table. It also writes the timing and IR summaries of the
+revision's sign-off runs to ``runs/summary``, which are committed. The views
+are built from a checkout, never committed.
+
+Each cluster and top Liberty view is written in a session with only its own
+corner loaded and from constraints without port drivers. The top's view
+leaves out the exceptions between the two clocks, which makes it slightly
+tighter than the layout.
+
+Open items
+----------
+
+* The SRAM views are typical only, so timing through the SRAMs, power and
+  the static drop are estimates (see `Estimates`_).
+* DRC runs on a sample of windows (about a fifth of the die), and LVS traces
+  metal and vias only, because the kit has no LVS deck.
+* The worst hold at the narrow top is +3.7 ps at FF, into a cluster input.
+  The flow reads such pins up to 10 ps better than sign-off does with the
+  cluster's timing view, which the ECO's 12 ps margin at the cluster inputs
+  covers with little to spare.
+* The top's Liberty views leave out the exceptions between ``clk`` and
+  ``ring_clk``, so they are slightly tighter than the layout.
+* The top's clock trunk misses its design targets (not limits): its spread
+  to the eight cluster clock pins is 39.3 ps in the base and 31.5 ps in the
+  narrow revision against 25 ps, and the narrow trunk reaches 312.8 ps
+  against 300 ps. Insertion and skew over all flops stay within the limits.
+* The four ``signoff run --release`` runs of the release have not been made
+  yet, so no release is tagged.

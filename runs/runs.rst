@@ -21,8 +21,25 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 09   gjk_cluster  sign-off PASS  0 (+57)   0        +7.9     0        0     5,516    08_cluster_signoff
 10   gjk_top      sign-off       0 (+265)  0        +4.9     0        0              10_top_signoff
 11   gjk_top      sign-off       0 (+266)  0        +8.5     0        0              10_top_signoff
+12   gjk_cluster  sign-off PASS  0 (+57)   0        +7.9     0        0     5,516    12_base_signoff
+12   gjk_top      sign-off       0 (+253)  0        +6.8     0        0     3,166    12_base_signoff
+13   gjk_cluster  sign-off PASS  0 (+47)   0        +8.0     0        0     5,551    13_closing_signoff
+14   gjk_top      sign-off PASS  0 (+225)  0        +9.1     0        0     3,205    13_closing_signoff
+15   narrow clu.  sign-off PASS  0 (+48)   0        +8.0     0        0     5,579    13_closing_signoff
+16   narrow top   sign-off       0 (+169)  0        +0.8     0        0     3,150    13_closing_signoff
+17   narrow top   stopped        0         0        -1.8     0        0              13_closing_signoff
+18   narrow top   sign-off       0 (+169)  0        +3.7     0        0     3,140    13_closing_signoff
+19   gjk_cluster  sign-off PASS  0 (+47)   0        +8.0     0        0     5,551    13_closing_signoff
+20   gjk_top      sign-off PASS  0 (+225)  0        +9.1     0        0     3,205    13_closing_signoff
+21   narrow clu.  sign-off PASS  0 (+48)   0        +8.0     0        0     5,579    13_closing_signoff
+22   narrow top   sign-off PASS  0 (+169)  0        +3.7     0        0     3,140    13_closing_signoff
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
+Run 12 is one level pair, as are runs 13 to 16 (one ``make signoff`` on commit
+``258ef99``) and 19 to 22 (one ``make signoff`` on commit ``08d9ab3``). Run 16
+failed the port-buffer check, run 17 was stopped on a hold miss, and run 18
+failed only ``levels``. The hand-off summaries of runs 19 to 22 are in
+``summary/``.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -7,42 +7,55 @@ collision status. Eight hardened `gjk_cluster` partitions run the
 Gilbert-Johnson-Keerthi iteration in fixed point, eight queries at a time
 each, and the top level `gjk_top` dispatches queries, broadcasts hull loads,
 merges results and holds the register-ring endpoint. The target is ASAP7 at
-800 MHz.
+800 MHz. The block is delivered in two outlines from one netlist: the base,
+and a narrow revision that gives the east neighbour a strip of 5% of the
+width.
 
-![Placed top level, run 07](doc/images/gjk_top_placed.png)
+![Routed base top level, run 20](doc/images/gjk_top.png)
 
-The picture is the placed top of run 07 (west column, spine and the two rows
-of clusters), written by `make picture` from its DEF.
+The picture is the routed base top of run 20 (west column, spine and the
+two rows of clusters under the supply mesh), drawn by `make picture` from its
+final layout.
 
 ## Status
 
-The cluster is **signed off**: its whole `signoff` run gave SIGNOFF PASS
-(run 09). The top is **not signed off**: its last whole run (run 11) failed
-three checks, which stand in `signoff/pending` with their causes, and the
-fixes for two of them are in the flow but have not been through a whole run
-yet. The RTL is frozen at commit `a9403c5`. Figures come from the runs in
-`runs/`, on the flow of commit `61520aa` plus the changes named in run 11's
-record, at SS (0.63 V, 100 C) for setup and SS and FF for hold, with
-extracted parasitics, 5% OCV and the specification's uncertainty.
+Both revisions are **signed off**. One `make signoff` of commit `08d9ab3`,
+in the build folder that the previous run of the same command had left,
+gave SIGNOFF PASS at all four levels: base cluster (run 19), base top (run
+20), narrow cluster (run 21) and narrow top (run 22), in that order, with
+every own check of both revisions and the pin comparison passing. Make
+redid only the stages whose inputs had changed, so every layout it judged is
+the one the commit builds. The narrow revision is laid out from the base
+revision's synthesized netlists, and its sign-off shows no change of ports
+or logic against the base placement. `signoff/pending` is empty. The four
+release runs (`signoff run --release`) have not been made yet, so no release
+is tagged. The run record `runs/13_closing_signoff.rst` has the worst paths,
+the clock arrivals and the own checks.
 
-| target | specification | measured | run |
+The RTL is frozen at commit `a9403c5`. Figures come from the whole
+`make signoff` of commit `08d9ab3` (runs 19 to 22 in `runs/`), at SS (0.63 V,
+100 C) for setup and at SS and FF for hold, with extracted parasitics, 5% OCV
+and the specification's uncertainty.
+
+| target | specification | base | narrow |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | cluster +56.9 ps, top +266.4 ps, flat +45.7 ps | 09, 11, check-own |
-| hold at SS and FF | met | cluster +7.9 ps, top +8.5 ps, flat +8.2 ps | 09, 11, check-own |
-| clock insertion and skew, all flops | 595 ps, 100 ps | 461.4 ps, 49.8 ps | check-own on run 11 |
-| cluster tree (design target) | 230 ps, 40 ps skew | about 194 ps, 22.6 ps | check-own on run 11 |
-| static IR drop | 0.5% cluster, 2.5% top | 0.299% cluster, pass at the top | 09, 11 |
-| throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | bench `test=workload` |
-| Johnson sequencer | 20 cycles per step | 13.52 cycles per step | bench `test=workload` |
-| cluster cells | 26,000 planned | 29,309 at synthesis, 31,251 placed, 35,284 final | 01, 04, 09 |
-| top cells (own) | 14,000 planned | 12,859 at synthesis, 15,426 placed | 07 |
-| cluster utilization | 50% at RTL freeze | 49.9% (91.584 x 187.92 um) | 04 |
-| plain channels | at most 12 um | 11.664 um, empty | check-own |
-| SLVT share | at most 25% | 0% at both levels | check-own |
-| bench | every run passes | 12 of 12 | 09, 11 |
-| coverage | 90% of lines and branches | top 100% and 99.8%, cluster 100% and 100% | 09, 11 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 09, 11 |
-| top DRC, port buffers, levels | pass | fail, see `signoff/pending` | 11 |
+| core clock, setup at SS (cluster, top, flat) | 1.25 ns | +47.0, +225.5, flat +38.8 ps | +48.1, +169.1, flat +37.5 ps |
+| hold at SS and FF, both modes (cluster, top, flat) | met | +8.0, +9.1, flat +8.3 ps (FF) | +8.0, +3.7, flat +8.3 ps (FF) |
+| clock insertion and skew over every flop | 595 ps, 100 ps | 490.1 ps, 65.8 ps over 58,627 flops | 507.7 ps, 54.1 ps |
+| static drop per rail (cluster, top, sum) | 0.5%, 2.5%, 3% | worst 0.296%, 1.189%, 1.439% (VSS) | worst 0.242%, 1.037%, 1.279% (VSS) |
+| die area | outline goals | 17,210 um2 cluster, 183,562 um2 top | 16,155 um2 cluster, 174,331 um2 top |
+| cluster utilization | 50% at freeze, 56% narrow | 49.8% | 53.1% |
+| plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty |
+| SLVT share | at most 25% | 0% at both levels | 0% at both levels |
+| pins against the base | west, south, clock identical; east in order | reference | pass (145 west, 112 south, 9 east, clock) |
+| same netlist | frozen | the base synthesis | 0 changes of ports and logic against the base placement |
+| throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | the same netlist |
+| Johnson sequencer | 20 cycles per step | 13.52 cycles per step | the same netlist |
+| cluster cells | 26,000 planned | 29,287 at synthesis, 35,669 final | 35,928 final |
+| top cells (own) | 14,000 planned | 12,859 at synthesis, 18,435 final | 17,944 final |
+| bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same |
+| scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same |
+| CI time | about 20 min | 751 s at the last landing, 959 s in a clean clone beside a sign-off run | |
 
 The SRAM views are typical only, so timing through the SRAMs, power and IR
 drop are estimates. The kit has no antenna rules and no LVS deck: LVS traces
@@ -50,23 +63,26 @@ the GDS's metal and vias to every pin without extracting devices, and DRC
 runs the flow's deck on a sample of windows. The two surviving mutants
 change only which waiting thread one cluster's Johnson unit serves next (the
 interface leaves that order free) and a held register value that no
-instruction reads after its first cycle. The scan shift simulation through every
-chain of both levels (2 cluster chains, 18 top chains) and the four-state
-reset simulation of the top passed in `make check-own` on run 11's layout.
+instruction reads after its first cycle. Neither has a better test yet. The
+top's clock trunk misses its design targets, which are not limits: 39.3 ps of
+spread to the cluster clock pins in the base and 31.5 ps in the narrow
+revision against 25 ps. The narrow top's worst hold, +3.7 ps at FF into a
+cluster input, is the thinnest margin of the design.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review table, integration notes |
+| `doc/` | specification, interface, design review table, integration notes, own checks |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, unit benches, SRAM and clock-gate models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level |
-| `designs/`, `signoff/` | design files and sign-off configurations, with the locked limits |
-| `scripts/` | floorplan and scan check, netlist writer, source lists |
-| `runs/` | the run table and the records of runs that decided something |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions |
+| `designs/`, `signoff/` | design files and sign-off configurations of both revisions, with the locked limits |
+| `scripts/` | floorplan, scan, timing, channel, Vt and pin checks, netlist writer, hand-off summaries |
+| `tests/` | bad inputs of the own checks, scan and reset benches |
+| `runs/` | the run table, the records of runs that decided something, the hand-off summaries |
 | `tools/` | tool commands, synthesis script, equivalence job and tool versions |
 
 ## Tools
@@ -75,19 +91,21 @@ The project needs the installed `signoff` command, which is its sign-off;
 only its SIGNOFF PASS counts. Synthesis, place and route, simulation and
 equivalence use the team's tools. Everything that names them stands in
 `tools/`, whose notes (*Tools*) give their versions and the step each one
-runs. Verilator, OpenROAD, KLayout and the
-ASAP7 platform of OpenROAD-flow-scripts are also used where they are
-installed.
+runs. Verilator, OpenROAD, OpenSTA, Yosys, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts are also used where they are installed.
 
 ## Building and testing
 
     bash .ci/run                        # the test command: make ci
-    make synth LEVEL=gjk_cluster        # and floorplan, place, cts, route, final
-    make place LEVEL=gjk_top            # needs the cluster's views
+    make synth LEVEL=gjk_cluster        # and floorplan, place, cts, route, eco, final
+    make final LEVEL=gjk_top            # builds the cluster's views first
+    make final LEVEL=gjk_top REVISION=narrow
     make sim TEST=workload              # one bench run in the simulator
-    make signoff                        # both levels to GDS, sign-off, own checks
+    make signoff                        # both revisions to GDS, sign-off, own checks, pin comparison
+    make handoff REVISION=base          # hand-off views of a revision, after make signoff
 
-`make ci` runs sign-off's lock, design, bench and mutant checks, the cluster
-flow through placement with the floorplan check (also shown failing on a
-bad input), early sign-off on both levels and the equivalence proof of the
-placed cluster. Results go to `build/`.
+`make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
+the cluster flow through placement with the floorplan check (also shown
+failing on a bad input), early sign-off on both levels and the equivalence
+proof of the placed cluster. Each step prints its wall time. Results go to
+`build/`, which may be a link to a scratch folder.
