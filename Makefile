@@ -8,7 +8,9 @@ SHELL := /bin/bash
 
 LEVEL ?= gjk_cluster
 MODE ?= func
-THREADS ?= 4
+# Threads of each layout stage: the flow repeats its layouts exactly at a fixed count, and the
+# recorded sign-off runs were made at 8.
+THREADS ?= 8
 TEST ?=
 SIM_ARGS ?=
 MODE_SDC := constraints/$(LEVEL).$(MODE).sdc
