@@ -99,7 +99,8 @@ mean arrival that the budgets count from    424.5 ps             439.9 ps
 =========================================== ==================== ====================
 
 The figures come from the project's flat clock check on the final layouts of
-runs 19 and 20 (base) and runs 21 and 22 (narrow). The mean arrival is the one
+the release 1.0 runs 23 and 24 (base) and 25 and 26 (narrow), which equal
+those of runs 19 to 22 byte for byte. The mean arrival is the one
 that the constraints count the port budgets from, as the hand-off SDC lists it.
 
 ``rst_n`` and ``ring_rst_n`` are active low and can be asserted
@@ -205,7 +206,7 @@ top            VSS   1.189%            1.037%            2.5%
 sum            worst 1.439% (VSS)      1.279% (VSS)      3%
 ============== ===== ================= ================= ================
 
-The figures are those of runs 19 to 22. The cluster's drop is taken with its
+The figures are those of the release runs 23 to 26 (equal to runs 19 to 22). The cluster's drop is taken with its
 own M6 supply pins as ideal sources, and the top's with the clusters' power
 inside it, so the sum bounds the drop at a cluster's cells. Each 256x64 SRAM counts 2.0 mW and each 128x64 SRAM
 1.0 mW, as the specification gives.
@@ -253,5 +254,8 @@ Open items
   to the eight cluster clock pins is 39.3 ps in the base and 31.5 ps in the
   narrow revision against 25 ps, and the narrow trunk reaches 312.8 ps
   against 300 ps. Insertion and skew over all flops stay within the limits.
-* The four ``signoff run --release`` runs of the release have not been made
-  yet, so no release is tagged.
+* Three mutants survive the benches, within the sign-off bars: one in the
+  cluster's thread scheduler and two in the top runs (the Johnson unit's
+  round-robin pointer at reset and a held head coordinate). They are argued
+  equivalent from the RTL, not proved, and no test catches them yet
+  (*Runs 23 to 26: release 1.0*, section *Surviving mutants*).

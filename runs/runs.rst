@@ -33,13 +33,18 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 20   gjk_top      sign-off PASS  0 (+225)  0        +9.1     0        0     3,205    13_closing_signoff
 21   narrow clu.  sign-off PASS  0 (+48)   0        +8.0     0        0     5,579    13_closing_signoff
 22   narrow top   sign-off PASS  0 (+169)  0        +3.7     0        0     3,140    13_closing_signoff
+23   gjk_cluster  release PASS   0 (+47)   0        +8.0     0        0     5,551    14_release
+24   gjk_top      release PASS   0 (+225)  0        +9.1     0        0     3,205    14_release
+25   narrow clu.  release PASS   0 (+48)   0        +8.0     0        0     5,579    14_release
+26   narrow top   release PASS   0 (+169)  0        +3.7     0        0     3,140    14_release
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
 Run 12 is one level pair, as are runs 13 to 16 (one ``make signoff`` on commit
-``258ef99``) and 19 to 22 (one ``make signoff`` on commit ``08d9ab3``). Run 16
-failed the port-buffer check, run 17 was stopped on a hold miss, and run 18
-failed only ``levels``. The hand-off summaries of runs 19 to 22 are in
-``summary/``.
+``258ef99``), 19 to 22 (one ``make signoff`` on commit ``08d9ab3``) and 23 to
+26 (one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
+``e9fb6ef``, release 1.0, with byte-identical layouts). Run 16 failed the
+port-buffer check, run 17 was stopped on a hold miss, and run 18 failed only
+``levels``. The hand-off summaries in ``summary/`` come from runs 23 to 26.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

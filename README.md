@@ -15,29 +15,32 @@ width.
 
 The picture is the routed base top of run 20 (west column, spine and the
 two rows of clusters under the supply mesh), drawn by `make picture` from its
-final layout.
+final layout, which release run 24 rebuilt byte for byte.
 
 ## Status
 
-Both revisions are **signed off**. One `make signoff` of commit `08d9ab3`,
-in the build folder that the previous run of the same command had left,
-gave SIGNOFF PASS at all four levels: base cluster (run 19), base top (run
-20), narrow cluster (run 21) and narrow top (run 22), in that order, with
-every own check of both revisions and the pin comparison passing. Make
-redid only the stages whose inputs had changed, so every layout it judged is
-the one the commit builds. The narrow revision is laid out from the base
-revision's synthesized netlists, and its sign-off shows no change of ports
-or logic against the base placement. `signoff/pending` is empty. The four
-release runs (`signoff run --release`) have not been made yet, so no release
-is tagged. The run record `runs/13_closing_signoff.rst` has the worst paths,
-the clock arrivals and the own checks.
+Both revisions are **signed off** and **released**. Release 1.0 is commit
+`e9fb6ef`, tagged `v1.0`: one `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of it, from an empty build folder, gave SIGNOFF PASS with the
+release bars at all four levels, base cluster (run 23), base top (run 24),
+narrow cluster (run 25) and narrow top (run 26), in that order, and every own
+check of both revisions and the pin comparison passed (exit 0, 1 h 32 min).
+Its layouts are byte-identical to those of the recorded runs 19 to 22
+(commit `08d9ab3`), whose figures each release run's record check compared.
+The narrow revision is laid out from the base revision's synthesized
+netlists, and its sign-off shows no change of ports or logic against the base
+placement. `signoff/pending` is empty, so no level is left unsigned. The run
+records in `runs/`, *Runs 23 to 26: release 1.0* and *Runs 13 to 22: closing
+sign-off of both revisions* (worst paths, clock arrivals, own checks), give
+the details.
 
-The RTL is frozen at commit `a9403c5`. Figures come from the whole
-`make signoff` of commit `08d9ab3` (runs 19 to 22 in `runs/`), at SS (0.63 V,
-100 C) for setup and at SS and FF for hold, with extracted parasitics, 5% OCV
-and the specification's uncertainty.
+The RTL is frozen at commit `a9403c5`. Figures come from the release runs 23
+to 26 of commit `e9fb6ef` (equal to runs 19 to 22), at SS (0.63 V, 100 C) for
+setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
+specification's uncertainty. Flat timing, insertion, skew, channels, Vt share
+and scan come from the own checks of the same command.
 
-| target | specification | base | narrow |
+| target | specification | base (runs 23, 24) | narrow (runs 25, 26) |
 |---|---|---|---|
 | core clock, setup at SS (cluster, top, flat) | 1.25 ns | +47.0, +225.5, flat +38.8 ps | +48.1, +169.1, flat +37.5 ps |
 | hold at SS and FF, both modes (cluster, top, flat) | met | +8.0, +9.1, flat +8.3 ps (FF) | +8.0, +3.7, flat +8.3 ps (FF) |
@@ -60,10 +63,14 @@ and the specification's uncertainty.
 The SRAM views are typical only, so timing through the SRAMs, power and IR
 drop are estimates. The kit has no antenna rules and no LVS deck: LVS traces
 the GDS's metal and vias to every pin without extracting devices, and DRC
-runs the flow's deck on a sample of windows. The two surviving mutants
-change only which waiting thread one cluster's Johnson unit serves next (the
-interface leaves that order free) and a held register value that no
-instruction reads after its first cycle. Neither has a better test yet. The
+runs the flow's deck on a sample of windows. Three mutants survive, within
+the bars: in the cluster runs, a thread's scan-A flag set instead of cleared
+at intake (with one lane, A's own result sets it before B's ends); in the top
+runs, the Johnson unit's round-robin pointer leaving reset at thread 1 (it
+only moves one result by some cycles, and the interface leaves order and
+latency free) and a held head coordinate bit that toggles after the one read
+of it. They are argued equivalent from the RTL in *Runs 23 to 26: release
+1.0*, section *Surviving mutants*, not proved, and no test catches them yet. The
 top's clock trunk misses its design targets, which are not limits: 39.3 ps of
 spread to the cluster clock pins in the base and 31.5 ps in the narrow
 revision against 25 ps. The narrow top's worst hold, +3.7 ps at FF into a
@@ -102,6 +109,7 @@ OpenROAD-flow-scripts are also used where they are installed.
     make final LEVEL=gjk_top REVISION=narrow
     make sim TEST=workload              # one bench run in the simulator
     make signoff                        # both revisions to GDS, sign-off, own checks, pin comparison
+    make signoff SIGNOFF_ARGS=--release # the same with sign-off's release bars (release 1.0)
     make handoff REVISION=base          # hand-off views of a revision, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
