@@ -58,7 +58,7 @@ and scan come from the own checks of the same command.
 | top cells (own) | 14,000 planned | 12,859 at synthesis, 18,435 final | 17,944 final |
 | bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same |
 | scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same |
-| CI time | about 20 min | 751 s at the last landing, 959 s in a clean clone beside a sign-off run | |
+| CI time | about 20 min | 679 s in a clean clone of `15e2352` with an empty HOME (731 s at the previous landing) | |
 
 The SRAM views are typical only, so timing through the SRAMs, power and IR
 drop are estimates. The kit has no antenna rules and no LVS deck: LVS traces
