@@ -358,13 +358,13 @@ CHECK_CLUSTER_NETLIST := $(CHECKS_DIR)/gjk_cluster/$(CHECK_CLUSTER_STAGE).v
 CHECK_NETLISTS := $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
 
 .PHONY: check-own check-own-bad check-flat-timing check-clock-insertion check-channels check-vt check-scan \
-  check-reset-x check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
-  check-reset-x-bad
+  check-reset-x check-spares check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad \
+  check-scan-bad check-reset-x-bad check-spares-bad
 
-check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x
+check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x check-spares
 
 check-own-bad: check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
-  check-reset-x-bad check-pins-bad
+  check-reset-x-bad check-spares-bad check-pins-bad
 
 # pins of the narrow top against the base
 # The bad inputs are written from the narrow DEF, one with a west pin a track off and one with two
@@ -477,6 +477,28 @@ check-channels-bad:
 	  DEF=$(CHECKS_DIR)/bad/wide_channel.def $(OPENROAD_RUN) scripts/check_channels.tcl \
 	  > $(CHECK_LOGS)/check_channels.bad.log 2>&1 || status=$$?; \
 	  grep 'check_channels: FAIL' $(CHECK_LOGS)/check_channels.bad.log; test $$status -eq 1
+
+# spare groups of each level
+SPARE_LEVELS := gjk_cluster gjk_top
+spare_def = $(if $(filter gjk_top,$(1)),$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def,$(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def)
+
+check-spares:
+	@mkdir -p $(CHECK_LOGS)
+	for level in $(SPARE_LEVELS); do \
+	  def=$$(if [ $$level = gjk_top ]; then echo $(call spare_def,gjk_top); else echo $(call spare_def,gjk_cluster); fi); \
+	  LEVEL=$$level BUILD_DIR=$(CHECKS_DIR)/$$level CLUSTER_DIR=$(CHECK_CLUSTER_DIR) THREADS=1 DEF=$$def \
+	    $(OPENROAD_RUN) scripts/check_spares.tcl > $(CHECK_LOGS)/check_spares.$$level.log 2>&1 \
+	    || { grep 'check_spares:' $(CHECK_LOGS)/check_spares.$$level.log; exit 1; }; \
+	  grep 'check_spares:' $(CHECK_LOGS)/check_spares.$$level.log; \
+	done
+
+check-spares-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
+	tclsh tests/cases/move_spare_group.tcl $(call spare_def,gjk_cluster) $(CHECKS_DIR)/bad/move_spare_group.def
+	status=0; LEVEL=gjk_cluster BUILD_DIR=$(CHECKS_DIR)/gjk_cluster THREADS=1 DEF=$(CHECKS_DIR)/bad/move_spare_group.def \
+	  $(OPENROAD_RUN) scripts/check_spares.tcl > $(CHECK_LOGS)/check_spares.bad.log 2>&1 || status=$$?; \
+	  grep 'check_spares: FAIL' $(CHECK_LOGS)/check_spares.bad.log; test $$status -eq 1
+	rm -f $(CHECKS_DIR)/bad/move_spare_group.def
 
 # SLVT share of each level
 check-vt:

@@ -31,9 +31,9 @@ top         ``gjk_top``      1      14,000    15,426 own       none
 
 The whole design is 265,434 placed cells and 40 SRAMs, against the 222,000
 planned. A cell count means the placed standard cells of one level, without
-taps, fill or decap. The placed counts are those of runs 04 and 07 (see the
-run records), after scan swap, repair and detailed placement and before the
-clock tree.
+spare cells, taps, fill or decap. The placed counts are those of runs 04 and
+07 (see the run records), after scan swap, repair and detailed placement and
+before the clock tree.
 
 The one sizing parameter is ``LANES``, the number of support lanes per
 cluster (1 to 3). It lives in the package ``gjk_pkg``, so the top
@@ -523,9 +523,10 @@ tested by the testbench's ``crossing`` and ``reset_ring`` runs.
 Floorplan
 ---------
 
-Utilization is the area of the standard cells (taps included, fill and
-decap excluded) plus the macros, over the core area. It is measured on the
-placed netlist after scan insertion and before timing repair.
+Utilization is the area of the standard cells (taps and spare cells
+included, fill and decap excluded) plus the macros, over the core area. It
+is measured on the placed netlist after scan insertion and before timing
+repair.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -591,6 +592,59 @@ Clusters use M1 to M6. Top signals cross over them only on M7, which is
 vertical, so horizontal top traffic stays in the spine and the west column.
 The pins are placed by edge as given in *Tetbury-GJK integration notes*,
 section *Pins*.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made
+in metal only. One group holds what a small functional change needs:
+
+========================== ===== ==============================================
+cell                       count use
+========================== ===== ==============================================
+``INVx2``, ``BUFx2``       2, 2  inversion, buffering and delay
+``NAND2x1``, ``NOR2x1``    2, 2  any two-input function with the inverters
+``XOR2x1``, ``XNOR2x1``    1, 1  parity and compare
+``AOI22x1``, ``OAI22x1``   1, 1  a 2:1 multiplexer or an and-or term
+``SDFHx1``                 2     a register bit, scan capable
+``TIELOx1``                2     tie-low for every spare input
+========================== ===== ==============================================
+
+A group is 16 cells, 7.67 um of row or 2.07 um2. Its inputs are tied low, its
+outputs are left open, and every cell name starts with ``spare_`` and the
+group's number. The groups stand on a grid of equal cells over each level's
+placeable area, with the same count in both revisions:
+
+=========== ========================== ========= =========================
+level       area                       groups    pitch, base (narrow), um
+=========== ========================== ========= =========================
+cluster     core                       4 x 8     22.5 (21.1) x 22.9
+top         west column                2 x 18    22.7 x 22.8
+top         spine, east of the column  17 x 2    23.6 (22.3) x 17.6
+=========== ========================== ========= =========================
+
+That is 32 groups (512 cells, 66 um2 or 0.4% of the core) in each cluster
+and 70 groups (1,120 cells, 145 um2) at the top, so every standard cell lies
+within 20 um of a group's centre.
+The west column's groups also serve ``gjk_regs``, ``gjk_dispatch`` and
+``gjk_result_merge``.
+
+The groups are created right after global placement and the scan stitch,
+and the detailed placer legalizes them with the rest. Gates and tie cells
+are ``dont_touch``, so no repair or ECO step sizes or removes them. The
+flops are clocked from ``clk`` and left free, because the tree builder has
+to treat them as ordinary sinks. They join no scan chain: both revisions
+share the chains of the base placement, while the spare flops stand at
+positions of their own in each, and a spare flop has no function to test
+until a change puts it to use. That change wires its scan input and enable
+as well. Spare cells count toward utilization, because they take sites, but
+never toward a planned or synthesized cell count.
+
+Every free site of both levels is filled with decap after the repair at
+global route and before detailed routing, so the router sees the cells.
+Filler takes only the gaps under the smallest decap (four sites). An ECO
+takes decap and filler out before it repairs and fills the rows again the
+same way.
 
 Clock tree
 ----------

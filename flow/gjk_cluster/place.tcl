@@ -43,6 +43,13 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
 if {$scan_order_in eq ""} {
   scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt $build_dir/scan_order.txt
 }
+
+# Spare cells
+# Four columns by eight rows of groups over the core, the same count in both revisions, so that
+# every cell lies within about 12 um of a group's centre. They come after the chains, which they
+# do not join.
+source $flow_dir/common/spares.tcl
+place_spare_groups [list $cluster_core] {{4 8}} clk
 global_connect
 
 # Port buffers
@@ -77,6 +84,8 @@ if {[worst_slack -max] < 0} {
 # Detailed placement
 detailed_placement
 check_placement -verbose
+lassign [spare_coverage] groups cells farthest
+puts [format "place: %d spare groups, farthest of %d cells %.1f um from a group" $groups $cells $farthest]
 estimate_parasitics -placement
 report_stage $build_dir 2_place
 

@@ -43,6 +43,11 @@ if {$antenna_violations > 0} {
   repair_antennas -jumper_only
 }
 
+# Decap and filler
+source $flow_dir/common/fill.tcl
+place_decap
+check_placement -verbose
+
 # Detailed route
 # Signals stay on M2 to M6, with pins on M5 and supply on M6.
 set drc_report $build_dir/reports/4_route_drc.rpt
@@ -51,11 +56,6 @@ set file [open $drc_report]
 set violations [regexp -all {violation type:} [read $file]]
 close $file
 puts "route: $violations detailed route violations"
-
-# Fill
-# Filler cells only: decap placed after routing can break spacing to the wires above it.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
 check_placement -verbose
 
 # Database before extraction

@@ -44,6 +44,16 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
 if {$scan_order_in eq ""} {
   scan_stitch $scan_chains 5.4 $build_dir/reports/2_place_scan.rpt $build_dir/scan_order.txt
 }
+
+# Spare cells
+# Two columns by eighteen rows of groups in the west column and seventeen by two in the spine east
+# of it, the same count in both revisions, so that every cell lies within about 15 um of a group's
+# centre. They come after the chains, which they do not join.
+source $flow_dir/common/spares.tcl
+set spare_regions [list \
+  [list 0 0 $west_column_width [lindex $top_die 3]] \
+  [list $west_column_width $spine_bottom [lindex $top_die 2] $spine_top]]
+place_spare_groups $spare_regions {{2 18} {17 2}} clk
 global_connect
 
 # Port buffers
@@ -117,6 +127,8 @@ foreach port [get_ports -filter "direction == input"] {
 # Detailed placement
 detailed_placement
 check_placement -verbose
+lassign [spare_coverage] groups cells farthest
+puts [format "place: %d spare groups, farthest of %d cells %.1f um from a group" $groups $cells $farthest]
 estimate_parasitics -placement
 report_stage $build_dir 2_place
 
