@@ -10,13 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Slack on the routed wires
-# Hold gets the same 6 ps over the target as at global route, for flat timing across both levels.
-# At the top the cluster stands in by its timing views. Extraction drops the router's patches, so a
-# routed database that needs no repair is copied as it is, and after a repair the detailed route
-# below checks and mends every net again.
+# Hold is repaired to eco_hold_margin over the target, which the level sets. At the top the cluster
+# stands in by its timing views. A routed database that needs no repair is copied as it is.
 set setup_margin 0
-set hold_margin 6
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set hold_margin $eco_hold_margin
+read_spef [extract_open 4_route]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -55,7 +53,7 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Fill comes out first, so that new and resized cells find room.
+# Fill and decap come out first, so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
@@ -111,17 +109,45 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched_cells] cells new, resized or moved, wires of $rerouted nets removed"
 global_route -end_incremental
 
-# Detailed route of the touched nets
-set drc_report $build_dir/reports/4_eco_drc.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -output_drc $drc_report -verbose 1
-set file [open $drc_report]
-set violations [regexp -all {violation type:} [read $file]]
-close $file
-puts "eco: $violations detailed route violations"
+# Decap and filler
+# Fill came out with the repair and goes back the same way as in the route stage, so rows that the
+# repair did not touch get the same cells as before.
+source $flow_dir/common/fill.tcl
+place_decap
 
-# Fill
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
+# Detailed route of the touched nets
+# In a crowded spine the router can leave a few violations after the repair. The signal nets named
+# in them then lose their wires and are routed again, up to three more times.
+set drc_report $build_dir/reports/4_eco_drc.rpt
+for {set round 0} {$round < 4} {incr round} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -output_drc $drc_report -verbose 1
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all {violation type:} $text]
+  puts "eco: $violations detailed route violations"
+  if {$violations == 0 || $round == 3} {
+    break
+  }
+  set nets {}
+  foreach {whole sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch $nets $name] < 0} {
+        lappend nets $name
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "eco: round [expr {$round + 1}], wires of [llength $nets] nets in violations routed again"
+}
 check_placement -verbose
 
 # Database before extraction
@@ -129,6 +155,6 @@ write_db $build_dir/4_eco.odb
 write_def $build_dir/4_eco.def
 
 # Slack after the repair
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef [extract_open 4_eco]
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 report_stage $build_dir 4_eco

@@ -20,6 +20,19 @@ proc plan_utilization {} {
   return [expr {100.0 * $area / $core_area}]
 }
 
+# Parasitics of a routed stage from the open extractor, as sign-off extracts them
+# That extractor reads a wire of a non-default width at the rules' single width, so the top's wide
+# clock trunk gets about four times the resistance that the flow's own extraction gives it. With
+# the flow's own, sign-off read hold at the worst cluster inputs 7 to 10 ps below the ECO session.
+# The extraction runs in a session of its own on the stage's DEF and writes build_dir/STAGE.spef.
+proc extract_open {stage} {
+  set ::env(LEVEL) $::level
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -no_splash -threads $::threads -exit $::flow_dir/common/extract.tcl \
+    >@ stdout 2>@ stderr
+  return $::build_dir/$stage.spef
+}
+
 # Timing and area reports of a stage
 proc report_stage {build_dir stage} {
   set prefix $build_dir/reports/${stage}

@@ -58,11 +58,11 @@ exec klayout -zz -r $flow_dir/common/gds_merge.py -rd def_file=$build_dir/5_fina
   -rd layouts=$gds_layouts -rd empty=fakeram.* >@ stdout 2>@ stderr
 
 # Parasitics
-# One file a corner. The kit's extraction rules hold a single model, so the files agree today.
-source $platform/setRC.tcl
+# One file a corner, from the open extractor as in sign-off. The kit's extraction rules hold a
+# single model, so the files agree today.
+set spef [extract_open 5_final]
 foreach corner {SS TT FF} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/5_final.$corner.spef
+  file copy -force $spef $build_dir/5_final.$corner.spef
 }
 
 # Timing by mode and corner

@@ -68,10 +68,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Parasitics
-# One file a corner. The kit's extraction rules hold a single model, so the files agree today.
+# One file a corner, from the open extractor as in sign-off. The kit's extraction rules hold a
+# single model, so the files agree today.
+set spef [extract_open 5_final]
 foreach corner {SS TT FF} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/5_final.$corner.spef
+  file copy -force $spef $build_dir/5_final.$corner.spef
 }
 
 # Timing by mode and corner
