@@ -638,7 +638,10 @@ share the chains of the base placement, while the spare flops stand at
 positions of their own in each, and a spare flop has no function to test
 until a change puts it to use. That change wires its scan input and enable
 as well. Spare cells count toward utilization, because they take sites, but
-never toward a planned or synthesized cell count.
+never toward a planned or synthesized cell count. The utilization figure is
+measured on the floorplan, before the spares exist, and they add 0.4 points
+(66 um2) to it: 50.2% in the base cluster and 53.5% in the narrow one, within
+the 56% limit.
 
 Every free site of both levels is filled with decap after the repair at
 global route and before detailed routing, so the router sees the cells.

@@ -495,7 +495,11 @@ if {[catch {
       fail "chains of $clock differ in length: $counts"
     }
   }
+  # Spare flops join no chain, as the specification gives.
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[scan_is_flop $inst] && ![dict exists $chained [$inst getName]]} {
       fail "scan flop [$inst getName] is on no chain"
       break
