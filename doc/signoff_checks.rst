@@ -28,6 +28,11 @@ scan shift       ``check-scan``                 a chain of either level that doe
                                                 pattern after its length with its polarity
 reset            ``check-reset-x``              an unknown ``query_ready``, ``result_valid`` or
                                                 ``ring_out_valid`` once a reset has acted
+spare cells      ``check-spares``               a level whose spare groups differ in count (32 per
+                                                cluster, 70 at the top) or in contents, a spare
+                                                input not tied low, a spare output that drives a
+                                                net, a spare flop with no clock, or a standard cell
+                                                more than 20 um from the nearest group's centre
 pin comparison   ``check-pins``                 a west or south pin or ``clk`` of the narrow top that
                                                 differs from the base in layer, shape or place, an
                                                 east pin off the narrow east edge or out of the
@@ -40,8 +45,10 @@ a bad input that tests/cases writes, where it must fail. The bad inputs are a
 clock of 400 ps, a flop clocked through twelve more buffers, clusters moved
 apart with a cell in a channel, a third of the cells swapped to SLVT, a scan
 flop whose enable is tied low, a result merger without the reset of
-``result_valid``, and two narrow top layouts, one with a west pin moved by
-one track and one with two east pins swapped.
+``result_valid``, a cluster layout with spare groups 10 to 19 moved onto
+group 0, and two narrow top layouts, one with a west pin moved by one track
+and one with two east pins swapped. Spare cells pass no scan chain, so the
+chain tracing and the floorplan check leave them out.
 
 Each check runs on one revision, chosen with ``REVISION`` (``base`` by
 default, or ``narrow``, whose results go to ``build/narrow/checks``). The pin
@@ -74,7 +81,7 @@ Insertion and skew come from the late arrival of the rising edge at the
 clock pin of every flop on ``clk``, with the constraints' 5% derate. SRAMs
 and clock gates are left out. The check also reports the plan's shares of
 the limits, which are design targets and fail nothing: the top trunk at most
-300 ps to every cluster clock pin with at most 25 ps spread, and each
+340 ps to every cluster clock pin with at most 40 ps spread, and each
 cluster's own tree at most 230 ps with at most 40 ps skew. A cluster's clock
 pin is timed at the first cell that its clock net meets inside the cluster.
 

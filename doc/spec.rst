@@ -667,14 +667,25 @@ extracted parasitics:
 ========================================== ============= =================
 part                                       insertion     skew
 ========================================== ============= =================
-top trunk, corner pin to each cluster pin  <= 300 ps     <= 25 ps spread
+top trunk, corner pin to each cluster pin  <= 340 ps     <= 40 ps spread
 cluster, clock pin to each flop            <= 230 ps     <= 40 ps
-both levels                                <= 530 ps     <= 65 ps
+margin                                     25 ps         20 ps
 limit                                      595 ps        100 ps
 ========================================== ============= =================
 
-That leaves 65 ps of insertion margin, and 35 ps of skew margin for the
-top's own flops on the trunk.
+The cluster's share comes first, because its tree is built once and placed
+eight times. The trunk takes what is left after a margin for the top's own
+flops, which hang on the trunk inside the window of the cluster flops. The
+trunk spread adds to the cluster's own skew between flops of different
+clusters, so the two skew shares and the margin add up to the limit.
+
+The first plan gave the trunk 300 ps and a 25 ps spread. Those were read
+with the flow's own extraction, which counts the trunk's wide wires at their
+width. Sign-off's extractor reads every wire at the rules' single width, so
+the wide trunk gets about four times the resistance, and the trunk comes
+out 20 to 30 ps later and its spread a few ps wider. A wider trunk buys
+nothing in that reading, so the shares are taken from the limits as above,
+with the flow now reading its parasitics from the same extractor.
 
 Power grid and IR drop
 ----------------------

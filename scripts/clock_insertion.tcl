@@ -12,8 +12,8 @@ source [file dirname [info script]]/flat_design.tcl
 # with their figures: the top trunk to every cluster clock pin, and each cluster's own tree.
 set insertion_limit 595.0
 set skew_limit 100.0
-set trunk_target 300.0
-set trunk_spread_target 25.0
+set trunk_target 340.0
+set trunk_spread_target 40.0
 set cluster_target 230.0
 set cluster_skew_target 40.0
 

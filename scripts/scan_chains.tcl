@@ -30,6 +30,12 @@ proc read_module {text} {
     foreach {whole pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
       dict set pins $pin [string trim $net]
     }
+
+    # A cell with its output open, such as a spare, passes no chain.
+    set output_pin [expr {[string match SDFH* $cell] ? "QN" : "Y"}]
+    if {$cell ne "gjk_cluster" && (![dict exists $pins $output_pin] || [dict get $pins $output_pin] eq "")} {
+      continue
+    }
     if {[string match SDFH* $cell]} {
       dict lappend loads [dict get $pins SI] [list flop $name [dict get $pins QN] 1]
     } elseif {[string match INV* $cell]} {

@@ -28,7 +28,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   }
   close $file
   report_clock_latency > ${prefix}_clock.rpt
-  report_clock_sinks ${prefix}_clock.rpt 300 25 macro
+  report_clock_sinks ${prefix}_clock.rpt 340 40 macro
   report_clock_sinks ${prefix}_clock.rpt - - flop
   exit
 }
