@@ -1,6 +1,7 @@
 # Tetbury-GJK build: synthesis, layout stages, checks and simulation (tool commands in tools/tools.mk)
 
 include tools/tools.mk
+include tests/mutants/mutants.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -213,6 +214,7 @@ ci:
 	  $(call ci_took,cluster bench and coverage)
 	$(CI_START); signoff run signoff/gjk_top.toml --only lock,design,bench,coverage,mutants; \
 	  $(call ci_took,top bench coverage and mutants)
+	$(CI_START); $(MAKE) unit unit-mutants; $(call ci_took,unit benches and surviving mutants)
 	$(CI_START); $(MAKE) ci-cluster; $(call ci_took,cluster placement and its checks)
 	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
 	$(CI_START); signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v; \

@@ -82,7 +82,10 @@ hull, one thread, one direction) and gives jobs to free lanes, round-robin
 over the threads, so two lanes can scan both hulls of one thread at once. A
 lane can take its next job while the previous one drains. When both scans
 of a thread are done, the scheduler forms the Minkowski support point and
-queues a step for the Johnson unit.
+queues a step for the Johnson unit. Steps waiting together go to the Johnson
+unit round-robin over the threads: the pick is the first waiting thread at
+or above a pointer, which starts at thread 0 after reset and moves to the
+thread after each one picked.
 
 The support path is seven stages from lane request to updated maximum when
 there is no contention:

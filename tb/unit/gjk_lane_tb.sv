@@ -408,9 +408,9 @@ module gjk_lane_tb;
     end
 
     if (errors == 0) begin
-      $display("LANE PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("LANE FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
@@ -418,6 +418,7 @@ module gjk_lane_tb;
   // watchdog
   initial begin
     #2ms;
+    $display("BENCH FAIL: watchdog");
     $error("watchdog");
     $finish;
   end

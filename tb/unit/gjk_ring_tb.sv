@@ -194,7 +194,7 @@ module gjk_ring_tb;
     @(posedge clk);
     core_rst_n <= 1'b1;
     repeat (4) @(posedge ring_clk);
-    expect_access(1'b0, 6'h03, 32'h0, 2'd0, 32'h0);
+    expect_access(1'b0, 6'h03, 32'h0, 2'd0, 32'h0000_0800);
 
     // core reset in every phase of a write: the write is whole or absent, and the
     // reply says core in reset before the request is taken, dropped during the crossing
@@ -213,7 +213,7 @@ module gjk_ring_tb;
         errors++;
       end
       access(1'b0, 6'h03, 32'h0, status, value);
-      if (status != 2'd0 || (value != 32'h0 && value != 32'h0000_ABCD)) begin
+      if (status != 2'd0 || (value != 32'h0000_0800 && value != 32'h0000_ABCD)) begin
         $display("ERROR tolerance after a core reset: status %0d value %h", status, value);
         errors++;
       end

@@ -1,0 +1,102 @@
+# Unit testbenches, and the surviving mutants of the sign-off runs that they settle
+
+UNIT_DIR := build/unit
+MUTANT_DIR := build/mutants
+UNIT_RTL = $(shell tclsh scripts/design_files.tcl gjk_top rtl)
+UNIT_SOURCES = $(UNIT_RTL) $(sort $(wildcard tb/models/*.sv)) model/gjk_model_pkg.sv
+UNIT_LANES := 1 2 3
+
+# Runs testbench $(1) on the sources $(2), logged to $(3). It passes only when its last line is BENCH PASS and it
+# reports no failure.
+define unit_bench
+	@mkdir -p $(dir $(3))
+	$(SIM_CHECK_RUN) --top $(1) --timescale 1ns/1ps $(2) tb/unit/$(1).sv 2>&1 | tee $(3)
+	test "$$(grep -v '^[[:space:]]*$$' $(3) | tail -n 1)" = "BENCH PASS"
+	! grep -q 'BENCH FAIL' $(3)
+endef
+
+UNIT_SCHED_TARGETS := $(addprefix unit-thread-sched-lanes,$(UNIT_LANES))
+PROOF_TASKS := prove cover step
+
+.PHONY: unit unit-johnson unit-lane unit-ring unit-thread-sched $(UNIT_SCHED_TARGETS) unit-mutants unit-proof \
+  $(addprefix unit-proof-,$(PROOF_TASKS))
+
+unit: unit-johnson unit-lane unit-ring unit-thread-sched
+
+unit-johnson:
+	$(call unit_bench,gjk_johnson_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_johnson_tb.log)
+
+unit-lane:
+	$(call unit_bench,gjk_lane_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_lane_tb.log)
+
+unit-ring:
+	$(call unit_bench,gjk_ring_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_ring_tb.log)
+
+# The scheduler is built with a copy of the package for each number of lanes, as for trial sizes.
+unit-thread-sched: $(UNIT_SCHED_TARGETS)
+
+$(UNIT_DIR)/lanes%/gjk_pkg.sv: rtl/gjk_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q 'parameter int LANES = $*;' $@
+
+$(UNIT_SCHED_TARGETS): unit-thread-sched-lanes%: $(UNIT_DIR)/lanes%/gjk_pkg.sv
+	$(call unit_bench,gjk_thread_sched_tb,$(subst rtl/gjk_pkg.sv,$<,$(UNIT_SOURCES)),$(UNIT_DIR)/gjk_thread_sched_tb.lanes$*.log)
+
+# mutants
+# Each patch in tests/mutants changes one operator bit, as the sign-off command's mutant does, in a copy of
+# rtl/ under build/mutants/NAME. The testbench and lane count that catch it are listed here, and the target
+# passes only when that run fails with BENCH FAIL.
+#   sched_done_a           done_a of thread 4 set at query intake: seen only when hull B returns before A,
+#                          which takes two lanes
+#   sched_johnson_pointer  bit 0 of the Johnson round-robin pointer inverted in every cycle out of reset
+#   johnson_head_y         bit 9 of the simplex head flips in each cycle that the register holds; no input can
+#                          show it, and unit-proof shows that the held value is never read and that the copy
+#                          with this patch stays equal to the unit
+MUTANTS_CAUGHT := sched_done_a sched_johnson_pointer
+MUTANT_BENCH_sched_done_a := gjk_thread_sched_tb
+MUTANT_LANES_sched_done_a := 2
+MUTANT_BENCH_sched_johnson_pointer := gjk_thread_sched_tb
+MUTANT_LANES_sched_johnson_pointer := 1
+
+MUTANT_TARGETS := $(addprefix unit-mutant-,$(MUTANTS_CAUGHT))
+
+.PHONY: $(MUTANT_TARGETS)
+
+unit-mutants: $(MUTANT_TARGETS) unit-proof
+
+.PRECIOUS: $(UNIT_DIR)/lanes%/gjk_pkg.sv $(MUTANT_DIR)/%/rtl
+
+$(MUTANT_DIR)/%/rtl: tests/mutants/%.patch $(wildcard rtl/*.sv)
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*
+	cp -r rtl $(MUTANT_DIR)/$*/
+	patch -s -p1 -d $(MUTANT_DIR)/$* < $<
+	touch $@
+
+$(MUTANT_TARGETS): unit-mutant-%: $(MUTANT_DIR)/%/rtl $(UNIT_DIR)/lanes1/gjk_pkg.sv $(UNIT_DIR)/lanes2/gjk_pkg.sv $(UNIT_DIR)/lanes3/gjk_pkg.sv
+	status=0; $(SIM_CHECK_RUN) --top $(MUTANT_BENCH_$*) --timescale 1ns/1ps \
+	  $(patsubst rtl/%,$</%,$(subst rtl/gjk_pkg.sv,$(UNIT_DIR)/lanes$(MUTANT_LANES_$*)/gjk_pkg.sv,$(UNIT_SOURCES))) \
+	  tb/unit/$(MUTANT_BENCH_$*).sv > $(MUTANT_DIR)/$*.log 2>&1 || status=$$?; \
+	  grep -m 3 '^ERROR' $(MUTANT_DIR)/$*.log || true; \
+	  if grep -q 'BENCH FAIL' $(MUTANT_DIR)/$*.log; then echo "unit-mutants: $* caught (exit $$status)"; \
+	  else echo "unit-mutants: $* NOT caught, see $(MUTANT_DIR)/$*.log"; exit 1; fi
+
+# Formal runs of the simplex head (tests/mutants/johnson_head.sby): the proof that an issued Johnson operation
+# reads the head only in the cycle after its load, a cover run that shows such a read, and one step of the unit
+# beside its mutated copy, renamed gjk_johnson_mutant, which shows that the two stay equal. The property
+# checkers are bound into the copy that the formal tool reads, so rtl/ is read as it is. ABC needs a short
+# TMPDIR.
+HEAD_MUTANT := $(MUTANT_DIR)/johnson_head_y/gjk_johnson_mutant.sv
+
+$(HEAD_MUTANT): $(MUTANT_DIR)/johnson_head_y/rtl
+	sed 's/^module gjk_johnson$$/module gjk_johnson_mutant/' $</gjk_johnson.sv > $@
+	grep -q '^module gjk_johnson_mutant$$' $@
+
+unit-proof: $(addprefix unit-proof-,$(PROOF_TASKS))
+
+$(addprefix unit-proof-,$(PROOF_TASKS)): unit-proof-%: $(HEAD_MUTANT)
+	@mkdir -p $(UNIT_DIR)
+	TMPDIR=/tmp sby -f -d $(UNIT_DIR)/johnson_head_$* tests/mutants/johnson_head.sby $* 2>&1 \
+	  | tee $(UNIT_DIR)/johnson_head_$*.log | grep -E 'summary|DONE'
+	grep -q 'DONE (PASS' $(UNIT_DIR)/johnson_head_$*.log
