@@ -2,7 +2,7 @@ Runs 23 to 26: release 1.0
 ==========================
 
 Runs 23 to 26 are one ``make signoff SIGNOFF_ARGS=--release`` in a fresh
-clone of commit ``e9fb6ef`` (tagged ``v1.0``), with an empty build folder:
+clone of commit ``e9fb6ef``, with an empty build folder:
 both revisions from synthesis (the narrow from the base's netlists) to GDS,
 the sign-off command with the release bars on each level (base cluster 23,
 base top 24, narrow cluster 25, narrow top 26), then the own checks of both

@@ -37,6 +37,11 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 24   gjk_top      release PASS   0 (+225)  0        +9.1     0        0     3,205    14_release
 25   narrow clu.  release PASS   0 (+48)   0        +8.0     0        0     5,579    14_release
 26   narrow top   release PASS   0 (+169)  0        +3.7     0        0     3,140    14_release
+27   gjk_cluster  sign-off PASS  0 (+52)   0        +7.2     0        0     5,586    15_release_1_1
+28   gjk_cluster  sign-off PASS  0 (+52)   0        +6.3     0        0     5,587    15_release_1_1
+29   gjk_top      sign-off PASS  0 (+179)  0        +12.4    0        0     3,454    15_release_1_1
+30   narrow clu.  sign-off PASS  0 (+42)   0        +7.3     0        0     5,636    15_release_1_1
+31   narrow top   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    15_release_1_1
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -45,6 +50,9 @@ Run 12 is one level pair, as are runs 13 to 16 (one ``make signoff`` on commit
 26 (one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
 ``e9fb6ef``, release 1.0, with byte-identical layouts). Run 16 failed the
 port-buffer check, run 17 was stopped on a hold miss, and run 18 failed only
-``levels``. The hand-off summaries in ``summary/`` come from runs 23 to 26.
+``levels``. Run 27 is the base cluster with spare cells and decap, before the ECO read
+its parasitics as sign-off does. Runs 28 to 31 are one ``make signoff
+SIGNOFF_ARGS=--record`` on commit ``b82dbda`` (layouts of ``508ea0b``),
+which renewed ``signoff.csv``. The hand-off summaries in ``summary/`` come from runs 23 to 26.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -5,73 +5,73 @@ gjk_cluster,bench_lanes,1
 gjk_cluster,bench_mqps,20.33
 gjk_cluster,bench_steady_end_ns,36500
 gjk_cluster,bench_steady_start_ns,10817.5
-gjk_cluster,cell_area_um2,5551.5
+gjk_cluster,cell_area_um2,5586.76
 gjk_cluster,core_area_um2,16497.6
 gjk_cluster,die_area_um2,17210.5
 gjk_cluster,excepted_endpoints,0
 gjk_cluster,exceptions,3
-gjk_cluster,hold_slack_ns,0.008024
+gjk_cluster,hold_slack_ns,0.006321
 gjk_cluster,period_ns,1.25
-gjk_cluster,power_mw,27.8927
-gjk_cluster,setup_slack_ns,0.046964
+gjk_cluster,power_mw,27.9713
+gjk_cluster,setup_slack_ns,0.051639
 gjk_cluster,synth_cells,29287
 gjk_cluster,timed_endpoints,27741
-gjk_cluster,wire_length_um,231007
+gjk_cluster,wire_length_um,230536
 gjk_cluster-narrow,bench_cycles,28887
 gjk_cluster-narrow,bench_johnson_cycles_per_step,13.52
 gjk_cluster-narrow,bench_lanes,1
 gjk_cluster-narrow,bench_mqps,20.33
 gjk_cluster-narrow,bench_steady_end_ns,36500
 gjk_cluster-narrow,bench_steady_start_ns,10817.5
-gjk_cluster-narrow,cell_area_um2,5579.01
+gjk_cluster-narrow,cell_area_um2,5635.84
 gjk_cluster-narrow,core_area_um2,15466.5
 gjk_cluster-narrow,die_area_um2,16155.1
 gjk_cluster-narrow,excepted_endpoints,0
 gjk_cluster-narrow,exceptions,3
-gjk_cluster-narrow,hold_slack_ns,0.00804
+gjk_cluster-narrow,hold_slack_ns,0.007306
 gjk_cluster-narrow,period_ns,1.25
-gjk_cluster-narrow,power_mw,27.8904
-gjk_cluster-narrow,setup_slack_ns,0.048093
+gjk_cluster-narrow,power_mw,27.9881
+gjk_cluster-narrow,setup_slack_ns,0.041876
 gjk_cluster-narrow,synth_cells,29287
 gjk_cluster-narrow,timed_endpoints,27741
-gjk_cluster-narrow,wire_length_um,233130
+gjk_cluster-narrow,wire_length_um,230989
 gjk_top,bench_cycles,28887
 gjk_top,bench_johnson_cycles_per_step,13.52
 gjk_top,bench_lanes,1
 gjk_top,bench_mqps,20.33
 gjk_top,bench_steady_end_ns,36500
 gjk_top,bench_steady_start_ns,10817.5
-gjk_top,cell_area_um2,3204.55
+gjk_top,cell_area_um2,3453.96
 gjk_top,core_area_um2,183562
 gjk_top,die_area_um2,183562
 gjk_top,excepted_endpoints,252
 gjk_top,exceptions,12
-gjk_top,hold_slack_ns,0.009092
+gjk_top,hold_slack_ns,0.012377
 gjk_top,max_delays_ns,1.25
 gjk_top,mqps_per_lane,20.33
 gjk_top,period_ns,1.25
-gjk_top,power_mw,232.249
-gjk_top,setup_slack_ns,0.225453
+gjk_top,power_mw,233.136
+gjk_top,setup_slack_ns,0.178823
 gjk_top,synth_cells,12864
 gjk_top,timed_endpoints,23932
-gjk_top,wire_length_um,261343
+gjk_top,wire_length_um,263754
 gjk_top-narrow,bench_cycles,28887
 gjk_top-narrow,bench_johnson_cycles_per_step,13.52
 gjk_top-narrow,bench_lanes,1
 gjk_top-narrow,bench_mqps,20.33
 gjk_top-narrow,bench_steady_end_ns,36500
 gjk_top-narrow,bench_steady_start_ns,10817.5
-gjk_top-narrow,cell_area_um2,3139.91
+gjk_top-narrow,cell_area_um2,3430.28
 gjk_top-narrow,core_area_um2,174331
 gjk_top-narrow,die_area_um2,174331
 gjk_top-narrow,excepted_endpoints,252
 gjk_top-narrow,exceptions,12
-gjk_top-narrow,hold_slack_ns,0.003669
+gjk_top-narrow,hold_slack_ns,0.009884
 gjk_top-narrow,max_delays_ns,1.25
 gjk_top-narrow,mqps_per_lane,20.33
 gjk_top-narrow,period_ns,1.25
-gjk_top-narrow,power_mw,232.138
-gjk_top-narrow,setup_slack_ns,0.169124
+gjk_top-narrow,power_mw,233.354
+gjk_top-narrow,setup_slack_ns,0.166741
 gjk_top-narrow,synth_cells,12864
 gjk_top-narrow,timed_endpoints,23932
-gjk_top-narrow,wire_length_um,257793
+gjk_top-narrow,wire_length_um,263095
