@@ -211,6 +211,24 @@ own M6 supply pins as ideal sources, and the top's with the clusters' power
 inside it, so the sum bounds the drop at a cluster's cells. Each 256x64 SRAM counts 2.0 mW and each 128x64 SRAM
 1.0 mW, as the specification gives.
 
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells for later fixes in metal only. Each group has
+two each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, one
+each of ``XOR2x1``, ``XNOR2x1``, ``AOI22x1`` and ``OAI22x1``, and two
+``TIELOx1`` that tie every spare input low. Outputs are open. A cluster has
+32 groups and the top 70 (its west column and its spine), in both revisions,
+and every standard cell lies within 20 um of a group's centre. Spare cells
+are named ``spare_NN_KIND_I`` (group, kind, index), for example
+``spare_07_nand2_1``. The gates and tie cells are ``dont_touch``. The spare
+flops are clocked from the local tree and sit on no scan chain, so a change
+that uses one also connects its scan input and enable.
+
+Every free site of both levels holds decap, placed before detailed routing,
+and filler only fills the gaps under four sites. The decap area of each
+level is in the run records of release 1.1.
+
 Estimates
 ---------
 

@@ -52,7 +52,9 @@ Run 12 is one level pair, as are runs 13 to 16 (one ``make signoff`` on commit
 port-buffer check, run 17 was stopped on a hold miss, and run 18 failed only
 ``levels``. Run 27 is the base cluster with spare cells and decap, before the ECO read
 its parasitics as sign-off does. Runs 28 to 31 are one ``make signoff
-SIGNOFF_ARGS=--record`` on commit ``b82dbda`` (layouts of ``508ea0b``),
-which renewed ``signoff.csv``. The hand-off summaries in ``summary/`` come from runs 23 to 26.
+SIGNOFF_ARGS=--record`` started on commit ``13aa1d0``, which renewed
+``signoff.csv``. The fixes of the scan tracer, the floorplan check and the
+trunk targets (``403fc19``, ``508ea0b``) came in while it ran, before its own
+checks, and the narrow top's tree stage was redone with them, byte-identical. The hand-off summaries in ``summary/`` come from runs 23 to 26.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.
