@@ -90,17 +90,19 @@ insertion delay is at most 595 ps, and its skew over all flops at most
 =========================================== ==================== ====================
 figure at SS                                base                 narrow
 =========================================== ==================== ====================
-latest flop (insertion)                     490.1 ps             507.7 ps
-skew over all flops                         65.8 ps              54.1 ps
-cluster clock pins, earliest to latest      243.0 to 282.3 ps    281.3 to 312.8 ps
-top flops                                   437.7 to 458.8 ps    455.1 to 473.8 ps
-cluster flops                               424.3 to 490.1 ps    453.6 to 507.7 ps
-mean arrival that the budgets count from    424.5 ps             439.9 ps
+latest flop (insertion)                     524.9 ps             510.2 ps
+skew over all flops                         62.5 ps              47.7 ps
+cluster clock pins, earliest to latest      285.5 to 315.7 ps    277.5 to 308.4 ps
+top flops                                   507.4 to 524.9 ps    462.5 to 484.9 ps
+cluster flops                               462.4 to 513.6 ps    463.3 to 510.2 ps
+mean arrival that the budgets count from    487.6 ps             446.1 ps
 =========================================== ==================== ====================
 
 The figures come from the project's flat clock check on the final layouts of
-the release 1.0 runs 23 and 24 (base) and 25 and 26 (narrow), which equal
-those of runs 19 to 22 byte for byte. The mean arrival is the one
+release 1.1, runs 28 and 29 (base) and 30 and 31 (narrow), with sign-off's
+extraction, which reads the top's wide clock trunk at minimum width and so
+puts the cluster clock pins about 30 ps late. The top flops include the
+spare flops at the far ends of the west column. The mean arrival is the one
 that the constraints count the port budgets from, as the hand-off SDC lists it.
 
 ``rst_n`` and ``ring_rst_n`` are active low and can be asserted
@@ -199,14 +201,14 @@ same grid read up to 3.65% (run 10).
 ============== ===== ================= ================= ================
 level          rail  base              narrow            limit
 ============== ===== ================= ================= ================
-cluster        VDD   0.296%            0.240%            0.5%
-cluster        VSS   0.250%            0.242%            0.5%
-top            VDD   0.970%            0.950%            2.5%
-top            VSS   1.189%            1.037%            2.5%
-sum            worst 1.439% (VSS)      1.279% (VSS)      3%
+cluster        VDD   0.240%            0.272%            0.5%
+cluster        VSS   0.261%            0.242%            0.5%
+top            VDD   0.973%            0.953%            2.5%
+top            VSS   0.984%            1.042%            2.5%
+sum            worst 1.245% (VSS)      1.284% (VSS)      3%
 ============== ===== ================= ================= ================
 
-The figures are those of the release runs 23 to 26 (equal to runs 19 to 22). The cluster's drop is taken with its
+The figures are those of release 1.1, runs 28 to 31. The cluster's drop is taken with its
 own M6 supply pins as ideal sources, and the top's with the clusters' power
 inside it, so the sum bounds the drop at a cluster's cells. Each 256x64 SRAM counts 2.0 mW and each 128x64 SRAM
 1.0 mW, as the specification gives.
@@ -262,18 +264,15 @@ Open items
   the static drop are estimates (see `Estimates`_).
 * DRC runs on a sample of windows (about a fifth of the die), and LVS traces
   metal and vias only, because the kit has no LVS deck.
-* The worst hold at the narrow top is +3.7 ps at FF, into a cluster input.
-  The flow reads such pins up to 10 ps better than sign-off does with the
-  cluster's timing view, which the ECO's 12 ps margin at the cluster inputs
-  covers with little to spare.
+* Sign-off's extractor, which the flow now follows, reads the top's wide
+  clock trunk at minimum width, so trunk delays and the hold into the
+  cluster inputs are pessimistic by about 30 ps and 10 ps. The worst hold
+  at FF is +12.4 ps at the base top and +9.9 ps at the narrow top, and every
+  cluster input keeps at least 16 ps.
 * The top's Liberty views leave out the exceptions between ``clk`` and
   ``ring_clk``, so they are slightly tighter than the layout.
-* The top's clock trunk misses its design targets (not limits): its spread
-  to the eight cluster clock pins is 39.3 ps in the base and 31.5 ps in the
-  narrow revision against 25 ps, and the narrow trunk reaches 312.8 ps
-  against 300 ps. Insertion and skew over all flops stay within the limits.
-* Three mutants survive the benches, within the sign-off bars: one in the
-  cluster's thread scheduler and two in the top runs (the Johnson unit's
-  round-robin pointer at reset and a held head coordinate). They are argued
-  equivalent from the RTL, not proved, and no test catches them yet
-  (*Runs 23 to 26: release 1.0*, section *Surviving mutants*).
+* Sign-off's mutant draw still lists three survivors, within its bars. Two
+  are caught by the thread scheduler's unit testbench and one, a held head
+  coordinate bit that no output can show, is proved equivalent in parts
+  (*Runs 27 to 35: release 1.1*, section *Surviving mutants*).
+* No spare cell has been used in a trial change.

@@ -526,9 +526,9 @@ tested by the testbench's ``crossing`` and ``reset_ring`` runs.
 Floorplan
 ---------
 
-Utilization is the area of the standard cells (taps and spare cells
-included, fill and decap excluded) plus the macros, over the core area. It
-is measured on the placed netlist after scan insertion and before timing
+Utilization is the area of the standard cells (taps included, spare cells,
+fill and decap excluded) plus the macros, over the core area. It is
+measured on the placed netlist after scan insertion and before timing
 repair.
 
 Cluster outline
@@ -640,11 +640,11 @@ to treat them as ordinary sinks. They join no scan chain: both revisions
 share the chains of the base placement, while the spare flops stand at
 positions of their own in each, and a spare flop has no function to test
 until a change puts it to use. That change wires its scan input and enable
-as well. Spare cells count toward utilization, because they take sites, but
-never toward a planned or synthesized cell count. The utilization figure is
-measured on the floorplan, before the spares exist, and they add 0.4 points
-(66 um2) to it: 50.2% in the base cluster and 53.5% in the narrow one, within
-the 56% limit.
+as well. Spare cells are added once the outline is fixed, into room that
+the placement leaves, so they count toward neither the utilization figure
+nor a planned or synthesized cell count. They take 66 um2 of a cluster,
+which would add 0.4 points: 50.2% in the base cluster and 53.5% in the
+narrow one.
 
 Every free site of both levels is filled with decap after the repair at
 global route and before detailed routing, so the router sees the cells.

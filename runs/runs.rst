@@ -42,6 +42,10 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 29   gjk_top      sign-off PASS  0 (+179)  0        +12.4    0        0     3,454    15_release_1_1
 30   narrow clu.  sign-off PASS  0 (+42)   0        +7.3     0        0     5,636    15_release_1_1
 31   narrow top   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    15_release_1_1
+32   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    15_release_1_1
+33   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    15_release_1_1
+34   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    15_release_1_1
+35   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    15_release_1_1
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -55,6 +59,10 @@ its parasitics as sign-off does. Runs 28 to 31 are one ``make signoff
 SIGNOFF_ARGS=--record`` started on commit ``13aa1d0``, which renewed
 ``signoff.csv``. The fixes of the scan tracer, the floorplan check and the
 trunk targets (``403fc19``, ``508ea0b``) came in while it ran, before its own
-checks, and the narrow top's tree stage was redone with them, byte-identical. The hand-off summaries in ``summary/`` come from runs 23 to 26.
+checks, and the narrow top's tree stage was redone with them, byte-identical.
+Runs 32 to 35 are one ``make signoff SIGNOFF_ARGS=--release`` from a fresh
+clone of commit ``afc813e``, release 1.1, with layouts byte-identical to
+those of runs 28 to 31. The hand-off summaries in ``summary/`` come from
+runs 32 to 35.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -11,70 +11,86 @@ merges results and holds the register-ring endpoint. The target is ASAP7 at
 and a narrow revision that gives the east neighbour a strip of 5% of the
 width.
 
-![Routed base top level, run 20](doc/images/gjk_top.png)
+![Routed base top level, run 29](doc/images/gjk_top.png)
 
-The picture is the routed base top of run 20 (west column, spine and the
+The picture is the routed base top of run 29 (west column, spine and the
 two rows of clusters under the supply mesh), drawn by `make picture` from its
-final layout, which release run 24 rebuilt byte for byte.
+final layout.
+
+## Releases
+
+| release | commit | runs | what changed |
+|---|---|---|---|
+| 1.0 | `e9fb6ef` | 23 to 26 | both revisions signed off with the release bars |
+| 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
+
+A release is named by its commit; the repository holds no tags. Each release
+is one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of its commit
+with an empty build folder, which must give SIGNOFF PASS at all four levels
+and pass every own check of both revisions and the pin comparison.
 
 ## Status
 
-Both revisions are **signed off** and **released**. Release 1.0 is commit
-`e9fb6ef`, tagged `v1.0`: one `make signoff SIGNOFF_ARGS=--release` in a
-fresh clone of it, from an empty build folder, gave SIGNOFF PASS with the
-release bars at all four levels, base cluster (run 23), base top (run 24),
-narrow cluster (run 25) and narrow top (run 26), in that order, and every own
-check of both revisions and the pin comparison passed (exit 0, 1 h 32 min).
-Its layouts are byte-identical to those of the recorded runs 19 to 22
-(commit `08d9ab3`), whose figures each release run's record check compared.
-The narrow revision is laid out from the base revision's synthesized
-netlists, and its sign-off shows no change of ports or logic against the base
-placement. `signoff/pending` is empty, so no level is left unsigned. The run
-records in `runs/`, *Runs 23 to 26: release 1.0* and *Runs 13 to 22: closing
-sign-off of both revisions* (worst paths, clock arrivals, own checks), give
+Both revisions are **signed off** in release 1.1, commit `afc813e`. Its
+release command gave SIGNOFF PASS with the release bars at the base cluster
+(run 32), base top (33), narrow cluster (34) and narrow top (35), and every
+own check and the pin comparison passed. The figures below are those of the
+recorded runs 28 to 31, which the release runs repeated. The narrow revision
+is laid out from the base revision's synthesized netlists, and its sign-off
+shows no change of ports or logic against the base placement, spare cells
+included. `signoff/pending` is empty. The run records in `runs/`, above all
+*Runs 27 to 35: release 1.1* with its comparison against release 1.0, give
 the details.
 
-The RTL is frozen at commit `a9403c5`. Figures come from the release runs 23
-to 26 of commit `e9fb6ef` (equal to runs 19 to 22), at SS (0.63 V, 100 C) for
+The RTL is frozen at commit `a9403c5`. Slacks are at SS (0.63 V, 100 C) for
 setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
-specification's uncertainty. Flat timing, insertion, skew, channels, Vt share
-and scan come from the own checks of the same command.
+specification's uncertainty. Flat timing, insertion, skew, channels, Vt
+share, spares and scan come from the own checks of the same command.
 
-| target | specification | base (runs 23, 24) | narrow (runs 25, 26) |
+| target | specification | base (runs 28, 29) | narrow (runs 30, 31) |
 |---|---|---|---|
-| core clock, setup at SS (cluster, top, flat) | 1.25 ns | +47.0, +225.5, flat +38.8 ps | +48.1, +169.1, flat +37.5 ps |
-| hold at SS and FF, both modes (cluster, top, flat) | met | +8.0, +9.1, flat +8.3 ps (FF) | +8.0, +3.7, flat +8.3 ps (FF) |
-| clock insertion and skew over every flop | 595 ps, 100 ps | 490.1 ps, 65.8 ps over 58,627 flops | 507.7 ps, 54.1 ps |
-| static drop per rail (cluster, top, sum) | 0.5%, 2.5%, 3% | worst 0.296%, 1.189%, 1.439% (VSS) | worst 0.242%, 1.037%, 1.279% (VSS) |
+| core clock, setup at SS (cluster, top, flat) | 1.25 ns | +51.6, +178.8, flat +51.7 ps | +41.9, +166.7, flat +41.9 ps |
+| hold at FF, both modes (cluster, top, flat) | met | +6.3, +12.4, flat +7.7 ps | +7.3, +9.9, flat +8.0 ps |
+| clock insertion and skew over every flop | 595 ps, 100 ps | 524.9 ps, 62.5 ps over 59,279 flops | 510.2 ps, 47.7 ps |
+| top trunk to the cluster clock pins | 340 ps, 40 ps spread | 315.7 ps, 30.1 ps | 308.4 ps, 30.9 ps |
+| static drop per rail (cluster, top, sum) | 0.5%, 2.5%, 3% | worst 0.261%, 0.984%, sum 1.245% (VSS) | worst 0.272% (VDD), 1.042%, sum 1.284% (VSS) |
 | die area | outline goals | 17,210 um2 cluster, 183,562 um2 top | 16,155 um2 cluster, 174,331 um2 top |
-| cluster utilization | 50% at freeze, 56% narrow | 49.8% | 53.1% |
+| cluster utilization (without spares) | 50% at freeze, 56% narrow | 49.8% | 53.1% |
+| spare groups, farthest cell | within about 20 um | 32 per cluster, 70 at the top, 16.0 um | the same counts, 16.3 um |
+| decap, share of the free sites | every free site | 94.6% cluster, 99.2% top | 93.8%, 99.3% |
 | plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty |
 | SLVT share | at most 25% | 0% at both levels | 0% at both levels |
 | pins against the base | west, south, clock identical; east in order | reference | pass (145 west, 112 south, 9 east, clock) |
 | same netlist | frozen | the base synthesis | 0 changes of ports and logic against the base placement |
 | throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | the same netlist |
 | Johnson sequencer | 20 cycles per step | 13.52 cycles per step | the same netlist |
-| cluster cells | 26,000 planned | 29,287 at synthesis, 35,669 final | 35,928 final |
-| top cells (own) | 14,000 planned | 12,859 at synthesis, 18,435 final | 17,944 final |
+| cluster cells | 26,000 planned | 29,287 synthesized (29,283 logic); 35,749 placed, 35,237 without spares | 35,880 placed, 35,368 without spares |
+| top cells (own) | 14,000 planned | 12,864 synthesized (12,859 logic); 20,936 placed, 19,816 without spares | 20,915 placed, 19,795 without spares |
 | bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same |
+| unit testbenches, surviving mutants | | pass at 1 to 3 lanes; 2 of 3 survivors caught, 1 proved in parts | the same |
 | scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same |
-| CI time | about 20 min | 679 s in a clean clone of `15e2352` with an empty HOME (731 s at the previous landing) | |
+| CI time | about 20 min | 930 s in a clean clone of `afc813e` with an empty HOME, beside a release run (679 s alone for release 1.0) | |
+
+Synthesized cells are sign-off's `synth_cells`, and logic cells its
+`logic_cells` (without buffers and ties). Placed cells count every standard
+cell of the final layout without taps, fill and decap, spare cells included
+unless stated.
 
 The SRAM views are typical only, so timing through the SRAMs, power and IR
 drop are estimates. The kit has no antenna rules and no LVS deck: LVS traces
 the GDS's metal and vias to every pin without extracting devices, and DRC
-runs the flow's deck on a sample of windows. Three mutants survive, within
-the bars: in the cluster runs, a thread's scan-A flag set instead of cleared
-at intake (with one lane, A's own result sets it before B's ends); in the top
-runs, the Johnson unit's round-robin pointer leaving reset at thread 1 (it
-only moves one result by some cycles, and the interface leaves order and
-latency free) and a held head coordinate bit that toggles after the one read
-of it. They are argued equivalent from the RTL in *Runs 23 to 26: release
-1.0*, section *Surviving mutants*, not proved, and no test catches them yet. The
-top's clock trunk misses its design targets, which are not limits: 39.3 ps of
-spread to the cluster clock pins in the base and 31.5 ps in the narrow
-revision against 25 ps. The narrow top's worst hold, +3.7 ps at FF into a
-cluster input, is the thinnest margin of the design.
+runs the flow's deck on a sample of windows. Sign-off's extractor reads the
+top's wide clock trunk at minimum width; the flow now reads its parasitics
+the same way, so their slacks agree within 1 ps at the top, and the trunk
+figures are pessimistic by about 30 ps. The sign-off command still lists
+three surviving mutants, within its bars, because its draw runs only the top
+testbench. Two of them are caught by the unit testbench of the thread
+scheduler, and the third, a held head coordinate bit of the Johnson unit
+that no output can show, is proved equivalent in parts (two formal runs and
+a step of induction made by hand), as *Runs 27 to 35: release 1.1*,
+section *Surviving mutants*, gives. The base cluster's own hold at FF is
++6.3 ps, against +8.0 ps in release 1.0, because its 6 ps repair margin is
+now read in sign-off's extraction.
 
 ## Layout of the repository
 
@@ -88,7 +104,7 @@ cluster input, is the thinnest margin of the design.
 | `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions |
 | `designs/`, `signoff/` | design files and sign-off configurations of both revisions, with the locked limits |
 | `scripts/` | floorplan, scan, timing, channel, Vt and pin checks, netlist writer, hand-off summaries |
-| `tests/` | bad inputs of the own checks, scan and reset benches |
+| `tests/` | bad inputs of the own checks, scan and reset benches, surviving mutants and their proof |
 | `runs/` | the run table, the records of runs that decided something, the hand-off summaries |
 | `tools/` | tool commands, synthesis script, equivalence job and tool versions |
 
@@ -109,11 +125,12 @@ OpenROAD-flow-scripts are also used where they are installed.
     make final LEVEL=gjk_top REVISION=narrow
     make sim TEST=workload              # one bench run in the simulator
     make signoff                        # both revisions to GDS, sign-off, own checks, pin comparison
-    make signoff SIGNOFF_ARGS=--release # the same with sign-off's release bars (release 1.0)
+    make signoff SIGNOFF_ARGS=--release # the same with sign-off's release bars
+    make unit unit-mutants              # unit testbenches and the surviving mutants
     make handoff REVISION=base          # hand-off views of a revision, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
-the cluster flow through placement with the floorplan check (also shown
+the unit testbenches and the surviving mutants, the cluster flow through placement with the floorplan check (also shown
 failing on a bad input), early sign-off on both levels and the equivalence
 proof of the placed cluster. Each step prints its wall time. Results go to
 `build/`, which may be a link to a scratch folder.
