@@ -259,7 +259,8 @@ and of the own checks::
 ``make handoff`` wrote 30 files for each revision in the release clone, and
 ``runs/summary`` holds its timing and IR summaries of runs 32 to 35. The
 mean clock arrival that the port budgets count from is now 487.6 ps at SS in
-the base (446.1 ps narrow), against 424.5 ps in release 1.0, because
+the base and 446.1 ps in the narrow revision, against 424.5 ps and 439.9 ps
+in release 1.0, because
 the trunk reads about 30 ps later in sign-off's extraction and the top's
 spare flops at the ends of the west column come late.
 

@@ -34,7 +34,8 @@ and pass every own check of both revisions and the pin comparison.
 Both revisions are **signed off** in release 1.1, commit `afc813e`. Its
 release command gave SIGNOFF PASS with the release bars at the base cluster
 (run 32), base top (33), narrow cluster (34) and narrow top (35), and every
-own check and the pin comparison passed. The figures below are those of the
+own check and the pin comparison passed (exit 0, 1 h 44 min, from an empty
+build folder). The figures below are those of the
 recorded runs 28 to 31, which the release runs repeated. The narrow revision
 is laid out from the base revision's synthesized netlists, and its sign-off
 shows no change of ports or logic against the base placement, spare cells
