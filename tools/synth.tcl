@@ -20,15 +20,21 @@ set_thread_count $threads
 
 # source list
 # The level's design file lists the sources when it exists; otherwise every file in rtl/, package
-# first. A copy of the package with other sizes (GJK_PKG) takes the place of rtl/gjk_pkg.sv.
+# first. DESIGN names another design file of the level (designs/DESIGN.json), such as the patched
+# sources of a metal-only revision. A copy of the package with other sizes (GJK_PKG) takes the place
+# of rtl/gjk_pkg.sv.
 source scripts/design_files.tcl
-set sources [design_sources $level rtl]
-set include_dirs [design_sources $level inc]
+set design $level
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+  set design $::env(DESIGN)
+}
+set sources [design_sources $design rtl]
+set include_dirs [design_sources $design inc]
 if {[info exists ::env(GJK_PKG)] && $::env(GJK_PKG) ne ""} {
   set sources [lmap source $sources {expr {$source eq "rtl/gjk_pkg.sv" ? $::env(GJK_PKG) : $source}}]
 }
 if {![llength $sources]} {
-  error "synth.tcl: no sources for $level"
+  error "synth.tcl: no sources for $design"
 }
 
 # libraries

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # eqcheck of a level's netlist against its RTL: tools/equiv/run.sh LEVEL NETLIST WORK_DIR [STAGES_DIR]
+# DESIGN names another design file of the level (designs/DESIGN.json) to take the RTL from.
 set -euo pipefail
 
 level=${1:?level}
@@ -41,8 +42,9 @@ done
 libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_128x64.lib")
 
 # reference: the RTL without the scan outputs, which only layout drives
-mapfile -t sources < <(tclsh scripts/design_files.tcl "$level" rtl)
-mapfile -t include_dirs < <(tclsh scripts/design_files.tcl "$level" inc)
+design=${DESIGN:-$level}
+mapfile -t sources < <(tclsh scripts/design_files.tcl "$design" rtl)
+mapfile -t include_dirs < <(tclsh scripts/design_files.tcl "$design" inc)
 lib_words=()
 for lib in "${libs[@]}"; do
   lib_words+=(--lib "$lib")
