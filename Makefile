@@ -564,3 +564,6 @@ check-reset-x-bad:
 	  $(subst rtl/gjk_result_merge.sv,$(CHECKS_DIR)/bad/gjk_result_merge.sv,$(RESET_X_FILES)) \
 	  > $(CHECK_LOGS)/reset_x.bad.log 2>&1 || status=$$?; \
 	  grep 'reset_x: FAIL' $(CHECK_LOGS)/reset_x.bad.log; test $$status -ne 0
+
+# metal-only revision of the top
+include eco/eco.mk
