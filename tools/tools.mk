@@ -21,3 +21,6 @@ SIM_CHECK_RUN = $(SIM_RUN) --threads 1 --build-threads 1
 
 # equivalence: writes the eqcheck job for a level and a netlist, then runs it
 EQUIV_RUN = tools/equiv/run.sh
+
+# register-paired comparison of two top netlists, which lists the registers that differ
+EQUIV_DIFF_RUN = tools/equiv/diff.sh
