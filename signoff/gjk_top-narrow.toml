@@ -1,5 +1,6 @@
 # Tetbury-GJK top level, narrow revision
 include = ["signoff/gjk_top.limits.toml", "signoff/gjk_top.common.toml", "signoff/gjk_top-narrow.sources.toml"]
+design = "designs/gjk_top.json"
 
 [files]
 synth = "build/gjk_top/synth/synth.v"

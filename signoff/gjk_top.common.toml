@@ -1,5 +1,4 @@
-# Top-level settings shared by both revisions
-design = "designs/gjk_top.json"
+# Top-level settings shared by both revisions and their metal-only revisions
 
 [[mode]]
 name = "func"

@@ -17,14 +17,27 @@ if {[info exists ::env(ECO_TOP_LAYER)]} {
   set eco_top_layer $::env(ECO_TOP_LAYER)
 }
 
+# Each round routes the scratch design, splices the result into the full design and checks that
+# against the rules. Violations left name the nets beside them, which the next round may route anew,
+# and the taps of branches, which it moves.
+set route_rounds 4
 if {![info exists ::env(ECO_STEP)]} {
-  foreach step {edit route load} {
-    set ::env(ECO_STEP) $step
+  set ::env(ECO_STEP) edit
+  exec [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_STEP) route
     exec [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
-    if {$step eq "route"} {
-      exec python3 $flow_dir/eco/splice_nets.py $build_dir/eco_edit.def $build_dir/eco_scratch.def \
-        $touched_file $build_dir/eco_spliced.def >@ stdout 2>@ stderr
+    exec python3 $flow_dir/eco/splice_nets.py $build_dir/eco_edit.def $build_dir/eco_scratch.def \
+      $build_dir/eco_routed.txt $build_dir/eco_taps.txt $build_dir/eco_spliced.def >@ stdout 2>@ stderr
+    set ::env(ECO_STEP) load
+    exec [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
+    if {[file exists $build_dir/eco_route_clean]} {
+      break
     }
+  }
+  if {![file exists $build_dir/eco_route_clean]} {
+    error "metal_eco: violations are left after $route_rounds rounds of routing"
   }
   exit
 }
@@ -37,6 +50,19 @@ proc inst_center {inst} {
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# routing level of a wire's layer, or of a via's top layer
+proc shape_level {block shape} {
+  set layer [[$block getTech] findLayer [lindex $shape 0]]
+  if {$layer eq "NULL"} {
+    set via [[$block getTech] findVia [lindex $shape 0]]
+    if {$via eq "NULL"} {
+      set via [$block findVia [lindex $shape 0]]
+    }
+    set layer [$via getTopLayer]
+  }
+  $layer getRoutingLevel
 }
 
 proc read_touched {file} {
@@ -236,6 +262,7 @@ if {$step eq "edit"} {
   puts $channel [join $lines "\n"]
   close $channel
   puts "metal_eco: [llength $eco_gates] spare cells wired, [llength $lines] nets to route"
+  file delete $build_dir/eco_route_clean $build_dir/eco_movers.txt
   write_def $build_dir/eco_edit.def
   exit
 }
@@ -252,54 +279,69 @@ if {$step eq "route"} {
   set shape [odb::dbShape]
   set rerouted {}
   set branches [dict create]
-  foreach line [read_touched $touched_file] {
-    if {[lindex $line 0] eq "reroute"} {
-      lappend rerouted [lindex $line 1]
-    } else {
-      dict set branches [lindex $line 1] [lrange $line 2 end]
+  set avoid {}
+  set lines [read_touched $touched_file]
+  if {[file exists $build_dir/eco_movers.txt]} {
+    lappend lines {*}[read_touched $build_dir/eco_movers.txt]
+  }
+  set channel [open $build_dir/eco_routed.txt w]
+  foreach line $lines {
+    if {[lindex $line 0] ne "avoid"} {
+      puts $channel [lrange $line 0 1]
     }
   }
+  close $channel
+  foreach line $lines {
+    switch [lindex $line 0] {
+      reroute {
+        lappend rerouted [lindex $line 1]
+      }
+      branch {
+        dict set branches [lindex $line 1] [lrange $line 2 end]
+      }
+      avoid {
+        lappend avoid [lrange $line 1 end]
+      }
+      move {
+        # a neighbour of an earlier round's violation, routed anew
+        set net [$block findNet [lindex $line 1]]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted [lindex $line 1]
+      }
+    }
+  }
+  puts "metal_eco: route round $::env(ECO_ROUND), [llength $rerouted] nets routed anew, [dict size $branches] kept and joined or movable"
 
   # Branches
-  # A branch runs from the new pins to the nearest wire of the net on the ECO's layers, which stands
-  # as a pin of the net in the scratch design. The net's old pins and other wires become
-  # obstructions.
-  set boxes {}
-  set taps [dict create]
-  dict for {name pins} $branches {
-    set net [$block findNet $name]
-    set centers [lmap pin $pins {inst_center [$block findInst [lindex [split $pin /] 0]]}]
-    set best ""
+  # A net that gets a branch keeps its wires. In the scratch design its metal from M2 up stands as
+  # the pin of a port of the net, which the router joins the new pins to, and its old pins are
+  # disconnected. The branch's wiring is added to the net's own afterwards.
+  proc wire_shapes {net} {
+    set shapes {}
+    set shape [odb::dbShape]
     set iterator [odb::dbWireShapeItr]
     $iterator begin [$net getWire]
     while {[$iterator next $shape]} {
-      set layer [$shape getTechLayer]
-      if {[$shape isVia] || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $layer_limit} {
-        continue
-      }
       set box [$shape getBox]
-      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set length 0
-      foreach center $centers {
-        incr length [distance $point $center]
-      }
-      if {$best eq "" || $length < [lindex $best 0]} {
-        set best [list $length [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {$best eq ""} {
-      error "metal_eco: net $name has no wire on M2 to $eco_top_layer for a branch"
-    }
-    dict set taps $name [lrange $best 1 end]
-    lappend boxes [lrange $best 2 end]
+    lsort -unique $shapes
+  }
+  set boxes {}
+  dict for {name pins} $branches {
     foreach pin $pins {
       set box [[$block findInst [lindex [split $pin /] 0]] getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach iterm [$net getITerms] {
-      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $pins} {
-        $iterm disconnect
-      }
     }
   }
   foreach name $rerouted {
@@ -317,15 +359,58 @@ if {$step eq "route"} {
     [expr {$y_max + $margin}]]
   puts "metal_eco: routing window [lmap value $window {expr {double($value) / $dbu}}] um"
 
-  # Obstructions
-  # Only the nets routed anew and the branches remain as nets; every other wire within reach
-  # becomes an obstruction and its net is removed, so that its pins stand as obstructions too.
-  proc touches {box tap} {
-    lassign $tap layer x_min y_min x_max y_max
-    expr {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max}
+  # The tap of a branch is the net's wire on M2 to the ECO's top layer nearest its new pins.
+  set tech [$block getTech]
+  set taps [dict create]
+  dict for {name pins} $branches {
+    set net [$block findNet $name]
+    set centers [lmap pin $pins {inst_center [$block findInst [lindex [split $pin /] 0]]}]
+    set best ""
+    foreach item [wire_shapes $net] {
+      set layer [$tech findLayer [lindex $item 0]]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $layer_limit} {
+        continue
+      }
+      lassign [lrange $item 1 4] x1 y1 x2 y2
+      set spoiled 0
+      foreach spot $avoid {
+        lassign $spot net a b c d
+        if {$net eq $name && $x2 >= $a && $x1 <= $c && $y2 >= $b && $y1 <= $d} {
+          set spoiled 1
+        }
+      }
+      if {$spoiled || max($x2 - $x1, $y2 - $y1) < 4 * min($x2 - $x1, $y2 - $y1)} {
+        continue
+      }
+      set point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      set length 0
+      foreach center $centers {
+        incr length [distance $point $center]
+      }
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length {*}$item]
+      }
+    }
+    if {$best eq ""} {
+      error "metal_eco: net $name has no wire on M2 to $eco_top_layer for a branch"
+    }
+    dict set taps $name [lrange $best 1 end]
   }
+  set channel [open $build_dir/eco_taps.txt w]
+  dict for {name tap} $taps {
+    puts $channel "$name $tap"
+  }
+  close $channel
+  # Obstructions
+  # Every other wire within reach becomes an obstruction and its net is removed, so that its pins
+  # stand as obstructions too.
   set obstructions 0
   set removed 0
+  set owners {}
+  set can_move [dict create]
+  proc movable {name} {
+    dict exists $::can_move $name
+  }
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || $name in $rerouted} {
@@ -333,16 +418,28 @@ if {$step eq "route"} {
     }
     set tap [expr {[dict exists $taps $name] ? [dict get $taps $name] : ""}]
     set wire [$net getWire]
+    # A neighbour can move later only if all its pins are on cells and all its wire is on M2 to the
+    # ECO's top layer.
+    set free_to_move [expr {![llength [$net getBTerms]]}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        set free_to_move 0
+      }
+    }
     if {$wire ne "NULL"} {
       set iterator [odb::dbWireShapeItr]
       $iterator begin $wire
       while {[$iterator next $shape]} {
         set box [$shape getBox]
+        if {$free_to_move && ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $layer_limit} {
+          set free_to_move 0
+        }
         if {[$box xMax] < [lindex $window 0] || [$box xMin] > [lindex $window 2] ||
             [$box yMax] < [lindex $window 1] || [$box yMin] > [lindex $window 3]} {
           continue
         }
-        if {$tap ne "" && [touches $box $tap]} {
+        if {$tap ne "" && ![$shape isVia] && [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax]] eq $tap} {
           continue
         }
         if {[$shape isVia]} {
@@ -360,27 +457,45 @@ if {$step eq "route"} {
           odb::dbObstruction_create $block [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
           incr obstructions
         }
+        lappend owners [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+    }
+    if {$free_to_move} {
+      dict set can_move $name 1
     }
     if {$tap eq ""} {
       odb::dbNet_destroy $net
       incr removed
       continue
     }
-    # the tap as a pin of the branch
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+
+    # The tap stands as the pin of a port of the net, and the net's old pins are disconnected.
+    set pins [dict get $branches $name]
+    foreach iterm [$net getITerms] {
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $pins} {
+        $iterm disconnect
+      }
     }
-    set bterm [odb::dbBTerm_create $net eco_tap_$removed]
+    odb::dbWire_destroy $wire
+    set bterm [odb::dbBTerm_create $net eco_tap_$name]
     $bterm setIoType INPUT
     $bterm setSigType SIGNAL
     set bpin [odb::dbBPin_create $bterm]
-    lassign $tap layer x_min y_min x_max y_max
-    odb::dbBox_create $bpin [[$block getTech] findLayer $layer] $x_min $y_min $x_max $y_max
+    # The pin is the tap without its ends, so that a branch that meets it at a corner still overlaps
+    # the wire.
+    lassign [lrange $tap 1 4] x1 y1 x2 y2
+    set width [expr {min($x2 - $x1, $y2 - $y1)}]
+    if {$x2 - $x1 > $y2 - $y1} {
+      incr x1 $width
+      incr x2 -$width
+    } else {
+      incr y1 $width
+      incr y2 -$width
+    }
+    odb::dbBox_create $bpin [$tech findLayer [lindex $tap 0]] $x1 $y1 $x2 $y2
     $bpin setPlacementStatus FIRM
-    incr removed
   }
-  puts "metal_eco: $obstructions obstructions from the wires of the other nets, [dict size $taps] branches"
+  puts "metal_eco: $obstructions obstructions from the wires of $removed other nets"
 
   set_routing_layers -signal M2-$eco_top_layer
   global_route -verbose
@@ -388,6 +503,20 @@ if {$step eq "route"} {
     -output_drc $build_dir/reports/eco_route_drc.rpt -no_timing -verbose 1
   set faults [check_wiring -verbose]
   puts "metal_eco: wiring faults $faults"
+
+  # No new wire or via may lie above the ECO's top layer.
+  set above 0
+  foreach name [concat $rerouted [dict keys $branches]] {
+    foreach item [wire_shapes [$block findNet $name]] {
+      if {[shape_level $block $item] > $layer_limit} {
+        puts "metal_eco: net $name has new wire above $eco_top_layer: $item"
+        incr above
+      }
+    }
+  }
+  if {$above} {
+    error "metal_eco: $above new shapes above $eco_top_layer"
+  }
   write_def $build_dir/eco_scratch.def
   exit
 }
@@ -400,8 +529,72 @@ if {$step eq "load"} {
   }
   read_def $build_dir/eco_spliced.def
   check_placement -verbose
+
   write_db $build_dir/4_eco.odb
   write_def $build_dir/4_eco.def
+
+  # rule check of the full design
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer_limit [[[$block getTech] findLayer $eco_top_layer] getRoutingLevel]
+  set report $build_dir/reports/eco_check_$::env(ECO_ROUND).rpt
+  detailed_route -check_only -output_drc $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set branches {}
+  foreach line [read_touched $touched_file] {
+    if {[lindex $line 0] eq "branch"} {
+      lappend branches [lindex $line 1]
+    }
+  }
+  set movers {}
+  set count 0
+  set reach [expr {round(0.2 * $dbu)}]
+  foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    incr count
+    set box [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+      [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {$name in $branches} {
+        lappend movers [list avoid $name {*}$box]
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set free_to_move 1
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+          set free_to_move 0
+        }
+      }
+      set shape [odb::dbShape]
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin [$net getWire]
+      while {[$iterator next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $layer_limit} {
+          set free_to_move 0
+        }
+      }
+      if {$free_to_move} {
+        lappend movers [list move $name]
+      }
+    }
+  }
+  puts "metal_eco: round $::env(ECO_ROUND) leaves $count violations in the full design"
+  if {$count == 0} {
+    close [open $build_dir/eco_route_clean w]
+  } else {
+    set channel [open $build_dir/eco_movers.txt a]
+    foreach mover [lsort -unique $movers] {
+      puts $channel $mover
+    }
+    close $channel
+  }
   exit
 }
 error "metal_eco: unknown step $step"
