@@ -219,6 +219,8 @@ ci:
 	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
 	$(CI_START); signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v; \
 	  $(call ci_took,top early sign-off)
+	$(CI_START); $(MAKE) eco-src; signoff run signoff/gjk_top-eco.toml --only lock,design,bench; \
+	  $(call ci_took,bench of the metal-only revision)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -274,8 +276,8 @@ clean:
 
 # full sign-off
 # Both revisions, each from its sources to GDS with the cluster's views in between and then the
-# sign-off command on each level, cluster first. The own checks of each revision and the pin
-# comparison follow. Every step runs even after a miss, and the target fails at the end if any of
+# sign-off command on each level, cluster first. The metal-only change of both tops and its sign-off
+# come next, then the own checks of each revision and of each ECO layout and the pin comparisons. Every step runs even after a miss, and the target fails at the end if any of
 # them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record, and a release
 # run (--release) follows a recorded one, whose figures it compares.
 SIGNOFF_JOBS ?= 12
@@ -291,10 +293,15 @@ signoff:
 	      signoff run signoff/$$level$$suffix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    done; \
 	  done; \
+	  $(MAKE) eco || status=1; \
+	  for config in gjk_top-eco gjk_top-narrow-eco; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  done; \
 	  for revision in base narrow; do \
 	    $(MAKE) -k -j 4 REVISION=$$revision check-own || status=1; \
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
+	  $(MAKE) eco-check-own || status=1; \
 	  exit $$status
 
 # hand-off views of a revision
@@ -338,6 +345,7 @@ handoff:
 	@missing=0; for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
 	  exit $$missing
 	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
+	$(MAKE) REVISION=$(REVISION) eco-handoff
 
 # own checks
 # Targets that the sign-off command does not measure, on the latest stage that each level has
@@ -481,15 +489,18 @@ check-channels-bad:
 	  grep 'check_channels: FAIL' $(CHECK_LOGS)/check_channels.bad.log; test $$status -eq 1
 
 # spare groups of each level
+# CHECK_TOP_SPARES_USED names the file of the top's spare cells that a metal-only change uses.
 SPARE_LEVELS := gjk_cluster gjk_top
+CHECK_TOP_SPARES_USED ?=
 spare_def = $(if $(filter gjk_top,$(1)),$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def,$(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def)
 
 check-spares:
 	@mkdir -p $(CHECK_LOGS)
 	for level in $(SPARE_LEVELS); do \
 	  def=$$(if [ $$level = gjk_top ]; then echo $(call spare_def,gjk_top); else echo $(call spare_def,gjk_cluster); fi); \
+	  used=$$(if [ $$level = gjk_top ]; then echo $(CHECK_TOP_SPARES_USED); fi); \
 	  LEVEL=$$level BUILD_DIR=$(CHECKS_DIR)/$$level CLUSTER_DIR=$(CHECK_CLUSTER_DIR) THREADS=1 DEF=$$def \
-	    $(OPENROAD_RUN) scripts/check_spares.tcl > $(CHECK_LOGS)/check_spares.$$level.log 2>&1 \
+	    SPARES_USED=$$used $(OPENROAD_RUN) scripts/check_spares.tcl > $(CHECK_LOGS)/check_spares.$$level.log 2>&1 \
 	    || { grep 'check_spares:' $(CHECK_LOGS)/check_spares.$$level.log; exit 1; }; \
 	  grep 'check_spares:' $(CHECK_LOGS)/check_spares.$$level.log; \
 	done
@@ -550,7 +561,8 @@ check-scan-bad-run:
 	$(call scan_shift,gjk_cluster,0,$(CHECKS_DIR)/bad/scan_enable_cut.v,$(CHECKS_DIR)/bad/scan,$(CHECK_LOGS)/scan.bad.log)
 
 # four-state reset check of the RTL top in the simulator
-RESET_X_FILES = $(shell tclsh scripts/design_files.tcl gjk_top rtl) $(SCAN_MODELS) tests/reset/gjk_reset_x_tb.sv
+RESET_X_DESIGN ?= gjk_top
+RESET_X_FILES = $(shell tclsh scripts/design_files.tcl $(RESET_X_DESIGN) rtl) $(SCAN_MODELS) tests/reset/gjk_reset_x_tb.sv
 
 check-reset-x:
 	@mkdir -p $(CHECK_LOGS)

@@ -247,20 +247,25 @@ status      meaning
 
 For example, a read of ``ITER_CAP`` after reset is the request
 ``21 02 00 00 00 00 00`` (hexadecimal, byte 0 first), and its reply is
-``21 42 00 20 00 00 00``.
+``21 42 00 10 00 00 00`` in release 1.2 (``21 42 00 20 00 00 00`` in
+releases 1.0 and 1.1).
 
 Registers
 ---------
 
 The registers are 32 bits wide, in the ``clk`` domain, and reset by the
-core reset.
+core reset. The table gives release 1.2, the metal revision of release 1.1.
+Two values differ between them: ``ID`` reads ``0x474A4B01`` in releases 1.0
+and 1.1 and ``0x474A4B02`` in release 1.2, and ``ITER_CAP`` resets to
+``0x00000020`` in releases 1.0 and 1.1 and to ``0x00000010`` in release 1.2.
+Software tells the releases apart by ``ID``.
 
 ===== ============= ==== =========== ==========================================
 index name          type reset       meaning
 ===== ============= ==== =========== ==========================================
-0x00  ID            RO   0x474A4B01  identification
+0x00  ID            RO   0x474A4B02  identification
 0x01  CTRL          RW   0x00000001  bit 0 enable, 0 holds ``query_ready`` low
-0x02  ITER_CAP      RW   0x00000020  bits 7:0 iteration cap (0 acts as 1)
+0x02  ITER_CAP      RW   0x00000010  bits 7:0 iteration cap (0 acts as 1)
 0x03  TOLERANCE     RW   0x00000800  bits 15:0 termination tolerance
 0x04  STATUS        RO   0           bit 0 busy (a query is in the engine)
 0x05  QUERY_COUNT   RO   0           queries taken

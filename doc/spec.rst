@@ -766,6 +766,68 @@ The job is done when both revisions pass sign-off from the same netlist and
 a pin comparison shows the clock, west and south pins unchanged and the
 east pins in the same order and spacing.
 
+Metal-only revision
+-------------------
+
+Release 1.2 changes two register values of ``gjk_regs`` after the base
+layers of release 1.1 are taped out, in both outlines, with spare cells and
+wires alone:
+
+============= ============== ============== =====================================
+register      release 1.1    release 1.2    reason
+============= ============== ============== =====================================
+``ID``        ``0x474A4B01`` ``0x474A4B02`` software tells the metal revision apart
+``ITER_CAP``  ``0x00000020`` ``0x00000010`` reset value: a query that does not
+                                            converge runs 16 iterations, not 32,
+                                            until the first write
+============= ============== ============== =====================================
+
+Nothing else changes, and the cluster of release 1.1 (its GDS, LEF, Liberty
+and netlist) is used as it is. ``rtl/``, ``tb/`` and ``model/`` stay frozen
+at release 1.1. The change is a patch under ``eco/``, which make applies to
+a copy in the build folder; the reference model takes the cap as an
+argument and needs no change. The patched testbench has one more test,
+``revision``, which runs after the ring test in the same bench run: after a
+reset it reads both registers through the ring, and a query that cannot
+converge at a tolerance of 0 stops with status CAP after exactly 16
+iterations at the reset cap, 40 and 7 after writes, and 16 again after a
+core reset.
+
+The gate-level change is derived, not written by hand. A register-paired
+equivalence run of the release 1.1 top netlist against a synthesis of the
+patched RTL lists the registers whose next state differs: ``access_rdata``
+bits 0 and 1 and ``cfg_iter_cap`` bits 4 and 5. For each of them the old
+and the new D function are simulated from the same random states, and the
+difference is written as the old D net combined by an XOR2 or XNOR2 with an
+existing net or with a NAND2 or NOR2 of existing nets of ``gjk_regs``:
+
+* ``cfg_iter_cap[4]`` and ``[5]``: the difference is the core reset, so each
+  D takes one XOR2 or XNOR2 with a copy of the synchronized reset.
+* ``access_rdata[0]`` and ``[1]``: the difference is a read of ``ID`` in the
+  access cycle, ``access_do`` and not ``held_write`` and ``held_index`` = 0.
+  One NAND2 and one NOR2 form it from existing nets, and it feeds one XOR2 on
+  each of the two D nets.
+
+The six gates are mapped onto the nearest free spare cells, the driven
+register first. Every object is found by query, so one script serves both
+revisions. The touched nets are routed in a scratch copy of the design that
+holds only them, with every other wire within reach turned into an
+obstruction, on M2 and M3. A net that only gains a pin keeps its wires, and
+a branch runs from the spare's input to the nearest of its M2 or M3 wires.
+The result is spliced into the full design and checked there against the
+rules; violations left name the neighbours that the next round may route
+anew, if all their wire lies on M2 and M3 and all their pins on cells.
+
+No cell is added, removed, moved or resized, fill and decap included. The
+changed masks are M1 (under the new first vias), V1, M2, V2 and M3, and the
+ECO's sign-off configurations (``signoff/gjk_top-eco.toml`` and
+``signoff/gjk_top-narrow-eco.toml``) prove with their ``[frozen]`` table
+that V3 and every mask above it, the base layers, the ports, pins, pin
+order, outline and clock tree equal release 1.1. The change touches 18 nets
+(six spare outputs, four old D nets, five nets that gain a branch and three
+tie nets); the goal on rerouted nets leaves room for six neighbours, 24 in
+all.
+
 RTL freeze
 ----------
 

@@ -109,3 +109,69 @@ endef
 
 $(eval $(call eco_revision,base,$(ECO_DIR)/gjk_top,build/gjk_top,build/gjk_cluster))
 $(eval $(call eco_revision,narrow,$(ECO_DIR)/narrow/gjk_top,build/narrow/gjk_top,build/narrow/gjk_cluster))
+
+# own checks of the ECO layouts
+# Each revision's checks run on its ECO top and its release 1.1 cluster, the reset check on the
+# patched RTL, with the spare cells that the
+# change uses exempt from the spare rules. The narrow ECO top's pins are compared with the base ECO
+# top's, and the spare check must fail on the base ECO top when it is not told which spares are used.
+.PHONY: eco-check-own eco-check-spares-bad
+
+eco-check-own:
+	status=0; \
+	  $(MAKE) -k -j 4 REVISION=base CHECK_TOP_DIR=$(ECO_DIR)/gjk_top CHECKS_DIR=$(ECO_DIR)/checks \
+	    CHECK_TOP_SPARES_USED=$(ECO_DIR)/gjk_top/eco_spares_used.txt RESET_X_DESIGN=gjk_top-eco check-own \
+	    || status=1; \
+	  $(MAKE) -k -j 4 REVISION=narrow CHECK_TOP_DIR=$(ECO_DIR)/narrow/gjk_top CHECKS_DIR=$(ECO_DIR)/narrow/checks \
+	    CHECK_TOP_SPARES_USED=$(ECO_DIR)/narrow/gjk_top/eco_spares_used.txt RESET_X_DESIGN=gjk_top-eco check-own \
+	    || status=1; \
+	  $(MAKE) CHECKS_DIR=$(ECO_DIR)/checks BASE_TOP_DEF=$(ECO_DIR)/gjk_top/5_final.def \
+	    NARROW_TOP_DEF=$(ECO_DIR)/narrow/gjk_top/5_final.def check-pins || status=1; \
+	  $(MAKE) eco-check-spares-bad || status=1; \
+	  exit $$status
+
+eco-check-spares-bad:
+	@mkdir -p $(ECO_DIR)/checks/logs
+	status=0; LEVEL=gjk_top BUILD_DIR=$(ECO_DIR)/checks/gjk_top CLUSTER_DIR=build/gjk_cluster THREADS=1 \
+	  DEF=$(ECO_DIR)/gjk_top/5_final.def $(OPENROAD_RUN) scripts/check_spares.tcl \
+	  > $(ECO_DIR)/checks/logs/check_spares.undeclared.bad.log 2>&1 || status=$$?; \
+	  grep 'check_spares: FAIL' $(ECO_DIR)/checks/logs/check_spares.undeclared.bad.log; test $$status -eq 1
+
+# hand-off of the ECO top of a revision
+# GDS, netlist, DEF and SPEF of the ECO top, and its Liberty, written as for release 1.1. The LEF, the
+# SDC of both modes and the pin table are written too and must equal those of the release 1.1
+# hand-off of the revision, which comes first. The summaries come from the ECO's sign-off run.
+ECO_HANDOFF_ROOT = build/handoff/eco/$(REVISION)
+ECO_HANDOFF_TOP = $(if $(filter narrow,$(REVISION)),$(ECO_DIR)/narrow/gjk_top,$(ECO_DIR)/gjk_top)
+ECO_HANDOFF_CONFIG = gjk_top$(HANDOFF_SUFFIX)-eco
+
+.PHONY: eco-handoff
+
+eco-handoff:
+	rm -rf $(ECO_HANDOFF_ROOT)
+	@mkdir -p $(ECO_HANDOFF_ROOT)/gjk_top $(ECO_HANDOFF_ROOT)/logs $(SUMMARY_DIR)
+	python3 scripts/handoff_summary.py --timing $(SUMMARY_DIR)/$(REVISION)-eco.timing.txt \
+	  --ir $(SUMMARY_DIR)/$(REVISION)-eco.ir.txt build/signoff/gjk_cluster$(HANDOFF_SUFFIX)/report.json \
+	  build/signoff/$(ECO_HANDOFF_CONFIG)/report.json
+	LEVEL=gjk_top BUILD_DIR=$(ECO_HANDOFF_TOP) CLUSTER_DIR=$(HANDOFF_CLUSTER_BUILD) HANDOFF_DIR=$(ECO_HANDOFF_ROOT)/gjk_top \
+	  REVISION=$(REVISION) THREADS=$(THREADS) $(PNR_RUN) flow/common/handoff.tcl 2>&1 | tee $(ECO_HANDOFF_ROOT)/logs/gjk_top.log
+	for type in odb def gds v; do cp $(ECO_HANDOFF_TOP)/5_final.$$type $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.$$type; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(ECO_HANDOFF_TOP)/5_final.$$corner.spef $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top_$$corner.spef; done
+	@status=0; for file in gjk_top.lef gjk_top.func.sdc gjk_top.shift.sdc gjk_top.pins.txt; do \
+	  cmp -s $(ECO_HANDOFF_ROOT)/gjk_top/$$file $(HANDOFF_ROOT)/gjk_top/$$file \
+	    || { echo "eco-handoff: $$file differs from release 1.1"; status=1; }; done; exit $$status
+	@missing=0; for file in $(call handoff_level_files,gjk_top); do \
+	  eco_file=$(ECO_HANDOFF_ROOT)/gjk_top/$$(basename $$file); \
+	  test -s $$eco_file || { echo "eco-handoff: $$eco_file is missing or empty"; missing=1; }; done; exit $$missing
+	@echo "eco-handoff: the $(REVISION) ECO top in $(ECO_HANDOFF_ROOT), LEF, SDC and pins as in release 1.1"
+
+# slack at the rewired registers, in the ECO top and in its release 1.1 start
+.PHONY: eco-paths
+
+eco-paths:
+	for dir in build/gjk_top $(ECO_DIR)/gjk_top build/narrow/gjk_top $(ECO_DIR)/narrow/gjk_top; do \
+	  cluster=$$(case $$dir in *narrow*) echo build/narrow/gjk_cluster ;; *) echo build/gjk_cluster ;; esac); \
+	  BUILD_DIR=$$dir CLUSTER_DIR=$$cluster THREADS=4 $(PNR_RUN) flow/eco/touched_paths.tcl 2>&1 \
+	    | grep 'slack\|rror'; \
+	done

@@ -22,6 +22,21 @@ if {[catch {
 set block [ord::get_db_block]
 set failures {}
 
+# Spare cells that a metal-only change has taken into use (SPARES_USED names a file of them) are
+# exempt from the tie and open-output rules, and every other spare must still be free.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set channel [open $::env(SPARES_USED)]
+  set used [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $used {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend failures "used spare $name is not in the layout"
+    }
+  }
+}
+set free 0
+
 # Groups and their cells
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -37,6 +52,12 @@ foreach inst [$block getInsts] {
   }
 
   # Inputs tied low, outputs open, flops on a clock
+  if {[$inst getName] in $used} {
+    continue
+  }
+  if {$kind ne "TIELO"} {
+    incr free
+  }
   foreach pin [$inst getITerms] {
     set mterm [$pin getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -88,6 +109,7 @@ dict for {group contents} $groups {
 lassign [spare_coverage] group_count cell_count farthest
 puts [format "check_spares: %d groups, %d cells, farthest %.1f um from a group (limit %.1f)" $group_count \
   $cell_count $farthest $reach_limit]
+puts "check_spares: [llength $used] spare cells in use, $free free besides the tie cells"
 if {$farthest > $reach_limit} {
   lappend failures [format "a cell lies %.1f um from the nearest group" $farthest]
 }

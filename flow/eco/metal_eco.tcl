@@ -229,6 +229,11 @@ if {$step eq "edit"} {
       [expr {double($length) / $dbu}] [join $names " "]]
   }
   close $report
+  set channel [open $build_dir/eco_spares_used.txt w]
+  dict for {id choice} $chosen {
+    puts $channel [[lindex $choice 0] getName]
+  }
+  close $channel
 
   # Wires of the nets routed anew must lie within the ECO's layers, so that no other mask changes.
   set rerouted [lsort -unique $rerouted]
