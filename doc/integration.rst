@@ -231,6 +231,30 @@ Every free site of both levels holds decap, placed before detailed routing,
 and filler only fills the gaps under four sites. The decap area of each
 level is in the run records of release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only revision of release 1.1 in both outlines. It
+changes two register values of ``gjk_regs``:
+
+============= ============== ==============
+register      release 1.1    release 1.2
+============= ============== ==============
+``ID``        ``0x474A4B01`` ``0x474A4B02``
+``ITER_CAP``  ``0x00000020`` ``0x00000010`` (reset value)
+============= ============== ==============
+
+Software tells the two apart by ``ID``. Six spare cells of the top carry the
+change, and only the masks M1, V1, M2, V2 and M3 of the top differ from
+release 1.1; V3 and every mask above it, the base layers, the pins and the
+clusters are those of release 1.1. An integrator swaps the top's GDS,
+netlist, SPEF and Liberty views for those of ``make handoff`` under
+``build/handoff/eco/REVISION/gjk_top``. The top's LEF, its SDC of both modes
+and its pin table are unchanged (the hand-off compares them with those of
+release 1.1 and fails if they differ), and so are all cluster views. The
+top's timing and drop summaries of release 1.2 are
+``runs/summary/REVISION-eco.timing.txt`` and ``REVISION-eco.ir.txt``.
+
 Estimates
 ---------
 
@@ -275,4 +299,7 @@ Open items
   are caught by the thread scheduler's unit testbench and one, a held head
   coordinate bit that no output can show, is proved equivalent in parts
   (*Runs 27 to 35: release 1.1*, section *Surviving mutants*).
-* No spare cell has been used in a trial change.
+* Release 1.2 uses six spare cells of the top in each revision. The DRC
+  sample of its sign-off runs does not say whether it covered the changed
+  wires, which sign-off's routing check and the router's own rule check
+  (both 0 violations) do cover.
