@@ -116,17 +116,18 @@ Each pair is setup at SS and hold at FF, in ps. The XOR gate and its wires
 cost 50 to 85 ps of a wide setup margin and add 8 to 27 ps of hold. The
 top's figures are those of release 1.1 to within 1 ps:
 
-================================ ====================== ======================
-figure                           base, run 29 / run 40  narrow, run 31 / run 41
-================================ ====================== ======================
-setup at SS                      +178.8 / +178.8 ps     +166.7 / see run 41
-hold at FF                       +12.4 / +12.4 ps       +9.9 / see run 41
-flat setup at SS, hold at FF     +51.7, +7.7 / the same +41.9, +8.0 / the same
-insertion, skew over 59,279 flops 524.9, 62.5 / the same 510.2, 47.7 / the same
-trunk to the cluster clock pins  315.7 ps, 30.1 / same  308.4 ps, 30.9 / same
-static drop at the top           0.984% / 0.984%        1.042% / see run 41
-power                            233.14 / 233.14 mW     see run 41
-================================ ====================== ======================
+==================================== ====================== ======================
+figure                               base, run 29 / run 40  narrow, run 31 / run 41
+==================================== ====================== ======================
+setup at SS                          +178.8 / +178.8 ps     +166.7 / +166.6 ps
+hold at FF                           +12.4 / +12.4 ps       +9.9 / +9.9 ps
+flat setup at SS, hold at FF         +51.7, +7.7 ps / same  +41.9, +8.0 ps / same
+insertion, skew over 59,279 flops    524.9, 62.5 ps / same  510.2, 47.7 ps / same
+trunk to the cluster clock pins      315.7, 30.1 ps / same  308.4, 30.9 ps / same
+static drop at the top               0.984% / 0.984%        1.042% / 1.042%
+power                                233.14 / 233.14 mW     233.35 / 233.35 mW
+mutants caught                       28 of 30 / 28 of 30    28 of 30 / 28 of 30
+==================================== ====================== ======================
 
 The flat figures, insertion and skew are from the own checks of the ECO
 layouts (``make eco-check-own``), which also passed channels, Vt share,

@@ -46,6 +46,12 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 33   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    15_release_1_1
 34   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    15_release_1_1
 35   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    15_release_1_1
+36   gjk_cluster  sign-off PASS  0 (+52)   0        +6.3     0        0     5,587    16_release_1_2
+37   gjk_top      sign-off PASS  0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
+38   narrow clu.  sign-off PASS  0 (+42)   0        +7.3     0        0     5,636    16_release_1_2
+39   narrow top   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
+40   base ECO top sign-off PASS  0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
+41   narrow ECO   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -63,6 +69,9 @@ checks, and the narrow top's tree stage was redone with them, byte-identical.
 Runs 32 to 35 are one ``make signoff SIGNOFF_ARGS=--release`` from a fresh
 clone of commit ``afc813e``, release 1.1, with layouts byte-identical to
 those of runs 28 to 31. The hand-off summaries in ``summary/`` come from
-runs 32 to 35.
+runs 32 to 35. Runs 36 to 39 are one ``make signoff`` of release 1.1 on
+commit ``d872067`` with the synthesis script's ``DESIGN`` option, before the
+metal-only change. Runs 40 and 41 are the ECO tops of release 1.2, signed
+off with ``--record``.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

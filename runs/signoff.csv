@@ -55,6 +55,26 @@ gjk_top,setup_slack_ns,0.178823
 gjk_top,synth_cells,12864
 gjk_top,timed_endpoints,23932
 gjk_top,wire_length_um,263754
+gjk_top-eco,bench_cycles,28887
+gjk_top-eco,bench_johnson_cycles_per_step,13.52
+gjk_top-eco,bench_lanes,1
+gjk_top-eco,bench_mqps,20.33
+gjk_top-eco,bench_steady_end_ns,36500
+gjk_top-eco,bench_steady_start_ns,10817.5
+gjk_top-eco,cell_area_um2,3453.96
+gjk_top-eco,core_area_um2,183562
+gjk_top-eco,die_area_um2,183562
+gjk_top-eco,excepted_endpoints,252
+gjk_top-eco,exceptions,12
+gjk_top-eco,hold_slack_ns,0.012377
+gjk_top-eco,max_delays_ns,1.25
+gjk_top-eco,mqps_per_lane,20.33
+gjk_top-eco,period_ns,1.25
+gjk_top-eco,power_mw,233.136
+gjk_top-eco,setup_slack_ns,0.17881
+gjk_top-eco,synth_cells,12929
+gjk_top-eco,timed_endpoints,23932
+gjk_top-eco,wire_length_um,263943
 gjk_top-narrow,bench_cycles,28887
 gjk_top-narrow,bench_johnson_cycles_per_step,13.52
 gjk_top-narrow,bench_lanes,1
@@ -75,3 +95,23 @@ gjk_top-narrow,setup_slack_ns,0.166741
 gjk_top-narrow,synth_cells,12864
 gjk_top-narrow,timed_endpoints,23932
 gjk_top-narrow,wire_length_um,263095
+gjk_top-narrow-eco,bench_cycles,28887
+gjk_top-narrow-eco,bench_johnson_cycles_per_step,13.52
+gjk_top-narrow-eco,bench_lanes,1
+gjk_top-narrow-eco,bench_mqps,20.33
+gjk_top-narrow-eco,bench_steady_end_ns,36500
+gjk_top-narrow-eco,bench_steady_start_ns,10817.5
+gjk_top-narrow-eco,cell_area_um2,3430.28
+gjk_top-narrow-eco,core_area_um2,174331
+gjk_top-narrow-eco,die_area_um2,174331
+gjk_top-narrow-eco,excepted_endpoints,252
+gjk_top-narrow-eco,exceptions,12
+gjk_top-narrow-eco,hold_slack_ns,0.009884
+gjk_top-narrow-eco,max_delays_ns,1.25
+gjk_top-narrow-eco,mqps_per_lane,20.33
+gjk_top-narrow-eco,period_ns,1.25
+gjk_top-narrow-eco,power_mw,233.354
+gjk_top-narrow-eco,setup_slack_ns,0.166606
+gjk_top-narrow-eco,synth_cells,12929
+gjk_top-narrow-eco,timed_endpoints,23932
+gjk_top-narrow-eco,wire_length_um,263283

@@ -24,10 +24,17 @@ final layout.
 | 1.0 | `e9fb6ef` | 23 to 26 | both revisions signed off with the release bars |
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
 
+Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
+and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
+new wires on M1 to M3 in each outline, with V3 and every mask above it, the
+base layers and the clusters of release 1.1 unchanged (*Runs 36 to 47:
+release 1.2*).
+
 A release is named by its commit; the repository holds no tags. Each release
 is one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of its commit
-with an empty build folder, which must give SIGNOFF PASS at all four levels
-and pass every own check of both revisions and the pin comparison.
+with an empty build folder, which must give SIGNOFF PASS at every
+configuration (four levels, and from release 1.2 on the two ECO tops as
+well) and pass every own check of both revisions and the pin comparisons.
 
 ## Status
 
@@ -42,6 +49,9 @@ shows no change of ports or logic against the base placement, spare cells
 included. `signoff/pending` is empty. The run records in `runs/`, above all
 *Runs 27 to 35: release 1.1* with its comparison against release 1.0, give
 the details.
+
+Release 1.2 passed sign-off in runs 40 and 41 (recorded) and its own
+checks; its release run is recorded in *Runs 36 to 47: release 1.2*.
 
 The RTL is frozen at commit `a9403c5`. Slacks are at SS (0.63 V, 100 C) for
 setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
@@ -93,16 +103,45 @@ section *Surviving mutants*, gives. The base cluster's own hold at FF is
 +6.3 ps, against +8.0 ps in release 1.0, because its 6 ps repair margin is
 now read in sign-off's extraction.
 
+### Release 1.2
+
+The change is derived from a synthesis of the patched RTL (`eco/`) and
+mapped onto spare cells by `make eco`, on the routed release 1.1 top of each
+revision. The ECO tops were signed off in runs 40 (base) and 41 (narrow),
+each with a `[frozen]` table that starts from the release 1.1 final layout
+and keeps the base layers, ports, pins, pin order, outline, clock tree and
+every mask from V3 up, with no `except`.
+
+| figure | goal | base (run 40) | narrow (run 41) |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | at most 24 | 19 | 18 |
+| masks changed | as few as pin access allows | M1 (under vias), V1, M2, V2, M3 | the same |
+| spare cells used, free after | | 6 (NAND2, NOR2, 3 XOR2, XNOR2), 974 free at the top | 6, 974 free at the top |
+| setup at SS, hold at FF (top) | met, hold at least +8 ps | +178.8, +12.4 ps | +166.6, +9.9 ps |
+| flat setup at SS, hold at FF | met | +51.7, +7.7 ps | +41.9, +8.0 ps |
+| insertion and skew over every flop | 595 ps, 100 ps | 524.9 ps, 62.5 ps | 510.2 ps, 47.7 ps |
+| static drop at the top | 2.5% | 0.984% | 1.042% |
+| bench on the patched RTL | pass | 16 items pass, `revision` test included | the same |
+| equivalence with the patched synthesis and RTL | pass | pass, no new exception | pass |
+| router violations, DRC, LVS metal trace | 0 | 0, pass (sampled), pass | 0, pass (sampled), pass |
+
+The slack at the four rewired registers and the other figures are in the
+run record. The ECO layouts pass every own check, with the six used spares
+named to the spare check, and the narrow ECO top's pins match the base ECO
+top's.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review table, integration notes, own checks |
+| `eco/` | release 1.2 patches of the RTL and the testbench, and its make rules |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, unit benches, SRAM and clock-gate models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions, the metal-only ECO |
 | `designs/`, `signoff/` | design files and sign-off configurations of both revisions, with the locked limits |
 | `scripts/` | floorplan, scan, timing, channel, Vt and pin checks, netlist writer, hand-off summaries |
 | `tests/` | bad inputs of the own checks, scan and reset benches, surviving mutants and their proof |
@@ -128,10 +167,14 @@ OpenROAD-flow-scripts are also used where they are installed.
     make signoff                        # both revisions to GDS, sign-off, own checks, pin comparison
     make signoff SIGNOFF_ARGS=--release # the same with sign-off's release bars
     make unit unit-mutants              # unit testbenches and the surviving mutants
-    make handoff REVISION=base          # hand-off views of a revision, after make signoff
+    make eco                            # release 1.2: the metal-only change on both release 1.1 tops
+    make eco-sim TEST=ring,revision     # one run of the patched testbench
+    make eco-check-own eco-paths        # own checks of the ECO tops, slack at the rewired registers
+    make handoff REVISION=base          # hand-off views of a revision and of its ECO top, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
 the unit testbenches and the surviving mutants, the cluster flow through placement with the floorplan check (also shown
-failing on a bad input), early sign-off on both levels and the equivalence
-proof of the placed cluster. Each step prints its wall time. Results go to
+failing on a bad input), early sign-off on both levels, the equivalence
+proof of the placed cluster, and the lock, design and bench checks of the
+release 1.2 configuration on the patched RTL. Each step prints its wall time. Results go to
 `build/`, which may be a link to a scratch folder.
