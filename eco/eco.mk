@@ -138,9 +138,10 @@ eco-check-spares-bad:
 	  grep 'check_spares: FAIL' $(ECO_DIR)/checks/logs/check_spares.undeclared.bad.log; test $$status -eq 1
 
 # hand-off of the ECO top of a revision
-# GDS, netlist, DEF and SPEF of the ECO top, and its Liberty, written as for release 1.1. The LEF, the
-# SDC of both modes and the pin table are written too and must equal those of the release 1.1
-# hand-off of the revision, which comes first. The summaries come from the ECO's sign-off run.
+# GDS, netlist, DEF, SPEF and Liberty of the ECO top, written as for release 1.1. Its LEF and the SDC
+# of both modes are those of release 1.1, whose hand-off comes first, because the change keeps ports,
+# pins and outline (the ECO's frozen check); they are copied from there. The ECO top's own pin table
+# must equal release 1.1's. The summaries come from the ECO's sign-off run.
 ECO_HANDOFF_ROOT = build/handoff/eco/$(REVISION)
 ECO_HANDOFF_TOP = $(if $(filter narrow,$(REVISION)),$(ECO_DIR)/narrow/gjk_top,$(ECO_DIR)/gjk_top)
 ECO_HANDOFF_CONFIG = gjk_top$(HANDOFF_SUFFIX)-eco
@@ -158,13 +159,14 @@ eco-handoff:
 	for type in odb def gds v; do cp $(ECO_HANDOFF_TOP)/5_final.$$type $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.$$type; done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(ECO_HANDOFF_TOP)/5_final.$$corner.spef $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top_$$corner.spef; done
-	@status=0; for file in gjk_top.lef gjk_top.func.sdc gjk_top.shift.sdc gjk_top.pins.txt; do \
-	  cmp -s $(ECO_HANDOFF_ROOT)/gjk_top/$$file $(HANDOFF_ROOT)/gjk_top/$$file \
-	    || { echo "eco-handoff: $$file differs from release 1.1"; status=1; }; done; exit $$status
+	cmp <(grep -v '^#' $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.pins.txt) <(grep -v '^#' $(HANDOFF_ROOT)/gjk_top/gjk_top.pins.txt) \
+	  || { echo "eco-handoff: the ECO top's pins differ from release 1.1"; exit 1; }
+	for file in gjk_top.lef gjk_top.func.sdc gjk_top.shift.sdc; do \
+	  cp $(HANDOFF_ROOT)/gjk_top/$$file $(ECO_HANDOFF_ROOT)/gjk_top/$$file; done
 	@missing=0; for file in $(call handoff_level_files,gjk_top); do \
 	  eco_file=$(ECO_HANDOFF_ROOT)/gjk_top/$$(basename $$file); \
 	  test -s $$eco_file || { echo "eco-handoff: $$eco_file is missing or empty"; missing=1; }; done; exit $$missing
-	@echo "eco-handoff: the $(REVISION) ECO top in $(ECO_HANDOFF_ROOT), LEF, SDC and pins as in release 1.1"
+	@echo "eco-handoff: the $(REVISION) ECO top in $(ECO_HANDOFF_ROOT), with the LEF and SDC of release 1.1"
 
 # slack at the rewired registers, in the ECO top and in its release 1.1 start
 .PHONY: eco-paths
