@@ -52,6 +52,12 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 39   narrow top   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
 40   base ECO top sign-off PASS  0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
 41   narrow ECO   sign-off PASS  0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
+42   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    16_release_1_2
+43   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
+44   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    16_release_1_2
+45   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
+46   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
+47   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.

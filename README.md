@@ -23,6 +23,7 @@ final layout.
 |---|---|---|---|
 | 1.0 | `e9fb6ef` | 23 to 26 | both revisions signed off with the release bars |
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
+| 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
 
 Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
 and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
@@ -50,8 +51,12 @@ included. `signoff/pending` is empty. The run records in `runs/`, above all
 *Runs 27 to 35: release 1.1* with its comparison against release 1.0, give
 the details.
 
-Release 1.2 passed sign-off in runs 40 and 41 (recorded) and its own
-checks; its release run is recorded in *Runs 36 to 47: release 1.2*.
+Release 1.2, commit `3b2b49d`, adds the metal-only ECO tops. Its release
+command gave SIGNOFF PASS with the release bars at all six configurations
+(runs 42 to 47: the four levels of release 1.1 again, byte-identical, and
+both ECO tops with their `[frozen]` tables and no `except`), with its own
+checks of both revisions and both ECO tops and both pin comparisons
+passing (exit 0, 2 h 40 min from an empty build folder). Its figures are those of the recorded runs 40 and 41 below.
 
 The RTL is frozen at commit `a9403c5`. Slacks are at SS (0.63 V, 100 C) for
 setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
