@@ -75,7 +75,12 @@ if {$level eq "gjk_top"} {
 read_rtl {*}$read_options $sources
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# The level's functional constraints, or those that SDC names (a speed grade's).
+set sdc_file constraints/$level.func.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc_file $::env(SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # clock gates
 # Instantiated clock gates stay even where their enable is constant.
