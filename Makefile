@@ -14,17 +14,22 @@ MODE ?= func
 THREADS ?= 8
 TEST ?=
 SIM_ARGS ?=
-MODE_SDC := constraints/$(LEVEL).$(MODE).sdc
+# The 900 MHz grade reads its own constraints of each mode (GRADE is set below).
+MODE_SDC = constraints/$(LEVEL)$(if $(GRADE),-900).$(MODE).sdc
 
 # revisions
 # The narrow revision (REVISION=narrow) is laid out in build/narrow from the base revision's synthesized
 # netlists, with no synthesis of its own, and its top restores the base revision's pin file.
+# The 900 MHz speed grade (REVISION=900) is synthesized and laid out in build/900 from the same RTL
+# with the grade's constraints (constraints/LEVEL-900.MODE.sdc), in the base outline, and its top
+# restores the base revision's pin file too.
 REVISION ?= base
 export REVISION
-REVISION_DIR := $(if $(filter narrow,$(REVISION)),build/narrow,build)
+REVISION_DIR := $(if $(filter narrow 900,$(REVISION)),build/$(REVISION),build)
 BUILD_DIR ?= $(REVISION_DIR)/$(LEVEL)
 BASE_NETLIST := build/$(LEVEL)/synth/synth.v
 BASE_PINS := build/gjk_top/pins.tcl
+GRADE := $(filter 900,$(REVISION))
 
 # trial sizes: LANES=N reads a copy of the package with that many lanes, in a build folder of its own
 ifneq ($(LANES),)
@@ -39,15 +44,17 @@ ifeq ($(LEVEL),gjk_cluster)
 override CLUSTER_DIR := $(BUILD_DIR)
 endif
 SYNTH_NETLIST := $(if $(filter narrow,$(REVISION)),$(BASE_NETLIST),$(BUILD_DIR)/synth/synth.v)
-NARROW_PINS := $(if $(and $(filter narrow,$(REVISION)),$(filter gjk_top,$(LEVEL))),$(BASE_PINS))
+NARROW_PINS := $(if $(and $(filter narrow 900,$(REVISION)),$(filter gjk_top,$(LEVEL))),$(BASE_PINS))
 NARROW_SCAN_ORDER := $(if $(filter narrow,$(REVISION)),build/$(LEVEL)/scan_order.txt)
 STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$(MODE_SDC) CLUSTER_DIR=$(CLUSTER_DIR) \
   REVISION=$(REVISION) NETLIST=$(SYNTH_NETLIST) $(if $(NARROW_PINS),BASE_PINS=$(NARROW_PINS)) \
   $(if $(NARROW_SCAN_ORDER),SCAN_ORDER=$(NARROW_SCAN_ORDER))
 
 # stage inputs
-# A stage is redone when the checksum of its inputs changes, not when a file is merely touched.
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# A stage is redone when the checksum of its inputs changes, not when a file is merely touched. The
+# grade's constraints are inputs of the grade's stages only.
+GRADE_CONSTRAINTS := $(wildcard constraints/*-900.*.sdc)
+CONSTRAINTS := $(filter-out $(if $(GRADE),,$(GRADE_CONSTRAINTS)),$(wildcard constraints/*.sdc))
 DESIGN_FILE := $(wildcard designs/$(LEVEL).json)
 RTL := $(shell tclsh scripts/design_files.tcl $(LEVEL) rtl)
 # The picture and hand-off scripts in flow/common read finished layouts and are no stage input.
@@ -91,7 +98,7 @@ endef
 synth: $(BUILD_DIR)/synth/synth.v
 
 $(STAMPS)/synth.sig: $(GJK_PKG) FORCE
-	$(call signature,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LEVEL) $(GJK_PKG))
+	$(call signature,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LEVEL) $(GJK_PKG)$(if $(GRADE), $(MODE_SDC)))
 
 $(BUILD_DIR)/gjk_pkg.sv: rtl/gjk_pkg.sv
 	@mkdir -p $(@D)
@@ -100,7 +107,8 @@ $(BUILD_DIR)/gjk_pkg.sv: rtl/gjk_pkg.sv
 
 $(BUILD_DIR)/synth/synth.v: $(STAMPS)/synth.sig
 	@mkdir -p $(LOGS) $(@D)
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) GJK_PKG=$(GJK_PKG) $(SYNTH_RUN) $(LEVEL) 2>&1 | tee $(LOGS)/synth.log
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) GJK_PKG=$(GJK_PKG) $(if $(GRADE),SDC=$(MODE_SDC)) $(SYNTH_RUN) $(LEVEL) 2>&1 \
+	  | tee $(LOGS)/synth.log
 	cat $(BUILD_DIR)/synth/cell_counts.rpt
 
 # layout stages
@@ -114,14 +122,19 @@ final: $(BUILD_DIR)/5_final.odb
 $(STAMPS)/floorplan.sig: $(SYNTH_NETLIST) $(NARROW_PINS) FORCE
 	$(call signature,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(MODE_SDC) $(REVISION))
 
-# The narrow revision takes the base revision's netlist and top pin file, made by the base's own stages.
+# The narrow revision takes the base revision's netlist and top pin file, made by the base's own stages,
+# and the 900 MHz grade its top pin file.
 ifeq ($(REVISION),narrow)
 $(BASE_NETLIST): FORCE
 	$(MAKE) LEVEL=$(LEVEL) REVISION=base BUILD_DIR=build/$(LEVEL) synth
+endif
 
+ifneq ($(filter narrow 900,$(REVISION)),)
 $(BASE_PINS): FORCE
 	$(MAKE) LEVEL=gjk_top REVISION=base BUILD_DIR=build/gjk_top CLUSTER_DIR=build/gjk_cluster floorplan
+endif
 
+ifeq ($(REVISION),narrow)
 $(NARROW_SCAN_ORDER): FORCE
 	$(MAKE) LEVEL=$(LEVEL) REVISION=base BUILD_DIR=build/$(LEVEL) CLUSTER_DIR=build/gjk_cluster place
 endif
@@ -221,6 +234,9 @@ ci:
 	  $(call ci_took,top early sign-off)
 	$(CI_START); $(MAKE) eco-src; signoff run signoff/gjk_top-eco.toml --only lock,design,bench; \
 	  $(call ci_took,bench of the metal-only revision)
+	$(CI_START); for level in gjk_cluster gjk_top; do \
+	    signoff run signoff/$$level-900.toml --only lock,design || exit 1; done; \
+	  $(call ci_took,lock and design of the 900 MHz grade)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -277,8 +293,10 @@ clean:
 # full sign-off
 # Both revisions, each from its sources to GDS with the cluster's views in between and then the
 # sign-off command on each level, cluster first. The metal-only change of both tops and its sign-off
-# come next, then the own checks of each revision and of each ECO layout and the pin comparisons. Every step runs even after a miss, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record, and a release
+# come next, then the own checks of each revision and of each ECO layout and the pin comparisons, and
+# last the 900 MHz grade from its sources to GDS, its sign-off at both levels, its own checks and its
+# pin comparison with the base. Every step runs even after a miss, and the target fails at the end if
+# any of them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record, and a release
 # run (--release) follows a recorded one, whose figures it compares.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
@@ -302,25 +320,32 @@ signoff:
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
 	  $(MAKE) eco-check-own || status=1; \
+	  $(MAKE) REVISION=900 LEVEL=gjk_cluster views || status=1; \
+	  $(MAKE) REVISION=900 LEVEL=gjk_top final || status=1; \
+	  for level in gjk_cluster gjk_top; do \
+	    signoff run signoff/$$level-900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  done; \
+	  $(MAKE) -k -j 4 REVISION=900 check-own || status=1; \
+	  $(MAKE) check-pins-grade || status=1; \
 	  exit $$status
 
 # hand-off views of a revision
 # Every level's final files, renamed after the level, its SDC by mode and its pin table go to
-# build/handoff/REVISION/LEVEL, and the timing and IR summaries of both levels to runs/summary.
+# build/handoff/REVISION/LEVEL, and the timing, IR and power summaries of both levels to runs/summary.
 # Nothing is rebuilt here, so a missing file fails the target. The summaries come from the
 # revision's whole sign-off runs and fail unless those runs judged the files in the build folders.
 HANDOFF_ROOT ?= build/handoff/$(REVISION)
 SUMMARY_DIR ?= runs/summary
 HANDOFF_CLUSTER_BUILD ?= $(REVISION_DIR)/gjk_cluster
 HANDOFF_TOP_BUILD ?= $(REVISION_DIR)/gjk_top
-HANDOFF_SUFFIX := $(if $(filter narrow,$(REVISION)),-narrow)
+HANDOFF_SUFFIX := $(if $(filter narrow 900,$(REVISION)),-$(REVISION))
 HANDOFF_REPORTS ?= build/signoff/gjk_cluster$(HANDOFF_SUFFIX)/report.json build/signoff/gjk_top$(HANDOFF_SUFFIX)/report.json
 HANDOFF_CORNERS := SS TT FF
 
 handoff_level_files = $(addprefix $(HANDOFF_ROOT)/$(1)/,$(1).odb $(1).def $(1).gds $(1).v $(1).lef $(1).pins.txt \
   $(1).func.sdc $(1).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib))
 HANDOFF_FILES = $(call handoff_level_files,gjk_cluster) $(call handoff_level_files,gjk_top) \
-  $(SUMMARY_DIR)/$(REVISION).timing.txt $(SUMMARY_DIR)/$(REVISION).ir.txt
+  $(SUMMARY_DIR)/$(REVISION).timing.txt $(SUMMARY_DIR)/$(REVISION).ir.txt $(SUMMARY_DIR)/$(REVISION).power.txt
 
 # Writes the SDC, pin table and, at the top, the abstract and timing views of level $(1) from build
 # folder $(2), then copies the final files of the folder.
@@ -337,7 +362,7 @@ handoff:
 	rm -rf $(HANDOFF_ROOT)
 	@mkdir -p $(SUMMARY_DIR)
 	python3 scripts/handoff_summary.py --timing $(SUMMARY_DIR)/$(REVISION).timing.txt \
-	  --ir $(SUMMARY_DIR)/$(REVISION).ir.txt $(HANDOFF_REPORTS)
+	  --ir $(SUMMARY_DIR)/$(REVISION).ir.txt --power $(SUMMARY_DIR)/$(REVISION).power.txt $(HANDOFF_REPORTS)
 	$(call handoff_level,gjk_cluster,$(HANDOFF_CLUSTER_BUILD))
 	cp $(HANDOFF_CLUSTER_BUILD)/views/gjk_cluster.lef $(HANDOFF_ROOT)/gjk_cluster/
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_CLUSTER_BUILD)/views/gjk_cluster_$$corner.lib $(HANDOFF_ROOT)/gjk_cluster/; done
@@ -345,7 +370,7 @@ handoff:
 	@missing=0; for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
 	  exit $$missing
 	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
-	$(MAKE) REVISION=$(REVISION) eco-handoff
+	$(if $(GRADE),,$(MAKE) REVISION=$(REVISION) eco-handoff)
 
 # own checks
 # Targets that the sign-off command does not measure, on the latest stage that each level has
@@ -374,16 +399,38 @@ CHECK_NETLISTS := $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
 check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x check-spares
 
 check-own-bad: check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
-  check-reset-x-bad check-spares-bad check-pins-bad
+  check-reset-x-bad check-spares-bad $(if $(GRADE),check-pins-grade-bad,check-pins-bad)
 
-# pins of the narrow top against the base
+# pins of the narrow top and of the 900 MHz grade's top against the base
 # The bad inputs are written from the narrow DEF, one with a west pin a track off and one with two
-# east pins swapped, and the comparison must fail on each.
+# east pins swapped, and the comparison must fail on each. The grade's comparison keeps every edge
+# (-same_outline): it must fail on the same two cases written from the grade's DEF, and on the
+# narrow DEF, whose east edge moved.
 BASE_TOP_DEF ?= build/gjk_top/5_final.def
 NARROW_TOP_DEF ?= build/narrow/gjk_top/5_final.def
+GRADE_TOP_DEF ?= build/900/gjk_top/5_final.def
+GRADE_CHECK_LOGS ?= build/900/checks/logs
 PIN_CASES := move_west_pin swap_east_pins
 
-.PHONY: check-pins check-pins-bad
+.PHONY: check-pins check-pins-bad check-pins-grade check-pins-grade-bad
+
+check-pins-grade:
+	@mkdir -p $(GRADE_CHECK_LOGS)
+	tclsh scripts/compare_pins.tcl -same_outline $(BASE_TOP_DEF) $(GRADE_TOP_DEF) 2>&1 \
+	  | tee $(GRADE_CHECK_LOGS)/compare_pins.log
+
+check-pins-grade-bad:
+	@mkdir -p $(GRADE_CHECK_LOGS) build/900/checks/bad
+	for case in $(PIN_CASES); do \
+	  tclsh tests/cases/$$case.tcl $(GRADE_TOP_DEF) build/900/checks/bad/$$case.def; \
+	  status=0; tclsh scripts/compare_pins.tcl -same_outline $(BASE_TOP_DEF) build/900/checks/bad/$$case.def \
+	    > $(GRADE_CHECK_LOGS)/compare_pins.$$case.bad.log 2>&1 || status=$$?; \
+	  grep 'compare_pins: FAIL' $(GRADE_CHECK_LOGS)/compare_pins.$$case.bad.log; test $$status -eq 1; \
+	  rm -f build/900/checks/bad/$$case.def; \
+	done
+	status=0; tclsh scripts/compare_pins.tcl -same_outline $(BASE_TOP_DEF) $(NARROW_TOP_DEF) \
+	  > $(GRADE_CHECK_LOGS)/compare_pins.moved_east_edge.bad.log 2>&1 || status=$$?; \
+	  grep 'compare_pins: FAIL the east edge' $(GRADE_CHECK_LOGS)/compare_pins.moved_east_edge.bad.log; test $$status -eq 1
 
 check-pins:
 	@mkdir -p $(CHECK_LOGS)
@@ -436,7 +483,8 @@ $(CHECK_CLUSTER_ESTIMATE): FORCE
 FLAT_RUNS := SS.func SS.shift FF.func FF.shift
 flat_corner = $(word 1,$(subst ., ,$(1)))
 flat_mode = $(word 2,$(subst ., ,$(1)))
-flat_env = TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
+TOP_MODE_SDC = constraints/gjk_top$(if $(GRADE),-900).$(1).sdc
+flat_env = TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) SDC=$(call TOP_MODE_SDC,$(2)) \
   TOP_SPEF=$(call top_spef,$(1)) CLUSTER_SPEF=$(call cluster_spef,$(1)) \
   SPEF_REQUIRED=$(if $(filter 5_final,$(CHECK_TOP_STAGE)),1,0) CLOCK_TREE=$(if $(filter 2_place,$(CHECK_TOP_STAGE)),0,1) \
   REPORT_DIR=$(CHECKS_DIR)/reports CORNER=$(1) MODE=$(2)
@@ -450,7 +498,7 @@ check-flat-timing-%: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
 
 check-flat-timing-bad: $(CHECK_NETLISTS) $(CHECK_ESTIMATES)
 	@mkdir -p $(CHECKS_DIR)/bad $(CHECK_LOGS)
-	tclsh tests/cases/fast_clock.tcl constraints/gjk_top.func.sdc $(CHECKS_DIR)/bad/fast_clock.sdc
+	tclsh tests/cases/fast_clock.tcl $(call TOP_MODE_SDC,func) $(CHECKS_DIR)/bad/fast_clock.sdc
 	status=0; $(call flat_env,SS,func) SDC=$(CHECKS_DIR)/bad/fast_clock.sdc REPORT_DIR=$(CHECKS_DIR)/bad \
 	  $(STA_RUN) scripts/flat_timing.tcl \
 	  > $(CHECK_LOGS)/flat_timing.bad.log 2>&1 || status=$$?; \

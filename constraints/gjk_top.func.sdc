@@ -3,7 +3,9 @@
 set constraints_dir [file dirname [info script]]
 
 # core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# core_period also bounds the crossings and the asynchronous reset pins.
+set core_period 1250
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -26,9 +28,9 @@ source [file join $constraints_dir gjk_top.ports.sdc]
 # removal is not checked against either clock.
 
 # core reset pin
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring reset pin
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

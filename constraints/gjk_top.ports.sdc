@@ -57,12 +57,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[17]}]
 # register ring crossing
 # Only the request and acknowledge pass two-flop synchronizers, and address and data are held by the
 # sender until the synchronized strobe captures them. Paths between the two clocks are bounded to one
-# core period without clock latency, and hold is not checked between the unrelated edges.
+# functional core period (core_period, from the mode file) without clock latency, and hold is not
+# checked between the unrelated edges.
 
 # core to ring: acknowledge, read data and the core's reset state
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ring to core: request, address, write data and the ring's reset state
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -3,6 +3,8 @@
 set constraints_dir [file dirname [info script]]
 
 # shift clock
+# core_period, the functional core clock's, bounds the crossings.
+set core_period 1250
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

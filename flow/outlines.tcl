@@ -1,4 +1,4 @@
-# Die and core outlines of both levels, base and narrow revisions
+# Die and core outlines of both levels, base and narrow revisions and the 900 MHz grade
 
 set revision base
 if {[info exists ::env(REVISION)]} {
@@ -13,8 +13,9 @@ set column_grid 432
 set height_grid 2160
 
 # Cluster outline
-# The narrow revision takes 5% of the top's width from the four cluster columns only.
-set cluster_columns [dict create base 212 narrow 199]
+# The narrow revision takes 5% of the top's width from the four cluster columns only. The 900 MHz
+# grade (revision 900) keeps the base outline, so that it drops into the base revision's slot.
+set cluster_columns [dict create base 212 narrow 199 900 212]
 set cluster_width_nm [expr {[dict get $cluster_columns $revision] * $column_grid}]
 set cluster_height_nm [expr {174 * $height_grid / 2}]
 set cluster_margin_x_nm [expr {2 * $column_grid}]

@@ -1,9 +1,13 @@
-# Pin comparison of the base and narrow top layouts, from the DIEAREA and PINS sections of their DEFs
+# Pin comparison of the base top layout with the narrow revision's or a speed grade's, from the
+# DIEAREA and PINS sections of their DEFs
 #   tclsh scripts/compare_pins.tcl BASE.def NARROW.def
+#   tclsh scripts/compare_pins.tcl -same_outline BASE.def GRADE.def
 
 # The narrow revision must keep the west and south pins and the clock corner where the base has
 # them, and the east pins in their order and spacing on the moved edge. Supply pins cover the grid,
-# which changes with the width, so only their names and directions are compared.
+# which changes with the width, so only their names and directions are compared. A speed grade
+# (-same_outline) drops into the base revision's slot: no edge of its die may move, and every signal
+# pin on every edge keeps its layer, shape and placement.
 set failures 0
 
 proc fail {message} {
@@ -20,8 +24,15 @@ proc finish {} {
   exit 0
 }
 
+set same_outline 0
+set other_label narrow
+if {[lindex $argv 0] eq "-same_outline"} {
+  set same_outline 1
+  set other_label grade
+  set argv [lrange $argv 1 end]
+}
 if {[llength $argv] != 2} {
-  fail "usage: tclsh scripts/compare_pins.tcl BASE.def NARROW.def"
+  fail "usage: tclsh scripts/compare_pins.tcl \[-same_outline\] BASE.def OTHER.def"
   finish
 }
 lassign $argv base_def narrow_def
@@ -248,7 +259,7 @@ if {$failures > 0} {
 }
 
 # Outlines
-# Only the east edge may move.
+# Only the east edge may move, and with -same_outline none.
 set units [dict get $base units]
 if {[dict get $narrow units] != $units} {
   fail "database units differ: base $units, narrow [dict get $narrow units] per micron"
@@ -256,7 +267,11 @@ if {[dict get $narrow units] != $units} {
 }
 lassign [dict get $base die] base_x0 base_y0 base_x1 base_y1
 lassign [dict get $narrow die] die_x0 die_y0 die_x1 die_y1
-foreach {edge base_value narrow_value} [list west $base_x0 $die_x0 south $base_y0 $die_y0 north $base_y1 $die_y1] {
+set fixed_edges [list west $base_x0 $die_x0 south $base_y0 $die_y0 north $base_y1 $die_y1]
+if {$same_outline} {
+  lappend fixed_edges east $base_x1 $die_x1
+}
+foreach {edge base_value narrow_value} $fixed_edges {
   if {$base_value != $narrow_value} {
     fail "the $edge edge of the die moved from $base_value to $narrow_value"
   }
@@ -338,7 +353,7 @@ foreach {name pin} [dict get $base pins] {
     set row [dict get $side base $name]
   }
   if {![dict exists $narrow pins $name]} {
-    fail "pin $name of base is missing from narrow"
+    fail "pin $name of base is missing from $other_label"
     dict set results $row fail
     continue
   }
@@ -351,7 +366,7 @@ foreach {name pin} [dict get $base pins] {
 }
 foreach name [dict keys [dict get $narrow pins]] {
   if {$name ni $skipped && ![dict exists $base pins $name]} {
-    fail "pin $name of narrow is not in base"
+    fail "pin $name of $other_label is not in base"
     if {![dict exists $side narrow $name]} {
       dict set results supply fail
     }
@@ -359,7 +374,7 @@ foreach name [dict keys [dict get $narrow pins]] {
 }
 foreach name $supply_names {
   if {[dict exists $narrow pins $name] && [dict exists $side narrow $name]} {
-    fail "supply pin $name of base is a signal pin in narrow"
+    fail "supply pin $name of base is a signal pin in $other_label"
     dict set results supply fail
   }
 }
@@ -375,7 +390,7 @@ foreach edge $edge_names {
     dict set results $edge fail
   }
   if {[llength $only_narrow] > 0} {
-    fail "$edge edge: [join $only_narrow {, }] in narrow only"
+    fail "$edge edge: [join $only_narrow {, }] in $other_label only"
     dict set results $edge fail
   }
 }
@@ -396,7 +411,8 @@ proc same_position {base_pin narrow_pin} {
   return [expr {$base_ports eq $narrow_ports}]
 }
 
-foreach edge {west south} {
+set kept_edges [expr {$same_outline ? {west south east north} : {west south}}]
+foreach edge $kept_edges {
   foreach name [dict get $edges base $edge] {
     if {$name eq "clk" || ![dict exists $side narrow $name] || [dict get $side narrow $name] ne $edge} {
       continue
@@ -404,10 +420,10 @@ foreach edge {west south} {
     set base_pin [dict get $base pins $name]
     set narrow_pin [dict get $narrow pins $name]
     if {![same_position $base_pin $narrow_pin]} {
-      fail "$edge pin $name moved: base [describe $base_pin], narrow [describe $narrow_pin]"
+      fail "$edge pin $name moved: base [describe $base_pin], $other_label [describe $narrow_pin]"
       dict set results $edge fail
     } elseif {[describe $base_pin] ne [describe $narrow_pin]} {
-      puts "compare_pins: note $name is [describe $base_pin] in base and [describe $narrow_pin] in narrow"
+      puts "compare_pins: note $name is [describe $base_pin] in base and [describe $narrow_pin] in $other_label"
     }
   }
 }
@@ -419,10 +435,10 @@ if {![dict exists $base pins clk] || ![dict exists $narrow pins clk] || "clk" in
   set base_pin [dict get $base pins clk]
   set narrow_pin [dict get $narrow pins clk]
   if {![same_position $base_pin $narrow_pin]} {
-    fail "clock pin clk moved: base [describe $base_pin], narrow [describe $narrow_pin]"
+    fail "clock pin clk moved: base [describe $base_pin], $other_label [describe $narrow_pin]"
     dict set results clock fail
   } elseif {[describe $base_pin] ne [describe $narrow_pin]} {
-    puts "compare_pins: note clk is [describe $base_pin] in base and [describe $narrow_pin] in narrow"
+    puts "compare_pins: note clk is [describe $base_pin] in base and [describe $narrow_pin] in $other_label"
   }
 }
 
@@ -480,7 +496,7 @@ if {$base_names ne $narrow_names} {
     }
   }
   fail "east pins changed order: pin [expr {$index + 1}] from the south is [lindex $base_names $index] in base\
-    and [lindex $narrow_names $index] in narrow"
+    and [lindex $narrow_names $index] in $other_label"
   dict set results east fail
 } else {
   for {set index 1} {$index < [llength $base_order]} {incr index} {
@@ -489,7 +505,7 @@ if {$base_names ne $narrow_names} {
     set narrow_step [expr {[lindex $narrow_order $index 1] - [lindex $narrow_order $previous 1]}]
     if {$base_step != $narrow_step} {
       fail "east pins [lindex $base_names $previous] and [lindex $base_names $index] are [microns $narrow_step] um\
-        apart in narrow, [microns $base_step] um in base"
+        apart in $other_label, [microns $base_step] um in base"
       dict set results east fail
     }
   }
@@ -498,13 +514,13 @@ if {$base_names ne $narrow_names} {
 # Summary
 puts [format "compare_pins: base %s, %s x %s um" $base_def [microns [expr {$base_x1 - $base_x0}]] \
   [microns [expr {$base_y1 - $base_y0}]]]
-puts [format "compare_pins: narrow %s, %s x %s um" $narrow_def [microns [expr {$die_x1 - $die_x0}]] \
+puts [format "compare_pins: %s %s, %s x %s um" $other_label $narrow_def [microns [expr {$die_x1 - $die_x0}]] \
   [microns [expr {$die_y1 - $die_y0}]]]
 set checked [dict create \
   west "same layer, shape and placement" \
   south "same layer, shape and placement" \
-  east "same shape on the edge, order and spacing" \
-  north "same names" \
+  east [expr {$same_outline ? "same layer, shape and placement" : "same shape on the edge, order and spacing"}] \
+  north [expr {$same_outline ? "same layer, shape and placement" : "same names"}] \
   clock "same layer, shape and placement" \
   supply "same names and direction"]
 puts [format "%-8s %5s  %-44s %s" edge pins checked result]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing and IR summaries for the hand-off, from the sign-off reports of each level."""
+"""Timing, IR and power summaries for the hand-off, from the sign-off reports of each level."""
 
 import argparse
 import datetime
@@ -147,21 +147,50 @@ def ir_section(report, path, rails, drops, ir):
     return lines
 
 
+POWER_FIGURES = (
+    ("power_mw", "total"),
+    ("internal_power_mw", "internal"),
+    ("switching_power_mw", "switching"),
+    ("leakage_power_mw", "leakage"),
+    ("clock_power_mw", "clock network"),
+    ("sequential_power_mw", "sequential"),
+    ("combinational_power_mw", "combinational"),
+    ("macro_power_mw", "macros"),
+)
+
+
+def power_section(report, path):
+    power = check(report, path, "power")
+    lines = run_lines(report, path)
+    lines.append(f"power check: {power.get('status', 'no status')}")
+    lines.append("")
+    lines.append(f"{'part':<16}{'mW':>12}")
+    for key, label in POWER_FIGURES:
+        lines.append(f"{label:<16}{figure(report, path, key):>12.3f}")
+    lines.append("")
+    for item in power.get("items", []):
+        lines.append(f"{item.get('name')}: {item.get('status', 'no status')}, {item.get('text', '')}".rstrip(", "))
+    for note in power.get("notes", []):
+        lines.append(f"note: {note}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="report.json of each level's sign-off run")
     parser.add_argument("--timing", help="timing summary to write")
     parser.add_argument("--ir", help="IR summary to write")
+    parser.add_argument("--power", help="power summary to write")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--rails", default="VDD VSS")
     arguments = parser.parse_args()
-    if not arguments.timing and not arguments.ir:
-        parser.error("give --timing, --ir or both")
+    if not arguments.timing and not arguments.ir and not arguments.power:
+        parser.error("give --timing, --ir, --power or several")
     modes = arguments.modes.split()
     corners = arguments.corners.split()
     rails = arguments.rails.split()
-    outputs = [path for path in (arguments.timing, arguments.ir) if path]
+    outputs = [path for path in (arguments.timing, arguments.ir, arguments.power) if path]
 
     try:
         reports = [(path, load_report(path)) for path in arguments.reports]
@@ -187,6 +216,11 @@ def main():
                                  for rail, (millivolts, percent) in totals.items())
                 lines += [f"levels together, sum of the worst drops: {sums}", ""]
             texts[arguments.ir] = lines
+        if arguments.power:
+            lines = [first_line, ""]
+            for path, report in reports:
+                lines += power_section(report, path) + [""]
+            texts[arguments.power] = lines
     except SummaryError as error:
         for path in outputs:
             if os.path.exists(path):

@@ -1,5 +1,6 @@
 # Tetbury-GJK cluster partition, narrow revision
-include = ["signoff/gjk_cluster.limits.toml", "signoff/gjk_cluster.common.toml"]
+include = ["signoff/gjk_cluster.limits.toml", "signoff/gjk_cluster.common.toml", "signoff/gjk_cluster.modes.toml"]
+design = "designs/gjk_cluster.json"
 
 [files]
 synth = "build/gjk_cluster/synth/synth.v"

@@ -1,13 +1,4 @@
 # Cluster partition settings shared by both revisions
-design = "designs/gjk_cluster.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gjk_cluster.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gjk_cluster.shift.sdc"]
 
 # Every boundary signal is registered on both sides, so each side gets half the period.
 [[timing.port]]

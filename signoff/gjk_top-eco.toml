@@ -1,5 +1,5 @@
 # Tetbury-GJK top level, base revision with the metal-only change of release 1.2
-include = ["signoff/gjk_top.limits.toml", "signoff/gjk_top.common.toml", "signoff/gjk_top.sources.toml"]
+include = ["signoff/gjk_top.limits.toml", "signoff/gjk_top.common.toml", "signoff/gjk_top.modes.toml", "signoff/gjk_top.sources.toml"]
 design = "designs/gjk_top-eco.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Tetbury-GJK top level, narrow revision
-include = ["signoff/gjk_top.limits.toml", "signoff/gjk_top.common.toml", "signoff/gjk_top-narrow.sources.toml"]
+include = ["signoff/gjk_top.limits.toml", "signoff/gjk_top.common.toml", "signoff/gjk_top.modes.toml", "signoff/gjk_top-narrow.sources.toml"]
 design = "designs/gjk_top.json"
 
 [files]

@@ -1,13 +1,5 @@
 # Top-level settings shared by both revisions and their metal-only revisions
 
-[[mode]]
-name = "func"
-sdc = ["constraints/gjk_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gjk_top.shift.sdc"]
-
 # scan chains shift at the shift clock, half a period each side
 [[timing.port]]
 name = "scan_*"

@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 set setup_margin 0
 set hold_margin $eco_hold_margin
 read_spef [extract_open 4_route]
+if {[llength [info procs guard_port_hold]]} {
+  guard_port_hold
+}
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]

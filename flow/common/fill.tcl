@@ -19,8 +19,22 @@ proc place_decap {} {
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  # A layout with SLVT cells also needs SLVT decap and filler, since the placer fills each gap with
+  # cells of its neighbours' implant.
+  set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      set slvt 1
+      break
+    }
+  }
+  if {$slvt} {
+    lappend fill_masters DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+      DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  }
+  filler_placement $fill_masters
   global_connect
   set count 0
   set area 0.0

@@ -34,7 +34,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     read_spef -corner [string tolower $corner] $build_dir/5_final.$corner.spef
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$level.$mode.sdc
+  read_sdc [level_sdc $mode]
 
   set sdc_file $handoff_dir/$level.$mode.sdc
   write_sdc $sdc_file
@@ -80,7 +80,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   read_spef $spef
   set ::views_without_drivers 1
   set ::clock_tree_built 1
-  read_sdc constraints/$level.func.sdc
+  read_sdc [level_sdc func]
   read_spef $spef
   write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir/${level}_$corner.lib
   exit

@@ -13,7 +13,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   set prefix $build_dir/reports/5_final_${mode}_$corner
   read_db $build_dir/5_final.odb
   set ::clock_tree_built 1
-  read_sdc constraints/$level.$mode.sdc
+  read_sdc [level_sdc $mode]
   read_spef $build_dir/5_final.$corner.spef
 
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > ${prefix}_checks.rpt

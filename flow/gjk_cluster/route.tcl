@@ -34,6 +34,14 @@ estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min
 
+# Threshold recovery of the 900 MHz grade
+# SLVT stays only where a path needs it on the global routes, with the repair's 10 ps in hand; the
+# wires after detailed routing read faster than these.
+if {$revision eq "900"} {
+  source $flow_dir/common/vt_recover.tcl
+  recover_vt 10
+}
+
 # Antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the check normally finds
 # nothing. Any violation is bridged in metal.

@@ -87,7 +87,8 @@ source [file dirname [info script]]/pdn.tcl
 # the south edge under the west column, and the ring output the east edge beside the spine. All
 # south pins lie in the western 90% of the edge, and every position counts from the southwest
 # corner. The narrow revision reads the base revision's pin file (BASE_PINS), so its west and
-# south pins keep their coordinates and its east pins their heights on the moved edge.
+# south pins keep their coordinates and its east pins their heights on the moved edge; the 900 MHz
+# grade reads it too, on the base outline, so every pin keeps its place.
 set east_x [expr {round([lindex $top_die 2] * $dbu)}]
 
 # One pin from the pin file, in database units; east pins count from the east edge.
@@ -105,7 +106,7 @@ proc restore_pin {name layer anchor status x0 y0 x1 y1} {
   $pin setPlacementStatus $status
 }
 
-if {$revision eq "narrow"} {
+if {$revision ne "base"} {
   set base_pins [file dirname $build_dir]/gjk_top/pins.tcl
   if {[info exists ::env(BASE_PINS)]} {
     set base_pins $::env(BASE_PINS)

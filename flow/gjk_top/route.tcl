@@ -24,9 +24,10 @@ global_route -guide_file $build_dir/4_route.guide \
   -congestion_report_file $build_dir/reports/4_route_congestion.rpt -verbose
 
 # Repair on global routes
-# Hold gets 6 ps over the target, as in the cluster.
+# Hold gets 6 ps over the target, as in the cluster, and the grade's clk inputs more (guard_port_hold).
 estimate_parasitics -global_routing
 report_stage $build_dir 4_route_global
+guard_port_hold
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
@@ -37,6 +38,14 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min
+
+# Threshold recovery of the 900 MHz grade
+# SLVT stays only where a path needs it on the global routes, with the repair's 10 ps in hand; the
+# wires after detailed routing read faster than these.
+if {$revision eq "900"} {
+  source $flow_dir/common/vt_recover.tcl
+  recover_vt 10
+}
 
 # Antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the check normally finds

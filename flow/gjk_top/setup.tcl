@@ -23,6 +23,15 @@ if {[info exists ::env(MODE_SDC)]} {
   set mode_sdc $::env(MODE_SDC)
 }
 
+# Constraints of a mode: the 900 MHz grade reads its own where they differ from the 800 MHz part's.
+proc level_sdc {mode} {
+  set grade constraints/$::level-900.$mode.sdc
+  if {$::revision eq "900" && [file exists $grade]} {
+    return $grade
+  }
+  return constraints/$::level.$mode.sdc
+}
+
 set netlist $build_dir/synth/synth.v
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
@@ -74,6 +83,33 @@ if {![info exists ::settings_only]} {
   # Flops and clock buffers stay LVT. SLVT is freed for data cells only when LVT repair falls short.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4* *_ASAP7_75t_SL}
   set slvt_data_cells {*_ASAP7_75t_SL}
+  set slvt_kept_out {*SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL BUFx*f_ASAP7_75t_SL}
+
+  # The 900 MHz grade (revision 900) frees SLVT for data cells in every repair after placement,
+  # whose own repair still tries LVT first (::lvt_first). Flops, clock gates and clock buffers stay
+  # LVT there too. SLVT=0 in the environment keeps the grade's later repairs to LVT, for a
+  # comparison run.
+  set slvt_free [expr {!([info exists ::env(SLVT)] && $::env(SLVT) eq "0")}]
+  if {$revision eq "900" && $slvt_free && !([info exists ::lvt_first] && $::lvt_first)} {
+    unset_dont_use $slvt_data_cells
+    set_dont_use $slvt_kept_out
+  }
+}
+
+# Hold guard at the clk inputs of the 900 MHz grade
+# Flat timing across both levels counts the port budgets from the mean clock arrival over every
+# register, the clusters' included. In the grade that mean lies about 19 ps before the mean over the
+# top's own registers, which this session and sign-off use, at FF, so the query inputs met hold here
+# and missed it by 2 ps flat. The grade's repairs therefore see the minimum input delay of these
+# inputs 20 ps earlier. This holds in the flow only: the constraints are not changed.
+proc guard_port_hold {} {
+  if {$::revision ne "900"} {
+    return
+  }
+  source /opt/signoff/sdc.tcl
+  set inputs [get_ports {query_valid query_data[*] result_ready hull_wr_valid hull_wr_addr[*] hull_wr_data[*]}]
+  set_input_delay {*}[at_mean_arrival clk] -min -20 $inputs
+  puts "guard_port_hold: hold at [llength $inputs] clk inputs repaired with 20 ps in hand"
 }
 
 set tap_cell TAPCELL_ASAP7_75t_L

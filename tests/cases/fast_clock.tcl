@@ -1,6 +1,6 @@
 # Writes a copy of the top's functional constraints with clk at 400 ps, which no path of the design
 # meets. The flat timing check must fail on it.
-# Usage: tclsh tests/cases/fast_clock.tcl constraints/gjk_top.func.sdc BAD.sdc
+# Usage: tclsh tests/cases/fast_clock.tcl constraints/gjk_top.func.sdc BAD.sdc (or a speed grade's file)
 
 lassign $argv source target
 set input [open $source r]
@@ -10,7 +10,7 @@ close $input
 # The copy lives elsewhere, so it sources the port and environment files from the original folder.
 set constraints_dir [file normalize [file dirname $source]]
 if {![regsub {set constraints_dir \[file dirname \[info script\]\]} $text "set constraints_dir $constraints_dir" text]
-    || ![regsub {(create_clock -name clk -period )1250 } $text {\1400 } text]} {
+    || ![regsub {(\nset core_period )\d+} $text {\1400} text]} {
   puts stderr "fast_clock: no clk definition or constraints folder in $source"
   exit 1
 }
