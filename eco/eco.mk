@@ -138,10 +138,12 @@ eco-check-spares-bad:
 	  grep 'check_spares: FAIL' $(ECO_DIR)/checks/logs/check_spares.undeclared.bad.log; test $$status -eq 1
 
 # hand-off of the ECO top of a revision
-# GDS, netlist, DEF, SPEF and Liberty of the ECO top, written as for release 1.1. Its LEF and the SDC
-# of both modes are those of release 1.1, whose hand-off comes first, because the change keeps ports,
-# pins and outline (the ECO's frozen check); they are copied from there. The ECO top's own pin table
-# must equal release 1.1's. The summaries come from the ECO's sign-off run.
+# GDS, netlist, DEF, SPEF, Liberty and LEF of the ECO top, written as for release 1.1. Its own LEF and
+# pin table must equal release 1.1's, whose hand-off comes first; the LEF is compared pin by pin, since
+# a database read from a DEF lists the supply pins first. The SDC of both modes is release 1.1's,
+# copied from there: the change keeps the clock tree (the ECO's frozen check), and the SDC written
+# from the ECO database picks other reference registers of equal arrival. The summaries come from the
+# ECO's sign-off run.
 ECO_HANDOFF_ROOT = build/handoff/eco/$(REVISION)
 ECO_HANDOFF_TOP = $(if $(filter narrow,$(REVISION)),$(ECO_DIR)/narrow/gjk_top,$(ECO_DIR)/gjk_top)
 ECO_HANDOFF_CONFIG = gjk_top$(HANDOFF_SUFFIX)-eco
@@ -161,12 +163,19 @@ eco-handoff:
 	  cp $(ECO_HANDOFF_TOP)/5_final.$$corner.spef $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top_$$corner.spef; done
 	cmp <(grep -v '^#' $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.pins.txt) <(grep -v '^#' $(HANDOFF_ROOT)/gjk_top/gjk_top.pins.txt) \
 	  || { echo "eco-handoff: the ECO top's pins differ from release 1.1"; exit 1; }
-	for file in gjk_top.lef gjk_top.func.sdc gjk_top.shift.sdc; do \
+	python3 scripts/compare_lef.py $(HANDOFF_ROOT)/gjk_top/gjk_top.lef $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.lef \
+	  | tee $(ECO_HANDOFF_ROOT)/logs/compare_lef.log
+	tclsh tests/cases/move_lef_pin.tcl $(ECO_HANDOFF_ROOT)/gjk_top/gjk_top.lef $(ECO_HANDOFF_ROOT)/logs/moved_pin.lef
+	status=0; python3 scripts/compare_lef.py $(HANDOFF_ROOT)/gjk_top/gjk_top.lef $(ECO_HANDOFF_ROOT)/logs/moved_pin.lef \
+	  > $(ECO_HANDOFF_ROOT)/logs/compare_lef.bad.log 2>&1 || status=$$?; \
+	  grep 'compare_lef: FAIL pin clk' $(ECO_HANDOFF_ROOT)/logs/compare_lef.bad.log; test $$status -eq 1
+	rm -f $(ECO_HANDOFF_ROOT)/logs/moved_pin.lef
+	for file in gjk_top.func.sdc gjk_top.shift.sdc; do \
 	  cp $(HANDOFF_ROOT)/gjk_top/$$file $(ECO_HANDOFF_ROOT)/gjk_top/$$file; done
 	@missing=0; for file in $(call handoff_level_files,gjk_top); do \
 	  eco_file=$(ECO_HANDOFF_ROOT)/gjk_top/$$(basename $$file); \
 	  test -s $$eco_file || { echo "eco-handoff: $$eco_file is missing or empty"; missing=1; }; done; exit $$missing
-	@echo "eco-handoff: the $(REVISION) ECO top in $(ECO_HANDOFF_ROOT), with the LEF and SDC of release 1.1"
+	@echo "eco-handoff: the $(REVISION) ECO top in $(ECO_HANDOFF_ROOT), with its own LEF and the SDC of release 1.1"
 
 # slack at the rewired registers, in the ECO top and in its release 1.1 start
 .PHONY: eco-paths
@@ -177,3 +186,13 @@ eco-paths:
 	  BUILD_DIR=$$dir CLUSTER_DIR=$$cluster THREADS=4 $(PNR_RUN) flow/eco/touched_paths.tcl 2>&1 \
 	    | grep 'slack\|rror'; \
 	done
+
+# picture of the base ECO top around the spare cells that the change uses, with the wires that it
+# added and removed on M1 to M3, drawn in batch from the GDS of release 1.1 and of the ECO top
+.PHONY: eco-picture
+
+eco-picture:
+	@mkdir -p runs/images
+	python3 scripts/eco_picture.py --before build/gjk_top/5_final.gds --after $(ECO_DIR)/gjk_top/5_final.gds \
+	  --def $(ECO_DIR)/gjk_top/5_final.def --spares $(ECO_DIR)/gjk_top/eco_spares_used.txt \
+	  --png runs/images/gjk_top-eco.png
