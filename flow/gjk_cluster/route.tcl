@@ -25,6 +25,14 @@ estimate_parasitics -global_routing
 report_stage $build_dir 4_route_global
 global_route -start_incremental
 repair_design
+# In the 900 MHz grade, scan_en's buffer tree, which repair passes over while case analysis holds
+# the net, is repaired on global routes as well: a branch that placement's repair left at 0.34 ns
+# of slew broke the 0.32 ns limit of its scan flops at SS.
+if {$revision eq "900"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $mode_sdc
+}
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 6
 detailed_placement
@@ -33,14 +41,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min
-
-# Threshold recovery of the 900 MHz grade
-# SLVT stays only where a path needs it on the global routes, with the repair's 10 ps in hand; the
-# wires after detailed routing read faster than these.
-if {$revision eq "900"} {
-  source $flow_dir/common/vt_recover.tcl
-  recover_vt 10
-}
 
 # Antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the check normally finds

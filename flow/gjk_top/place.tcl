@@ -1,6 +1,4 @@
 # Top placement, scan stitching and repair
-# Repair here tries LVT before SLVT in every revision.
-set ::lvt_first 1
 source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/1_floorplan.odb
@@ -109,7 +107,7 @@ estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
   puts "place: freeing SLVT for data cells"
   unset_dont_use $slvt_data_cells
-  set_dont_use $slvt_kept_out
+  set_dont_use {*SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL BUFx*f_ASAP7_75t_SL}
   repair_timing -setup
 }
 

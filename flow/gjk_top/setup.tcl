@@ -83,17 +83,6 @@ if {![info exists ::settings_only]} {
   # Flops and clock buffers stay LVT. SLVT is freed for data cells only when LVT repair falls short.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4* *_ASAP7_75t_SL}
   set slvt_data_cells {*_ASAP7_75t_SL}
-  set slvt_kept_out {*SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL BUFx*f_ASAP7_75t_SL}
-
-  # The 900 MHz grade (revision 900) frees SLVT for data cells in every repair after placement,
-  # whose own repair still tries LVT first (::lvt_first). Flops, clock gates and clock buffers stay
-  # LVT there too. SLVT=0 in the environment keeps the grade's later repairs to LVT, for a
-  # comparison run.
-  set slvt_free [expr {!([info exists ::env(SLVT)] && $::env(SLVT) eq "0")}]
-  if {$revision eq "900" && $slvt_free && !([info exists ::lvt_first] && $::lvt_first)} {
-    unset_dont_use $slvt_data_cells
-    set_dont_use $slvt_kept_out
-  }
 }
 
 # Hold guard at the clk inputs of the 900 MHz grade
