@@ -371,6 +371,15 @@ handoff:
 	  exit $$missing
 	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
 	$(if $(GRADE),,$(MAKE) REVISION=$(REVISION) eco-handoff)
+	$(if $(GRADE),$(MAKE) grade-handoff-compare)
+
+# The grade takes the base revision's slot: its top LEF and pin table must equal the base's, whose
+# hand-off (make handoff REVISION=base) comes first.
+.PHONY: grade-handoff-compare
+grade-handoff-compare:
+	python3 scripts/compare_lef.py build/handoff/base/gjk_top/gjk_top.lef build/handoff/900/gjk_top/gjk_top.lef
+	cmp <(grep -v '^#' build/handoff/base/gjk_top/gjk_top.pins.txt) <(grep -v '^#' build/handoff/900/gjk_top/gjk_top.pins.txt) \
+	  || { echo "handoff: the grade's top pins differ from the base's"; exit 1; }
 
 # own checks
 # Targets that the sign-off command does not measure, on the latest stage that each level has

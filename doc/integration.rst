@@ -250,10 +250,37 @@ release 1.1; V3 and every mask above it, the base layers, the pins and the
 clusters are those of release 1.1. An integrator swaps the top's GDS,
 netlist, SPEF and Liberty views for those of ``make handoff`` under
 ``build/handoff/eco/REVISION/gjk_top``. The top's LEF, its SDC of both modes
-and its pin table are unchanged (the hand-off compares them with those of
-release 1.1 and fails if they differ), and so are all cluster views. The
-top's timing and drop summaries of release 1.2 are
+and its pin table are unchanged, and so are all cluster views. The hand-off
+writes the ECO top's own LEF and pin table and fails unless they equal
+release 1.1's; the LEF is compared pin by pin, because a database read from
+a DEF lists the supply pins first and its abstract has the same pins in
+another order. The SDC is release 1.1's, since the change keeps the clock
+tree. The top's timing and drop summaries of release 1.2 are
 ``runs/summary/REVISION-eco.timing.txt`` and ``REVISION-eco.ir.txt``.
+
+900 MHz speed grade
+-------------------
+
+Release 1.3 adds a 900 MHz speed grade of the base revision (core clock
+1.111 ns), from the same RTL, in the same outline and with the same pins, so
+it takes the base revision's slot. Between the grades an integrator swaps:
+
+* the top's GDS, netlist, SPEF and Liberty views (SS, TT, FF), from
+  ``make handoff REVISION=900`` under ``build/handoff/900/gjk_top``;
+* the SDC of both modes, whose core clock is 1.111 ns and whose crossing
+  and reset bounds follow it;
+* the SoC's clock for the block, 900 MHz in place of 800 MHz, and the power
+  budget (``runs/summary/900.power.txt``).
+
+The LEF, the pin table, the port budgets in ns, the ring port, scan, the
+supply pins and the feed points stay as they are: the grade's sign-off
+proves ports, pin shapes, pin order and outline equal to the base's,
+``make check-pins-grade`` compares every edge, and ``make handoff
+REVISION=900`` fails unless the grade's top LEF and pin table equal the
+base's. The clusters inside differ
+(their own synthesis at 1.111 ns) and are not handed over on their own. The
+grade's timing, drop and power summaries are ``runs/summary/900.timing.txt``,
+``900.ir.txt`` and ``900.power.txt``.
 
 Estimates
 ---------
@@ -268,12 +295,12 @@ and extracts no devices, and the DRC deck runs on a sample of windows.
 Hand-off
 --------
 
-``make handoff REVISION=base`` (or ``narrow``) writes, for each level, into
+``make handoff REVISION=base`` (or ``narrow``, or ``900`` for the speed grade) writes, for each level, into
 ``build/handoff/REVISION/LEVEL``: the final database and DEF, the GDS (the
 top's merged with its clusters), the LEF abstract, Liberty timing views at
 SS, TT and FF, the final netlist, SPEF for each corner, the plain SDC of each
-mode and the pin table. It also writes the timing and IR summaries of the
-revision's sign-off runs to ``runs/summary``, which are committed. The views
+mode and the pin table. It also writes the timing, IR and power summaries
+of the revision's sign-off runs to ``runs/summary``, which are committed. The views
 are built from a checkout, never committed.
 
 Each cluster and top Liberty view is written in a session with only its own

@@ -21,7 +21,8 @@ clock insertion  ``check-clock-insertion``      insertion above 595 ps from ``cl
                                                 at SS, or no clock tree yet
 channels         ``check-channels``             a channel between cluster columns wider than 12 um
                                                 or holding a row or a cell, or cluster utilization
-                                                above 50% or any other miss of the floorplan check,
+                                                above 50% (56% in the narrow revision and the 900 MHz
+                                                grade) or any other miss of the floorplan check,
                                                 which measures the utilization
 Vt mix           ``check-vt``                   more than 25% SLVT among the standard cells of a level
 scan shift       ``check-scan``                 a chain of either level that does not return a random
@@ -38,6 +39,12 @@ pin comparison   ``check-pins``                 a west or south pin or ``clk`` o
                                                 east pin off the narrow east edge or out of the
                                                 base's order or spacing, a pin on another edge, a
                                                 changed direction, or a DEF that cannot be read
+grade pins       ``check-pins-grade``           a die edge of the 900 MHz grade's top that moved, or
+                                                any signal pin or ``clk`` on any edge that differs
+                                                from the base in layer, shape or place
+ECO LEF          ``eco-handoff``                an ECO top's LEF whose macro, size, obstructions or
+                                                any pin (direction, use, shapes) differ from release
+                                                1.1's, in whatever order the pins come
 ================ ============================== =====================================================
 
 ``make check-own`` runs them all, and ``make check-own-bad`` runs each one on
@@ -47,12 +54,17 @@ apart with a cell in a channel, a third of the cells swapped to SLVT, a scan
 flop whose enable is tied low, a result merger without the reset of
 ``result_valid``, a cluster layout with spare groups 10 to 19 moved onto
 group 0, and two narrow top layouts, one with a west pin moved by one track
-and one with two east pins swapped. Spare cells pass no scan chain, so the
-chain tracing and the floorplan check leave them out.
+and one with two east pins swapped. ``make check-pins-grade-bad`` writes the
+same two cases from the grade's top and also compares the narrow top (whose
+east edge moved) as a grade; the comparison must fail on all three. The ECO
+hand-off compares a copy of the ECO top's LEF with pin ``clk`` moved by one
+track, on which the LEF comparison must fail. Spare cells pass no scan chain,
+so the chain tracing and the floorplan check leave them out.
 
 Each check runs on one revision, chosen with ``REVISION`` (``base`` by
-default, or ``narrow``, whose results go to ``build/narrow/checks``). The pin
-comparison reads the final DEF of both top revisions.
+default, ``narrow``, whose results go to ``build/narrow/checks``, or ``900``
+for the grade, in ``build/900/checks``, which reads the grade's
+constraints). The pin comparisons read the final DEF of the top revisions.
 
 Inputs
 ------

@@ -48,7 +48,9 @@ The design has two modes, ``func`` and ``shift``, and two revisions of the
 layout, ``base`` and ``narrow`` (see `Narrow revision`_). The sign-off
 configurations are ``signoff/gjk_cluster.toml`` and ``signoff/gjk_top.toml``
 for the base, and ``signoff/gjk_cluster-narrow.toml`` and
-``signoff/gjk_top-narrow.toml`` for the narrow revision.
+``signoff/gjk_top-narrow.toml`` for the narrow revision. A 900 MHz speed
+grade of the base revision (see `900 MHz speed grade`_) has
+``signoff/gjk_cluster-900.toml`` and ``signoff/gjk_top-900.toml``.
 
 Cluster
 -------
@@ -712,7 +714,8 @@ Threshold voltages
 
 Cells are LVT. SLVT is used only where a path needs it, for at most 25% of
 the cells of each level, and is chosen during timing repair, not in
-synthesis. Flops and clock buffers are always LVT.
+synthesis. Flops and clock buffers are always LVT. The 900 MHz grade keeps
+this rule and closes with LVT alone (see `900 MHz speed grade`_).
 
 Narrow revision
 ---------------
@@ -827,6 +830,71 @@ order, outline and clock tree equal release 1.1. The change touches 18 nets
 (six spare outputs, four old D nets, five nets that gain a branch and three
 tie nets); the goal on rerouted nets leaves room for six neighbours, 24 in
 all.
+
+900 MHz speed grade
+-------------------
+
+Release 1.3 adds a faster speed grade of the base revision: the same frozen
+RTL, outline and pins, with the core clock at 900 MHz (1.111 ns). It is laid
+out in ``build/900`` by ``make ... REVISION=900`` and signed off by
+``signoff/gjk_cluster-900.toml`` and ``signoff/gjk_top-900.toml``, which
+include the grade's own limits in place of the 800 MHz part's. Every other
+target of this specification stays as it is.
+
+* **Clock.** ``clk`` runs at 1.111 ns in ``func``, with the same 40 ps
+  setup and 10 ps hold uncertainty. ``shift`` stays at 10 ns, and
+  ``ring_clk`` at 10 ns. The grade's constraints are
+  ``constraints/gjk_cluster-900.func.sdc``, ``constraints/gjk_top-900.func.sdc``
+  and ``constraints/gjk_top-900.shift.sdc``; they differ from the 800 MHz
+  files only in the core period. The cluster's shift constraints name no
+  core period and serve both parts.
+* **Budgets.** The top's port budgets stay in ns: 625 ps into the query and
+  result inputs, 680 ps out of the outputs, 500 ps into the hull-load
+  inputs, 4 ns on the ring ports, all counted from the mean clock arrival.
+  The cluster boundary stays registered on both sides, so each side keeps
+  half the period, 555.5 ps. The register-ring crossing and the two
+  asynchronous reset pins are bounded to one core period, which becomes
+  1.111 ns; in both top modes the bound is named ``core_period`` in the mode
+  file.
+* **Netlist.** Both levels are synthesized from the frozen RTL at 1.111 ns,
+  with ``LANES`` = 1, and proved equal to the RTL with no new exception.
+  The run record compares the base netlist laid out at 1.111 ns with it.
+* **Floorplan.** The base outline, SRAM places and top pin coordinates: the
+  grade's top restores the base revision's pin file, so it drops into the
+  base revision's slot. Its sign-off proves that ports, pin shapes, pin
+  order and outline equal the base's final layout (``[frozen]``), and the
+  pin comparison requires every edge and the clock corner to be identical.
+  The cluster inside keeps the base outline and ports; its pin places
+  follow its own netlist, since the top is built around it.
+* **Threshold voltages.** The rule of `Threshold voltages`_ holds unchanged:
+  at most 25% SLVT at each level, flops, clock gates and clock buffers LVT,
+  and SLVT only where a path needs it. The grade's netlist closes with LVT
+  alone at both levels, so no cell is SLVT. Trials with SLVT freed after
+  placement, kept or given back where a path kept 10 ps, are in the run
+  record; none was needed.
+* **Hold at the top's inputs.** Flat timing counts the port budgets from the
+  mean clock arrival over every register, the clusters' included, which in
+  the grade lies about 19 ps before the mean over the top's own registers at
+  FF. The grade's top therefore repairs hold at its ``clk`` inputs with
+  20 ps more in hand, in the flow only; the constraints are unchanged.
+* **Scan enable.** The grade's route stage also repairs the buffer tree of
+  ``scan_en``, which timing repair passes over while case analysis holds
+  the net, on global routes.
+* **Utilization.** The cluster may fill at most 56% of the base outline,
+  the narrow revision's cap.
+* **Clock tree.** Insertion at most 595 ps and skew at most 100 ps over
+  every flop, as before. The tree is built by the same scripts and its
+  structure is the base's, so the trunk's shares stand; the router's path
+  for the trunk differs (see the run record). No useful skew is used: the
+  clock buffers keep their cells and places from the tree stage on.
+* **Throughput.** The sign-off goal is 19.69 million queries per second per
+  lane, 17.5 million scaled to 900 MHz; the testbench and the power
+  workload run at 1.111 ns (``designs/gjk_top-900.json``).
+* **Other targets.** Setup at SS and hold at SS and FF in both modes with
+  OCV and uncertainty; static drop within 0.5% (cluster) and 2.5% (top) at
+  the 900 MHz workload's power; plain channels at most 12 um; spare groups
+  and decap as in release 1.1; scan chains, the four-state reset check and
+  flat timing as in the other revisions.
 
 RTL freeze
 ----------

@@ -172,5 +172,10 @@ lost its pins, and the SDC's reference registers for the port budgets came
 out as other registers near the same mean arrival. The hand-off now copies
 the LEF and SDC of release 1.1, which the change keeps, and compares the ECO
 top's pin table with release 1.1's instead; it passes for both revisions.
+(Corrected in release 1.3: the LEF had not lost its pins. All 268 were
+there with release 1.1's shapes, with the supply pins first, because a
+database read from a DEF lists its ports in the DEF's order. The hand-off
+now writes the ECO top's own LEF and compares it pin by pin; see *Runs 48
+to 51: release 1.3*.)
 The summaries ``runs/summary/base-eco.*`` and ``narrow-eco.*`` come from
 runs 40 and 41.

@@ -58,6 +58,10 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 45   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
 46   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
 47   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
+48   900 cluster  stopped                                                     17_release_1_3
+49   900 cluster  sign-off FAIL  0 (+36)   0        +8.2     0        0     5,753    17_release_1_3
+50   900 cluster  sign-off PASS  0 (+35)   0        +8.3     0        0     5,755    17_release_1_3
+51   900 top      sign-off PASS  0 (+65)   0        +11.2    0        0     3,473    17_release_1_3
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -78,6 +82,10 @@ those of runs 28 to 31. The hand-off summaries in ``summary/`` come from
 runs 32 to 35. Runs 36 to 39 are one ``make signoff`` of release 1.1 on
 commit ``d872067`` with the synthesis script's ``DESIGN`` option, before the
 metal-only change. Runs 40 and 41 are the ECO tops of release 1.2, signed
-off with ``--record``.
+off with ``--record``. Run 48, the 900 MHz grade's cluster with SLVT freed
+after placement, was stopped after a minute when an LVT-only trial closed;
+run 49 failed only ``electrical`` (scan-enable slew). Runs 50 and 51 are the
+grade's cluster and top, signed off with ``--record``, on layouts built by
+the flow of commit ``9147ead``.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

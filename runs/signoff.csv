@@ -17,6 +17,24 @@ gjk_cluster,setup_slack_ns,0.051639
 gjk_cluster,synth_cells,29287
 gjk_cluster,timed_endpoints,27741
 gjk_cluster,wire_length_um,230536
+gjk_cluster-900,bench_cycles,28887
+gjk_cluster-900,bench_johnson_cycles_per_step,13.46
+gjk_cluster-900,bench_lanes,1
+gjk_cluster-900,bench_mqps,22.85
+gjk_cluster-900,bench_steady_end_ns,32510.4
+gjk_cluster-900,bench_steady_start_ns,9663.3
+gjk_cluster-900,cell_area_um2,5754.52
+gjk_cluster-900,core_area_um2,16497.6
+gjk_cluster-900,die_area_um2,17210.5
+gjk_cluster-900,excepted_endpoints,0
+gjk_cluster-900,exceptions,3
+gjk_cluster-900,hold_slack_ns,0.008253
+gjk_cluster-900,period_ns,1.111
+gjk_cluster-900,power_mw,30.2996
+gjk_cluster-900,setup_slack_ns,0.034643
+gjk_cluster-900,synth_cells,30259
+gjk_cluster-900,timed_endpoints,27741
+gjk_cluster-900,wire_length_um,238754
 gjk_cluster-narrow,bench_cycles,28887
 gjk_cluster-narrow,bench_johnson_cycles_per_step,13.52
 gjk_cluster-narrow,bench_lanes,1
@@ -55,6 +73,26 @@ gjk_top,setup_slack_ns,0.178823
 gjk_top,synth_cells,12864
 gjk_top,timed_endpoints,23932
 gjk_top,wire_length_um,263754
+gjk_top-900,bench_cycles,28887
+gjk_top-900,bench_johnson_cycles_per_step,13.46
+gjk_top-900,bench_lanes,1
+gjk_top-900,bench_mqps,22.85
+gjk_top-900,bench_steady_end_ns,32510.4
+gjk_top-900,bench_steady_start_ns,9663.3
+gjk_top-900,cell_area_um2,3472.53
+gjk_top-900,core_area_um2,183562
+gjk_top-900,die_area_um2,183562
+gjk_top-900,excepted_endpoints,252
+gjk_top-900,exceptions,12
+gjk_top-900,hold_slack_ns,0.011164
+gjk_top-900,max_delays_ns,1.111
+gjk_top-900,mqps_per_lane,22.85
+gjk_top-900,period_ns,1.111
+gjk_top-900,power_mw,253.03
+gjk_top-900,setup_slack_ns,0.065376
+gjk_top-900,synth_cells,12853
+gjk_top-900,timed_endpoints,23932
+gjk_top-900,wire_length_um,273485
 gjk_top-eco,bench_cycles,28887
 gjk_top-eco,bench_johnson_cycles_per_step,13.52
 gjk_top-eco,bench_lanes,1

@@ -1,4 +1,4 @@
-# Cluster partition settings shared by both revisions
+# Cluster partition settings shared by both revisions and the 900 MHz grade
 
 # Every boundary signal is registered on both sides, so each side gets half the period.
 [[timing.port]]

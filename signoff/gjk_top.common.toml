@@ -1,4 +1,4 @@
-# Top-level settings shared by both revisions and their metal-only revisions
+# Top-level settings shared by both revisions, their metal-only revisions and the 900 MHz grade
 
 # scan chains shift at the shift clock, half a period each side
 [[timing.port]]

@@ -9,7 +9,8 @@ each, and the top level `gjk_top` dispatches queries, broadcasts hull loads,
 merges results and holds the register-ring endpoint. The target is ASAP7 at
 800 MHz. The block is delivered in two outlines from one netlist: the base,
 and a narrow revision that gives the east neighbour a strip of 5% of the
-width.
+width. A 900 MHz speed grade of the base, from the same RTL and with the
+same outline and pins, is added in release 1.3.
 
 ![Routed base top level, run 29](doc/images/gjk_top.png)
 
@@ -24,6 +25,7 @@ final layout.
 | 1.0 | `e9fb6ef` | 23 to 26 | both revisions signed off with the release bars |
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
 | 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
+| 1.3 | not yet made | recorded as 50 and 51; release run to come | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
 
 Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
 and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
@@ -34,8 +36,14 @@ release 1.2*).
 A release is named by its commit; the repository holds no tags. Each release
 is one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of its commit
 with an empty build folder, which must give SIGNOFF PASS at every
-configuration (four levels, and from release 1.2 on the two ECO tops as
-well) and pass every own check of both revisions and the pin comparisons.
+configuration (four levels, from release 1.2 on the two ECO tops, and from
+release 1.3 on the grade's two levels as well) and pass every own check of
+every revision and the pin comparisons.
+
+Release 1.3 is **not made yet**: the grade's two configurations are signed
+off with `--record` (runs 50 and 51, see *Release 1.3* below), but the
+release run over all eight configurations from a fresh clone has not run,
+so the grade is not released.
 
 ## Status
 
@@ -136,6 +144,40 @@ run record. The ECO layouts pass every own check, with the six used spares
 named to the spare check, and the narrow ECO top's pins match the base ECO
 top's.
 
+### Release 1.3 (not made yet)
+
+The 900 MHz speed grade of the base revision (specification, section *900
+MHz speed grade*) is synthesized from the frozen RTL at 1.111 ns and laid
+out in the base outline with the base pins. Its cluster and top are signed
+off in runs 50 and 51 with `--record` (SIGNOFF PASS, 29 and 30 checks, on
+layouts built by the flow of commit `9147ead`), and
+its own checks and pin comparison pass. The release run over all eight
+configurations is still to be made, so the grade is **not released**.
+
+| target | specification | base 800 MHz (runs 28, 29) | 900 MHz grade (runs 50, 51) |
+|---|---|---|---|
+| core clock | 1.25 ns / 1.111 ns | 1.25 ns | 1.111 ns |
+| setup at SS (cluster, top, flat) | met | +51.6, +178.8, flat +51.7 ps | +34.6, +65.4, flat +34.7 ps |
+| hold at FF, both modes (cluster, top, flat) | met | +6.3, +12.4, flat +7.7 ps | +8.3, +11.2, flat +8.3 ps |
+| insertion and skew over every flop | 595 ps, 100 ps | 524.9 ps, 62.5 ps | 560.7 ps, 62.8 ps |
+| top trunk to the cluster clock pins | 340 ps, 40 ps spread (design target) | 315.7 ps, 30.1 ps | 370.3 ps, 35.3 ps: **missed** |
+| static drop (cluster, top, sum) | 0.5%, 2.5%, 3% | 0.261%, 0.984%, 1.245% | 0.299%, 1.054%, 1.353% |
+| power at TT on the workload (cluster, top) | | 27.97 mW, 233.14 mW | 30.30 mW, 253.03 mW |
+| SLVT share | at most 25% | 0% | 0% at both levels |
+| cluster utilization (plan, before repair) | 50% / 56% for the grade | 49.8% | 50.4% |
+| pins and outline against the base | identical | reference | identical on every edge; `[frozen]` 0 changes |
+| throughput per lane | 17.5 / 19.69 M queries/s | 20.33 | 22.85 |
+| synthesized cells (cluster, top) | | 29,287, 12,864 | 30,259, 12,853 |
+
+The grade closes with LVT alone; trials with SLVT and with the base netlist
+at 1.111 ns are in *Runs 48 to 51: release 1.3*, with the paths of release
+1.1 at 1.111 ns by class. The worst remaining class, the Johnson multiply,
+would allow about 929 MHz. The top's clock trunk is routed in many pieces
+in the grade and misses its design target of 340 ps (the limits are met);
+it is listed as open. Release 1.2's hand-off now ships the ECO top's own LEF,
+which was found to hold all pins in another order, and
+`runs/images/gjk_top-eco.png` shows the change around its six spares.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -145,9 +187,9 @@ top's.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, unit benches, SRAM and clock-gate models |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, with the 900 MHz grade's (`*-900.*.sdc`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions, the metal-only ECO |
-| `designs/`, `signoff/` | design files and sign-off configurations of both revisions, with the locked limits |
+| `designs/`, `signoff/` | design files and sign-off configurations of both revisions, the ECO tops and the 900 MHz grade, with the locked limits |
 | `scripts/` | floorplan, scan, timing, channel, Vt and pin checks, netlist writer, hand-off summaries |
 | `tests/` | bad inputs of the own checks, scan and reset benches, surviving mutants and their proof |
 | `runs/` | the run table, the records of runs that decided something, the hand-off summaries |
@@ -175,11 +217,16 @@ OpenROAD-flow-scripts are also used where they are installed.
     make eco                            # release 1.2: the metal-only change on both release 1.1 tops
     make eco-sim TEST=ring,revision     # one run of the patched testbench
     make eco-check-own eco-paths        # own checks of the ECO tops, slack at the rewired registers
+    make final LEVEL=gjk_top REVISION=900   # the 900 MHz grade in build/900, cluster views first
+    make check-own REVISION=900 check-pins-grade  # the grade's own checks and its pins against the base
+    make eco-picture                    # picture of the base ECO top around its used spares
     make handoff REVISION=base          # hand-off views of a revision and of its ECO top, after make signoff
+    make handoff REVISION=900           # hand-off views of the grade, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
 the unit testbenches and the surviving mutants, the cluster flow through placement with the floorplan check (also shown
 failing on a bad input), early sign-off on both levels, the equivalence
-proof of the placed cluster, and the lock, design and bench checks of the
-release 1.2 configuration on the patched RTL. Each step prints its wall time. Results go to
+proof of the placed cluster, the lock, design and bench checks of the
+release 1.2 configuration on the patched RTL, and the lock and design checks
+of the grade's two configurations. Each step prints its wall time. Results go to
 `build/`, which may be a link to a scratch folder.
