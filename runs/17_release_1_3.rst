@@ -124,7 +124,10 @@ What failed on the way
   the trunk's design target of 340 ps is missed (the limits, 595 ps of
   insertion and 100 ps of skew over every flop, are met). A length limit
   on the trunk nets in the route and ECO stages changed nothing and was
-  taken out. The trunk's route depends on small changes elsewhere in the
+  taken out, and routing the trunk nets alone again after the ECO, tried
+  in a scratch session, gave a winding route too (384 pieces), so the
+  spine's crowding at the trunk's height, not the order of routing, sets
+  it. The trunk's route depends on small changes elsewhere in the
   spine (82 pieces after routing in one layout, 559 in another).
 
 Release 1.1 against the grade
@@ -218,6 +221,10 @@ shapes and removes 15, 15, 23 and 10; M1 shows no change there.
 
 Left unchecked
 --------------
+
+* CI took 1,255 s in a clean clone of ``773d49c`` with an empty HOME, run
+  alone (bench and mutants of the top 540 s, the patched bench 234 s, the
+  grade's lock and design checks 17 s).
 
 * The trunk's poor route is listed, not mended (see above).
 * The trials ran on the cluster only; the top was laid out once on the

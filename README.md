@@ -168,6 +168,7 @@ configurations is still to be made, so the grade is **not released**.
 | pins and outline against the base | identical | reference | identical on every edge; `[frozen]` 0 changes |
 | throughput per lane | 17.5 / 19.69 M queries/s | 20.33 | 22.85 |
 | synthesized cells (cluster, top) | | 29,287, 12,864 | 30,259, 12,853 |
+| CI time | about 20 min | | 1,255 s in a clean clone of `773d49c` with an empty HOME, alone |
 
 The grade closes with LVT alone; trials with SLVT and with the base netlist
 at 1.111 ns are in *Runs 48 to 51: release 1.3*, with the paths of release
