@@ -257,7 +257,8 @@ and of the own checks::
    compare_pins: PASS
 
 ``make handoff`` wrote 30 files for each revision in the release clone, and
-``runs/summary`` holds its timing and IR summaries of runs 32 to 35. The
+``runs/summary`` held its timing and IR summaries of runs 32 to 35 (since
+release 1.3, those of its release runs 52 to 55, with the same figures). The
 mean clock arrival that the port budgets count from is now 487.6 ps at SS in
 the base and 446.1 ps in the narrow revision, against 424.5 ps and 439.9 ps
 in release 1.0, because

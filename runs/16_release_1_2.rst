@@ -177,5 +177,6 @@ there with release 1.1's shapes, with the supply pins first, because a
 database read from a DEF lists its ports in the DEF's order. The hand-off
 now writes the ECO top's own LEF and compares it pin by pin; see *Runs 48
 to 51: release 1.3*.)
-The summaries ``runs/summary/base-eco.*`` and ``narrow-eco.*`` come from
-runs 40 and 41.
+The summaries ``runs/summary/base-eco.*`` and ``narrow-eco.*`` came from
+runs 40 and 41; since release 1.3 they come from its release runs 56 and 57,
+with the same figures.

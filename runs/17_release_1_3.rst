@@ -1,4 +1,4 @@
-Runs 48 to 51: release 1.3, the 900 MHz speed grade
+Runs 48 to 59: release 1.3, the 900 MHz speed grade
 ====================================================
 
 Release 1.3 adds a speed grade of the base revision with the core clock at
@@ -13,8 +13,9 @@ after a minute, when the trials below showed that LVT alone closes. Run 49
 (the grade's cluster, LVT) failed only ``electrical``, on the slew of one
 branch of the scan-enable tree (see `What failed on the way`_). Runs 50 and
 51 are the grade's cluster and top with ``--record``, which added their
-rows to ``runs/signoff.csv``. The release run, one ``make signoff
-SIGNOFF_ARGS=--release`` over all eight configurations, is not made yet.
+rows to ``runs/signoff.csv``. Runs 52 to 59 are the release run, one ``make
+signoff SIGNOFF_ARGS=--release`` over all eight configurations (see `Release
+run`_).
 
 Plan from the paths
 -------------------
@@ -185,7 +186,8 @@ at 1.112 ns in the simulator's time steps, which sign-off accepts for
 The power rises by the clock ratio, 8.3% at the cluster and 8.5% at the top,
 with the leakage unchanged, since both grades are all LVT. The hand-off
 summaries ``runs/summary/900.timing.txt``, ``900.ir.txt`` and
-``900.power.txt`` come from runs 50 and 51; ``make handoff REVISION=900``
+``900.power.txt`` came from runs 50 and 51 and now come from the release
+runs 58 and 59 (see `Release run`_); ``make handoff REVISION=900``
 also found the grade's top LEF and pin table equal to the base's.
 
 The worst remaining path class is the Johnson multiply in the cluster,
@@ -218,6 +220,51 @@ window around the spares the change adds 16 V1, 94 M2, 178 V2 and 88 M3
 shapes and removes 15, 15, 23 and 10; M1 shows no change there.
 
 .. image:: images/gjk_top-eco.png
+
+Release run
+-----------
+
+Runs 52 to 59 are one ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=14`` in a fresh clone of commit ``327a8fb`` with an empty build
+folder. It gave SIGNOFF PASS with the release bars at all eight
+configurations, each with its record check passing against
+``runs/signoff.csv`` and no check left unrun:
+
+=== ==================== ====== ========= ======== ======= ========= =========
+run configuration        checks setup SS  hold     drop    power TT  cell area
+=== ==================== ====== ========= ======== ======= ========= =========
+52  gjk_cluster          29     +51.6 ps  +6.3 ps  0.261%  27.97 mW  5,587 um2
+53  gjk_top              30     +178.8    +12.4    0.984%  233.14    3,454
+54  gjk_cluster-narrow   30     +41.9     +7.3     0.272%  27.99     5,636
+55  gjk_top-narrow       31     +166.7    +9.9     1.042%  233.35    3,430
+56  gjk_top-eco          31     +178.8    +12.4    0.984%  233.14    3,454
+57  gjk_top-narrow-eco   31     +166.6    +9.9     1.042%  233.35    3,430
+58  gjk_cluster-900      30     +34.6     +8.3     0.299%  30.30     5,755
+59  gjk_top-900          31     +65.4     +11.2    1.054%  253.03    3,473
+=== ==================== ====== ========= ======== ======= ========= =========
+
+Setup is the worst at SS and hold the worst over all corners and both
+modes, as sign-off's report gives them. The grade's checks count one more
+than runs 50 and 51 because a release run adds the record check. All eight
+final DEFs are byte-identical to those of the earlier builds: the six of
+release 1.2 to runs 42 to 47, the grade's two to runs 50 and 51. The own
+checks of both revisions, of both ECO tops and of the grade, and both pin
+comparisons, passed in the same command (grade: flat SS setup +34.7 ps, flat
+FF hold +8.3 ps, insertion 560.7 ps and skew 62.8 ps over every flop, 0%
+SLVT at both levels; the trunk's 370.3 ps is printed as a design target
+missed against 340 ps, which the check lists without failing, since the
+limits are insertion and skew). The command exited 0 after 3 h 34
+min.
+
+``make handoff`` for the base, the narrow revision and the grade then ran in
+the release clone and passed: each revision's and each ECO top's views,
+the ECO tops' own LEFs compared pin by pin with release 1.1's (268 pins, in
+another order; the comparison again seen failing on a copy with ``clk``
+moved), and the grade's top LEF equal to the base's. The hand-off summaries
+in ``runs/summary`` are now those of the release run (runs 52 to 59); they
+differ from the earlier ones only in the reports' times and the GDS hashes,
+since each GDS carries its write time. ``base.power.txt`` and
+``narrow.power.txt`` are new, from runs 52 to 55.
 
 Left unchecked
 --------------

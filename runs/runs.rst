@@ -58,10 +58,18 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 45   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
 46   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    16_release_1_2
 47   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    16_release_1_2
-48   900 cluster  stopped                                                     17_release_1_3
+48   900 cluster  stopped                                                            17_release_1_3
 49   900 cluster  sign-off FAIL  0 (+36)   0        +8.2     0        0     5,753    17_release_1_3
 50   900 cluster  sign-off PASS  0 (+35)   0        +8.3     0        0     5,755    17_release_1_3
 51   900 top      sign-off PASS  0 (+65)   0        +11.2    0        0     3,473    17_release_1_3
+52   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    17_release_1_3
+53   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    17_release_1_3
+54   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    17_release_1_3
+55   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    17_release_1_3
+56   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    17_release_1_3
+57   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    17_release_1_3
+58   900 cluster  release PASS   0 (+35)   0        +8.3     0        0     5,755    17_release_1_3
+59   900 top      release PASS   0 (+65)   0        +11.2    0        0     3,473    17_release_1_3
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.

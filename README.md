@@ -25,7 +25,7 @@ final layout.
 | 1.0 | `e9fb6ef` | 23 to 26 | both revisions signed off with the release bars |
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
 | 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
-| 1.3 | not yet made | recorded as 50 and 51; release run to come | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
+| 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
 
 Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
 and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
@@ -40,10 +40,12 @@ configuration (four levels, from release 1.2 on the two ECO tops, and from
 release 1.3 on the grade's two levels as well) and pass every own check of
 every revision and the pin comparisons.
 
-Release 1.3 is **not made yet**: the grade's two configurations are signed
-off with `--record` (runs 50 and 51, see *Release 1.3* below), but the
-release run over all eight configurations from a fresh clone has not run,
-so the grade is not released.
+Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade. Its release
+command gave SIGNOFF PASS with the release bars at all eight configurations
+(runs 52 to 59: the six of release 1.2 again, with byte-identical final
+layouts, and the grade's cluster and top), with every own check and both pin
+comparisons passing (exit 0, 3 h 34 min from an empty build folder; see
+*Release 1.3* below).
 
 ## Status
 
@@ -65,6 +67,11 @@ command gave SIGNOFF PASS with the release bars at all six configurations
 both ECO tops with their `[frozen]` tables and no `except`), with its own
 checks of both revisions and both ECO tops and both pin comparisons
 passing (exit 0, 2 h 40 min from an empty build folder). Its figures are those of the recorded runs 40 and 41 below.
+
+Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade and is the
+current release. Its release command (runs 52 to 59) rebuilt the six
+layouts of release 1.2 byte-identical and repeated their figures below, and
+signed off the grade's two levels (figures under *Release 1.3*).
 
 The RTL is frozen at commit `a9403c5`. Slacks are at SS (0.63 V, 100 C) for
 setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
@@ -144,15 +151,17 @@ run record. The ECO layouts pass every own check, with the six used spares
 named to the spare check, and the narrow ECO top's pins match the base ECO
 top's.
 
-### Release 1.3 (not made yet)
+### Release 1.3
 
 The 900 MHz speed grade of the base revision (specification, section *900
 MHz speed grade*) is synthesized from the frozen RTL at 1.111 ns and laid
 out in the base outline with the base pins. Its cluster and top are signed
 off in runs 50 and 51 with `--record` (SIGNOFF PASS, 29 and 30 checks, on
 layouts built by the flow of commit `9147ead`), and
-its own checks and pin comparison pass. The release run over all eight
-configurations is still to be made, so the grade is **not released**.
+its own checks and pin comparison pass. The grade is **released** in
+release 1.3: the release run of commit `327a8fb` (runs 58 and 59, SIGNOFF
+PASS with the release bars, 30 and 31 checks with the record check) rebuilt
+both layouts byte-identical and repeated every figure below.
 
 | target | specification | base 800 MHz (runs 28, 29) | 900 MHz grade (runs 50, 51) |
 |---|---|---|---|
@@ -171,7 +180,7 @@ configurations is still to be made, so the grade is **not released**.
 | CI time | about 20 min | | 1,255 s in a clean clone of `773d49c` with an empty HOME, alone |
 
 The grade closes with LVT alone; trials with SLVT and with the base netlist
-at 1.111 ns are in *Runs 48 to 51: release 1.3*, with the paths of release
+at 1.111 ns are in *Runs 48 to 59: release 1.3*, with the paths of release
 1.1 at 1.111 ns by class. The worst remaining class, the Johnson multiply,
 would allow about 929 MHz. The top's clock trunk is routed in many pieces
 in the grade and misses its design target of 340 ps (the limits are met);
