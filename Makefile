@@ -23,9 +23,13 @@ MODE_SDC = constraints/$(LEVEL)$(if $(GRADE),-900).$(MODE).sdc
 # The 900 MHz speed grade (REVISION=900) is synthesized and laid out in build/900 from the same RTL
 # with the grade's constraints (constraints/LEVEL-900.MODE.sdc), in the base outline, and its top
 # restores the base revision's pin file too.
+# The low-power revision (REVISION=lp) is synthesized from the gated variant of the RTL, which its
+# design files (designs/LEVEL-lp.json) select, and laid out in build/lp with the base revision's
+# constraints, outline and top pin file.
 REVISION ?= base
 export REVISION
-REVISION_DIR := $(if $(filter narrow 900,$(REVISION)),build/$(REVISION),build)
+REVISION_DIR := $(if $(filter narrow 900 lp,$(REVISION)),build/$(REVISION),build)
+DESIGN_NAME := $(LEVEL)$(if $(filter lp,$(REVISION)),-lp)
 BUILD_DIR ?= $(REVISION_DIR)/$(LEVEL)
 BASE_NETLIST := build/$(LEVEL)/synth/synth.v
 BASE_PINS := build/gjk_top/pins.tcl
@@ -44,7 +48,7 @@ ifeq ($(LEVEL),gjk_cluster)
 override CLUSTER_DIR := $(BUILD_DIR)
 endif
 SYNTH_NETLIST := $(if $(filter narrow,$(REVISION)),$(BASE_NETLIST),$(BUILD_DIR)/synth/synth.v)
-NARROW_PINS := $(if $(and $(filter narrow 900,$(REVISION)),$(filter gjk_top,$(LEVEL))),$(BASE_PINS))
+NARROW_PINS := $(if $(and $(filter narrow 900 lp,$(REVISION)),$(filter gjk_top,$(LEVEL))),$(BASE_PINS))
 NARROW_SCAN_ORDER := $(if $(filter narrow,$(REVISION)),build/$(LEVEL)/scan_order.txt)
 STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$(MODE_SDC) CLUSTER_DIR=$(CLUSTER_DIR) \
   REVISION=$(REVISION) NETLIST=$(SYNTH_NETLIST) $(if $(NARROW_PINS),BASE_PINS=$(NARROW_PINS)) \
@@ -55,10 +59,11 @@ STAGE_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) MODE_SDC=$
 # grade's constraints are inputs of the grade's stages only.
 GRADE_CONSTRAINTS := $(wildcard constraints/*-900.*.sdc)
 CONSTRAINTS := $(filter-out $(if $(GRADE),,$(GRADE_CONSTRAINTS)),$(wildcard constraints/*.sdc))
-DESIGN_FILE := $(wildcard designs/$(LEVEL).json)
-RTL := $(shell tclsh scripts/design_files.tcl $(LEVEL) rtl)
-# The picture and hand-off scripts in flow/common read finished layouts and are no stage input.
-FLOW_COMMON := flow/outlines.tcl $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,\
+DESIGN_FILE := $(wildcard designs/$(DESIGN_NAME).json)
+RTL := $(shell tclsh scripts/design_files.tcl $(DESIGN_NAME) rtl)
+# The picture and hand-off scripts in flow/common read finished layouts and are no stage input, and
+# the leakage recovery is an input of its own stage only.
+FLOW_COMMON := flow/outlines.tcl $(filter-out flow/common/picture.tcl flow/common/handoff.tcl flow/common/leakage.tcl,\
   $(wildcard flow/common/*.tcl)) flow/$(LEVEL)/setup.tcl
 CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_DIR)/views/,gjk_cluster.lef gjk_cluster_SS.lib gjk_cluster_TT.lib \
   gjk_cluster_FF.lib)
@@ -72,8 +77,10 @@ PLACE_INPUTS := flow/$(LEVEL)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_
 CTS_INPUTS := flow/$(LEVEL)/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/2_place.odb
 ROUTE_INPUTS := flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/3_cts.odb
 ECO_INPUTS := flow/$(LEVEL)/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/4_route.odb
-# A level with an ECO script finishes from the ECO's database, any other from the routed one.
-ROUTED := $(if $(wildcard flow/$(LEVEL)/eco.tcl),4_eco,4_route)
+# The low-power revision recovers leakage after the ECO and finishes from that database. A level with an
+# ECO script finishes from the ECO's database, any other from the routed one.
+LEAKAGE_INPUTS := flow/$(LEVEL)/leakage.tcl flow/common/leakage.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) $(BUILD_DIR)/4_eco.odb
+ROUTED := $(if $(filter lp,$(REVISION)),4_leakage,$(if $(wildcard flow/$(LEVEL)/eco.tcl),4_eco,4_route))
 CLUSTER_LAYOUT := $(if $(filter gjk_top,$(LEVEL)),$(CLUSTER_DIR)/5_final.gds)
 FINAL_INPUTS := flow/$(LEVEL)/final.tcl flow/common/gds_merge.py $(FLOW_COMMON) $(CONSTRAINTS) $(CLUSTER_VIEWS) \
   $(CLUSTER_LAYOUT) $(BUILD_DIR)/$(ROUTED).odb
@@ -92,7 +99,7 @@ define stage
 	$(STAGE_ENV) $(PNR_RUN) flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan place cts route eco final views cluster-views ci ci-cluster equiv sim lint picture power-sources signoff clean FORCE
+.PHONY: synth floorplan place cts route eco leakage final views cluster-views ci ci-cluster equiv sim lint picture power-sources signoff clean FORCE
 
 # synthesis
 synth: $(BUILD_DIR)/synth/synth.v
@@ -107,7 +114,8 @@ $(BUILD_DIR)/gjk_pkg.sv: rtl/gjk_pkg.sv
 
 $(BUILD_DIR)/synth/synth.v: $(STAMPS)/synth.sig
 	@mkdir -p $(LOGS) $(@D)
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) GJK_PKG=$(GJK_PKG) $(if $(GRADE),SDC=$(MODE_SDC)) $(SYNTH_RUN) $(LEVEL) 2>&1 \
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) GJK_PKG=$(GJK_PKG) $(if $(GRADE),SDC=$(MODE_SDC)) DESIGN=$(DESIGN_NAME) \
+	  $(SYNTH_RUN) $(LEVEL) 2>&1 \
 	  | tee $(LOGS)/synth.log
 	cat $(BUILD_DIR)/synth/cell_counts.rpt
 
@@ -117,6 +125,7 @@ place: $(BUILD_DIR)/2_place.odb
 cts: $(BUILD_DIR)/3_cts.odb
 route: $(BUILD_DIR)/4_route.odb
 eco: $(BUILD_DIR)/4_eco.odb
+leakage: $(BUILD_DIR)/4_leakage.odb
 final: $(BUILD_DIR)/5_final.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_NETLIST) $(NARROW_PINS) FORCE
@@ -129,7 +138,7 @@ $(BASE_NETLIST): FORCE
 	$(MAKE) LEVEL=$(LEVEL) REVISION=base BUILD_DIR=build/$(LEVEL) synth
 endif
 
-ifneq ($(filter narrow 900,$(REVISION)),)
+ifneq ($(filter narrow 900 lp,$(REVISION)),)
 $(BASE_PINS): FORCE
 	$(MAKE) LEVEL=gjk_top REVISION=base BUILD_DIR=build/gjk_top CLUSTER_DIR=build/gjk_cluster floorplan
 endif
@@ -166,6 +175,12 @@ $(STAMPS)/eco.sig: $(BUILD_DIR)/4_route.odb FORCE
 $(BUILD_DIR)/4_eco.odb $(BUILD_DIR)/4_eco.def &: $(STAMPS)/eco.sig
 	$(call stage,eco,4_eco)
 
+$(STAMPS)/leakage.sig: $(BUILD_DIR)/4_eco.odb FORCE
+	$(call signature,$(LEAKAGE_INPUTS),$(PNR_VERSION) $(MODE_SDC))
+
+$(BUILD_DIR)/4_leakage.odb $(BUILD_DIR)/4_leakage.def &: $(STAMPS)/leakage.sig
+	$(call stage,leakage,4_leakage)
+
 # final database, netlist, GDS, parasitics by corner and timing by mode and corner
 $(STAMPS)/final.sig: $(BUILD_DIR)/$(ROUTED).odb $(CLUSTER_LAYOUT) FORCE
 	$(call signature,$(FINAL_INPUTS),$(PNR_VERSION) $(MODE_SDC))
@@ -201,7 +216,7 @@ $(BUILD_DIR)/2_place.v: $(BUILD_DIR)/2_place.odb scripts/write_netlist.tcl
 
 equiv: $(BUILD_DIR)/2_place.v
 	@mkdir -p $(LOGS)
-	THREADS=$(THREADS) $(EQUIV_RUN) $(LEVEL) $< $(BUILD_DIR)/equiv $(BUILD_DIR)/synth/stages 2>&1 \
+	THREADS=$(THREADS) DESIGN=$(DESIGN_NAME) $(EQUIV_RUN) $(LEVEL) $< $(BUILD_DIR)/equiv $(BUILD_DIR)/synth/stages 2>&1 \
 	  | tee $(LOGS)/equiv.log
 
 # continuous integration
@@ -218,15 +233,33 @@ ci-cluster:
 	signoff run signoff/gjk_cluster.toml --early $(CLUSTER_DIR)/2_place.def
 	$(MAKE) LEVEL=gjk_cluster BUILD_DIR=$(CLUSTER_DIR) MODE=func equiv
 
-# Each step prints its wall time, so that the log shows where the time goes.
+# Each step prints its wall time, so that the log shows where the time goes. Three independent strands
+# run side by side: the top's bench, coverage and mutants; the other configurations' benches; and the
+# unit benches, the cluster's placement and the top's early sign-off.
 CI_START = start=$$(date +%s)
 ci_took = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
+.PHONY: ci-top-bench ci-benches ci-layout
+
 ci:
-	$(CI_START); signoff run signoff/gjk_cluster.toml --only lock,design,bench,coverage; \
-	  $(call ci_took,cluster bench and coverage)
+	$(MAKE) -j 3 --output-sync=target ci-top-bench ci-benches ci-layout
+
+ci-top-bench:
 	$(CI_START); signoff run signoff/gjk_top.toml --only lock,design,bench,coverage,mutants; \
 	  $(call ci_took,top bench coverage and mutants)
+
+ci-benches:
+	$(CI_START); signoff run signoff/gjk_cluster.toml --only lock,design,bench,coverage; \
+	  $(call ci_took,cluster bench and coverage)
+	$(CI_START); for level in gjk_cluster gjk_top; do \
+	    signoff run signoff/$$level-lp.toml --only lock,design,bench || exit 1; done; \
+	  $(MAKE) lp-gate-proof lp-gate-proof-bad; \
+	  $(call ci_took,lock design and bench of the low-power revision and its gate proof)
+	$(CI_START); for level in gjk_cluster gjk_top; do \
+	    signoff run signoff/$$level-900.toml --only lock,design || exit 1; done; \
+	  $(call ci_took,lock and design of the 900 MHz grade)
+
+ci-layout:
 	$(CI_START); $(MAKE) unit unit-mutants; $(call ci_took,unit benches and surviving mutants)
 	$(CI_START); $(MAKE) ci-cluster; $(call ci_took,cluster placement and its checks)
 	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
@@ -234,9 +267,6 @@ ci:
 	  $(call ci_took,top early sign-off)
 	$(CI_START); $(MAKE) eco-src; signoff run signoff/gjk_top-eco.toml --only lock,design,bench; \
 	  $(call ci_took,bench of the metal-only revision)
-	$(CI_START); for level in gjk_cluster gjk_top; do \
-	    signoff run signoff/$$level-900.toml --only lock,design || exit 1; done; \
-	  $(call ci_took,lock and design of the 900 MHz grade)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -294,10 +324,12 @@ clean:
 # Both revisions, each from its sources to GDS with the cluster's views in between and then the
 # sign-off command on each level, cluster first. The metal-only change of both tops and its sign-off
 # come next, then the own checks of each revision and of each ECO layout and the pin comparisons, and
-# last the 900 MHz grade from its sources to GDS, its sign-off at both levels, its own checks and its
-# pin comparison with the base. Every step runs even after a miss, and the target fails at the end if
-# any of them failed. SIGNOFF_ARGS passes options to each sign-off run, for example --record, and a release
-# run (--release) follows a recorded one, whose figures it compares.
+# then the 900 MHz grade from its sources to GDS, its sign-off at both levels, its own checks and its
+# pin comparison with the base, and last the low-power revision in the same way, with its gate proof,
+# its lockstep against the base, its SRAM enable counts and the figures of its record. Every step runs
+# even after a miss, and the target fails at the end if any of them failed. SIGNOFF_ARGS passes
+# options to each sign-off run, for example --record, and a release run (--release) follows a recorded
+# one, whose figures it compares.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
@@ -327,6 +359,14 @@ signoff:
 	  done; \
 	  $(MAKE) -k -j 4 REVISION=900 check-own || status=1; \
 	  $(MAKE) check-pins-grade || status=1; \
+	  $(MAKE) REVISION=lp LEVEL=gjk_cluster views || status=1; \
+	  $(MAKE) REVISION=lp LEVEL=gjk_top final || status=1; \
+	  for level in gjk_cluster gjk_top; do \
+	    signoff run signoff/$$level-lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  done; \
+	  $(MAKE) -k -j 4 REVISION=lp check-own || status=1; \
+	  $(MAKE) check-pins-lp || status=1; \
+	  $(MAKE) lp-gate-proof lp-lockstep lp-enable-counts lp-figures || status=1; \
 	  exit $$status
 
 # hand-off views of a revision
@@ -338,7 +378,7 @@ HANDOFF_ROOT ?= build/handoff/$(REVISION)
 SUMMARY_DIR ?= runs/summary
 HANDOFF_CLUSTER_BUILD ?= $(REVISION_DIR)/gjk_cluster
 HANDOFF_TOP_BUILD ?= $(REVISION_DIR)/gjk_top
-HANDOFF_SUFFIX := $(if $(filter narrow 900,$(REVISION)),-$(REVISION))
+HANDOFF_SUFFIX := $(if $(filter narrow 900 lp,$(REVISION)),-$(REVISION))
 HANDOFF_REPORTS ?= build/signoff/gjk_cluster$(HANDOFF_SUFFIX)/report.json build/signoff/gjk_top$(HANDOFF_SUFFIX)/report.json
 HANDOFF_CORNERS := SS TT FF
 
@@ -370,16 +410,18 @@ handoff:
 	@missing=0; for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
 	  exit $$missing
 	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
-	$(if $(GRADE),,$(MAKE) REVISION=$(REVISION) eco-handoff)
-	$(if $(GRADE),$(MAKE) grade-handoff-compare)
+	$(if $(filter base narrow,$(REVISION)),$(MAKE) REVISION=$(REVISION) eco-handoff)
+	$(if $(filter 900 lp,$(REVISION)),$(MAKE) SLOT_REVISION=$(REVISION) grade-handoff-compare)
 
-# The grade takes the base revision's slot: its top LEF and pin table must equal the base's, whose
-# hand-off (make handoff REVISION=base) comes first.
+# The grade and the low-power revision take the base revision's slot: the top LEF and pin table must
+# equal the base's, whose hand-off (make handoff REVISION=base) comes first.
+SLOT_REVISION ?= 900
 .PHONY: grade-handoff-compare
 grade-handoff-compare:
-	python3 scripts/compare_lef.py build/handoff/base/gjk_top/gjk_top.lef build/handoff/900/gjk_top/gjk_top.lef
-	cmp <(grep -v '^#' build/handoff/base/gjk_top/gjk_top.pins.txt) <(grep -v '^#' build/handoff/900/gjk_top/gjk_top.pins.txt) \
-	  || { echo "handoff: the grade's top pins differ from the base's"; exit 1; }
+	python3 scripts/compare_lef.py build/handoff/base/gjk_top/gjk_top.lef build/handoff/$(SLOT_REVISION)/gjk_top/gjk_top.lef
+	cmp <(grep -v '^#' build/handoff/base/gjk_top/gjk_top.pins.txt) \
+	  <(grep -v '^#' build/handoff/$(SLOT_REVISION)/gjk_top/gjk_top.pins.txt) \
+	  || { echo "handoff: the $(SLOT_REVISION) top's pins differ from the base's"; exit 1; }
 
 # own checks
 # Targets that the sign-off command does not measure, on the latest stage that each level has
@@ -394,7 +436,7 @@ STA_RUN = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 OPENROAD_RUN = openroad -no_init -no_splash -threads 1 -exit
 CHECK_LOGS := $(CHECKS_DIR)/logs
 
-latest_stage = $(firstword $(foreach stage,5_final 4_eco 4_route 3_cts 2_place,$(if $(wildcard $(1)/$(stage).odb),$(stage))))
+latest_stage = $(firstword $(foreach stage,5_final 4_leakage 4_eco 4_route 3_cts 2_place,$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 CHECK_TOP_STAGE ?= $(call latest_stage,$(CHECK_TOP_DIR))
 CHECK_CLUSTER_STAGE ?= $(call latest_stage,$(CHECK_CLUSTER_DIR))
 CHECK_TOP_NETLIST := $(CHECKS_DIR)/gjk_top/$(CHECK_TOP_STAGE).v
@@ -408,7 +450,8 @@ CHECK_NETLISTS := $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
 check-own: check-flat-timing check-clock-insertion check-channels check-vt check-scan check-reset-x check-spares
 
 check-own-bad: check-flat-timing-bad check-clock-insertion-bad check-channels-bad check-vt-bad check-scan-bad \
-  check-reset-x-bad check-spares-bad $(if $(GRADE),check-pins-grade-bad,check-pins-bad)
+  check-reset-x-bad check-spares-bad $(if $(GRADE),check-pins-grade-bad,$(if $(filter lp,$(REVISION)),check-pins-lp-bad \
+  lp-gate-proof-bad lp-lockstep-bad,check-pins-bad))
 
 # pins of the narrow top and of the 900 MHz grade's top against the base
 # The bad inputs are written from the narrow DEF, one with a west pin a track off and one with two
@@ -419,9 +462,26 @@ BASE_TOP_DEF ?= build/gjk_top/5_final.def
 NARROW_TOP_DEF ?= build/narrow/gjk_top/5_final.def
 GRADE_TOP_DEF ?= build/900/gjk_top/5_final.def
 GRADE_CHECK_LOGS ?= build/900/checks/logs
+LP_TOP_DEF ?= build/lp/gjk_top/5_final.def
+LP_CHECK_LOGS ?= build/lp/checks/logs
 PIN_CASES := move_west_pin swap_east_pins
 
-.PHONY: check-pins check-pins-bad check-pins-grade check-pins-grade-bad
+.PHONY: check-pins check-pins-bad check-pins-grade check-pins-grade-bad check-pins-lp check-pins-lp-bad
+
+# The low-power revision takes the base revision's slot as the grade does, with the same comparison.
+check-pins-lp:
+	@mkdir -p $(LP_CHECK_LOGS)
+	tclsh scripts/compare_pins.tcl -same_outline $(BASE_TOP_DEF) $(LP_TOP_DEF) 2>&1 | tee $(LP_CHECK_LOGS)/compare_pins.log
+
+check-pins-lp-bad:
+	@mkdir -p $(LP_CHECK_LOGS) build/lp/checks/bad
+	for case in $(PIN_CASES); do \
+	  tclsh tests/cases/$$case.tcl $(LP_TOP_DEF) build/lp/checks/bad/$$case.def; \
+	  status=0; tclsh scripts/compare_pins.tcl -same_outline $(BASE_TOP_DEF) build/lp/checks/bad/$$case.def \
+	    > $(LP_CHECK_LOGS)/compare_pins.$$case.bad.log 2>&1 || status=$$?; \
+	  grep 'compare_pins: FAIL' $(LP_CHECK_LOGS)/compare_pins.$$case.bad.log; test $$status -eq 1; \
+	  rm -f build/lp/checks/bad/$$case.def; \
+	done
 
 check-pins-grade:
 	@mkdir -p $(GRADE_CHECK_LOGS)
@@ -581,13 +641,20 @@ check-vt-bad:
 	tclsh tests/cases/slvt_swap.tcl $(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def $(CHECKS_DIR)/bad/slvt_swap.def
 	status=0; tclsh scripts/vt_share.tcl $(CHECKS_DIR)/bad/slvt_swap.def > $(CHECK_LOGS)/vt_share.bad.log 2>&1 \
 	  || status=$$?; grep 'vt_share: FAIL' $(CHECK_LOGS)/vt_share.bad.log; test $$status -eq 1
+	tclsh tests/cases/rvt_clock_buffer.tcl $(CHECK_CLUSTER_DIR)/$(CHECK_CLUSTER_STAGE).def \
+	  $(CHECKS_DIR)/bad/rvt_clock_buffer.def
+	status=0; tclsh scripts/vt_share.tcl $(CHECKS_DIR)/bad/rvt_clock_buffer.def \
+	  > $(CHECK_LOGS)/vt_share.clock.bad.log 2>&1 || status=$$?; \
+	  grep 'vt_share: FAIL .* RVT cells on the clock network' $(CHECK_LOGS)/vt_share.clock.bad.log; test $$status -eq 1
+	rm -f $(CHECKS_DIR)/bad/slvt_swap.def $(CHECKS_DIR)/bad/rvt_clock_buffer.def
 
 # scan shift through every chain of both levels
 # The simulator runs the stitched netlists in four states, with cell models written from the kit's
 # Liberty files at run time and the models of the clock gate and the SRAMs in tb/models. Every flop
 # starts unknown, so each one has to be filled by the shift before its chain can pass.
 CELL_MODELS := $(CHECKS_DIR)/cells/cell_models.v
-SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
+  $(if $(filter lp,$(REVISION)),tests/models/ICGx8DC_ASAP7_75t_L.sv)
 
 $(CELL_MODELS): scripts/cell_models.tcl
 	@mkdir -p $(@D)
@@ -618,7 +685,7 @@ check-scan-bad-run:
 	$(call scan_shift,gjk_cluster,0,$(CHECKS_DIR)/bad/scan_enable_cut.v,$(CHECKS_DIR)/bad/scan,$(CHECK_LOGS)/scan.bad.log)
 
 # four-state reset check of the RTL top in the simulator
-RESET_X_DESIGN ?= gjk_top
+RESET_X_DESIGN ?= gjk_top$(if $(filter lp,$(REVISION)),-lp)
 RESET_X_FILES = $(shell tclsh scripts/design_files.tcl $(RESET_X_DESIGN) rtl) $(SCAN_MODELS) tests/reset/gjk_reset_x_tb.sv
 
 check-reset-x:
@@ -633,6 +700,123 @@ check-reset-x-bad:
 	  $(subst rtl/gjk_result_merge.sv,$(CHECKS_DIR)/bad/gjk_result_merge.sv,$(RESET_X_FILES)) \
 	  > $(CHECK_LOGS)/reset_x.bad.log 2>&1 || status=$$?; \
 	  grep 'reset_x: FAIL' $(CHECK_LOGS)/reset_x.bad.log; test $$status -ne 0
+
+# clock gates of the low-power revision
+# lp-gate-proof proves with the formal tool that every SRAM access of the low-power cluster finds its clock
+# gate open (tests/lp/gate_enable.sby), at the product's lane count and with three lanes. lp-gate-proof-bad
+# writes copies of the cluster whose gate enables miss the hull write, the lane requests or the simplex
+# enable, and passes only when the proof fails on each. The proof's file list names the copies in
+# build/lp/checks/gate, so that folder is fixed. The solvers need a short TMPDIR.
+LP_CHECKS_DIR := build/lp/checks
+LP_GATE_DIR := $(LP_CHECKS_DIR)/gate
+LP_GATE_CASES := hull_term lane_term simplex_enable
+
+.PHONY: lp-gate-proof lp-gate-proof-bad lp-lockstep lp-lockstep-bad lp-enable-counts
+
+$(LP_GATE_DIR)/lanes3/gjk_pkg.sv: rtl/gjk_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )[0-9]+;/\13;/' $< > $@
+	grep -q 'parameter int LANES = 3;' $@
+
+lp-gate-proof: $(LP_GATE_DIR)/lanes3/gjk_pkg.sv
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	for task in prove wide cover; do \
+	  TMPDIR=/tmp sby -f -d $(LP_GATE_DIR)/$$task tests/lp/gate_enable.sby $$task > $(LP_CHECKS_DIR)/logs/gate_$$task.log 2>&1 \
+	    || { grep -E 'summary|DONE' $(LP_CHECKS_DIR)/logs/gate_$$task.log; exit 1; }; \
+	  grep -E 'summary: (engine|successful|  reached)|DONE' $(LP_CHECKS_DIR)/logs/gate_$$task.log; \
+	done
+
+lp-gate-proof-bad:
+	@mkdir -p $(LP_GATE_DIR)/bad $(LP_CHECKS_DIR)/logs
+	for case in $(LP_GATE_CASES); do \
+	  tclsh tests/lp/gate_enable_cut.tcl $$case rtl/lp/gjk_cluster.sv $(LP_GATE_DIR)/bad/gjk_cluster.sv; \
+	  status=0; TMPDIR=/tmp sby -f -d $(LP_GATE_DIR)/bad/$$case tests/lp/gate_enable.sby bad \
+	    > $(LP_CHECKS_DIR)/logs/gate.$$case.bad.log 2>&1 || status=$$?; \
+	  grep 'summary:   failed assertion' $(LP_CHECKS_DIR)/logs/gate.$$case.bad.log; test $$status -eq 2; \
+	done
+	rm -f $(LP_GATE_DIR)/bad/gjk_cluster.sv
+
+# figures of the low-power record
+# The share of flops behind a clock gate in each level's synthesized and final netlists, and the
+# clock arrival, worst input hold and hold buffers at each SRAM of the final cluster at SS and FF,
+# base against low-power, in build/lp/checks/lp_figures.txt.
+LP_FIGURE_NETLISTS := $(foreach dir,build/gjk_cluster build/lp/gjk_cluster build/gjk_top build/lp/gjk_top,\
+  $(dir)/synth/synth.v $(dir)/5_final.v)
+
+.PHONY: lp-figures
+lp-figures:
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	python3 scripts/gated_share.py $(LP_FIGURE_NETLISTS) | tee $(LP_CHECKS_DIR)/lp_figures.txt
+	for revision in base lp; do \
+	  dir=$$(if [ $$revision = lp ]; then echo build/lp/gjk_cluster; else echo build/gjk_cluster; fi); \
+	  for corner in SS FF; do \
+	    LEVEL=gjk_cluster BUILD_DIR=$$dir CORNERS=$$corner REVISION=$$revision $(PNR_RUN) scripts/macro_clock.tcl \
+	      > $(LP_CHECKS_DIR)/logs/macro_clock.$$revision.$$corner.log 2>&1; \
+	    grep '^macro_clock:' $(LP_CHECKS_DIR)/logs/macro_clock.$$revision.$$corner.log | sed "s/^/$$revision /" \
+	      | tee -a $(LP_CHECKS_DIR)/lp_figures.txt; \
+	    test $$(grep -c '^macro_clock:' $(LP_CHECKS_DIR)/logs/macro_clock.$$revision.$$corner.log) -eq 5; \
+	  done; \
+	done
+
+# lockstep of the low-power revision against the base
+# The equivalence tool cannot compare the two revisions' RTL (Tools, section Equivalence), so each cluster
+# of the low-power top runs beside a renamed copy of the base cluster on the bench's stimulus, for every
+# bench test, and every output port and SRAM access must agree in every cycle after reset
+# (tests/lp/lockstep.sv). This is a simulation, not a proof. lp-lockstep-bad must see it fail on a
+# cluster whose bank gates miss the hull write and on a Johnson unit whose edge_ab gate misses the edge
+# move.
+LP_SIM_FILES = $(shell tclsh scripts/design_files.tcl gjk_top-lp sim)
+LP_BASE_COPY := $(LP_CHECKS_DIR)/lockstep/rtl
+LP_LOCKSTEP_TESTS := directed random:1 random:2 ready:3 reload:4 reset_core:5 reset_ring:6 reset_both:7 ring:8 \
+  crossing:9 workload:10 clusters:11
+LP_LOCKSTEP_BAD := hull_term:gjk_cluster edge_move:gjk_johnson
+
+# Turns test:seed in $$test into the bench's plusargs.
+lp_plusargs = +test=$${test%%:*} $$(case $$test in *:*) echo +seed=$${test\#*:};; esac)
+
+lp-lockstep:
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	tclsh tests/lp/base_copy.tcl $(LP_BASE_COPY)
+	for test in $(LP_LOCKSTEP_TESTS); do \
+	  log=$(LP_CHECKS_DIR)/logs/lockstep.$${test%%:*}$$(case $$test in *:*) echo .$${test#*:};; esac).log; \
+	  $(SIM_CHECK_RUN) --top $(SIM_TOP) --timescale 1ns/1ps $(LP_SIM_FILES) $(LP_BASE_COPY)/*.sv tests/lp/lockstep.sv \
+	    $(lp_plusargs) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|lockstep: FAIL' $$log \
+	    && [ $$(grep -c '^lockstep: PASS' $$log) -eq 8 ]; then \
+	    echo "lockstep: $$test: $$(grep -c '^lockstep: PASS' $$log) clusters equal to the base"; \
+	  else grep -m 5 'FAIL' $$log; echo "lockstep: FAIL $$test, see $$log"; exit 1; fi; \
+	done
+
+lp-lockstep-bad:
+	@mkdir -p $(LP_CHECKS_DIR)/bad $(LP_CHECKS_DIR)/logs
+	tclsh tests/lp/base_copy.tcl $(LP_BASE_COPY)
+	for bad in $(LP_LOCKSTEP_BAD); do \
+	  case=$${bad%%:*}; module=$${bad#*:}; log=$(LP_CHECKS_DIR)/logs/lockstep.$$case.bad.log; \
+	  tclsh tests/lp/gate_enable_cut.tcl $$case rtl/lp/$$module.sv $(LP_CHECKS_DIR)/bad/$$module.sv; \
+	  $(SIM_CHECK_RUN) --top $(SIM_TOP) --timescale 1ns/1ps \
+	    $$(echo $(LP_SIM_FILES) | sed "s|rtl/lp/$$module.sv|$(LP_CHECKS_DIR)/bad/$$module.sv|") \
+	    $(LP_BASE_COPY)/*.sv tests/lp/lockstep.sv +test=workload +seed=10 > $$log 2>&1 || true; \
+	  grep -m 1 'lockstep: FAIL at' $$log; \
+	  rm -f $(LP_CHECKS_DIR)/bad/$$module.sv; \
+	done
+
+# SRAM clock edges and enabled cycles on the workload test, for the power record
+# The first run finds the bench's steady window, and then each revision runs again with
+# tests/lp/enable_counts.sv bound in and the window given. The table is in build/lp/checks/enable_counts.txt.
+LP_COUNT_TEST := +test=workload +seed=10
+
+lp-enable-counts:
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	$(SIM_CHECK_RUN) --top $(SIM_TOP) --timescale 1ns/1ps $(LP_SIM_FILES) tests/lp/enable_counts.sv $(LP_COUNT_TEST) \
+	  > $(LP_CHECKS_DIR)/logs/enable_counts.first.log 2>&1
+	window="+steady_start_ns=$$(sed -n 's/^FIGURE steady_start_ns //p' $(LP_CHECKS_DIR)/logs/enable_counts.first.log)"; \
+	  window="$$window +steady_end_ns=$$(sed -n 's/^FIGURE steady_end_ns //p' $(LP_CHECKS_DIR)/logs/enable_counts.first.log)"; \
+	  $(SIM_CHECK_RUN) --top $(SIM_TOP) --timescale 1ns/1ps $(SIM_FILES) tests/lp/enable_counts.sv $(LP_COUNT_TEST) \
+	    $$window > $(LP_CHECKS_DIR)/logs/enable_counts.base.log 2>&1; \
+	  $(SIM_CHECK_RUN) --top $(SIM_TOP) --timescale 1ns/1ps $(LP_SIM_FILES) tests/lp/enable_counts.sv $(LP_COUNT_TEST) \
+	    $$window > $(LP_CHECKS_DIR)/logs/enable_counts.lp.log 2>&1
+	tclsh tests/lp/enable_table.tcl $(LP_CHECKS_DIR)/logs/enable_counts.base.log $(LP_CHECKS_DIR)/logs/enable_counts.lp.log \
+	  | tee $(LP_CHECKS_DIR)/enable_counts.txt
 
 # metal-only revision of the top
 include eco/eco.mk

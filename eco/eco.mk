@@ -62,7 +62,7 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(ECO_LIBERTY_DIR)/asap7sc7p5t_,
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 ECO_FLOW := flow/eco/metal_eco.tcl flow/eco/splice_nets.py flow/gjk_top/setup.tcl flow/outlines.tcl \
-  $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,$(wildcard flow/common/*.tcl))
+  $(filter-out flow/common/picture.tcl flow/common/handoff.tcl flow/common/leakage.tcl,$(wildcard flow/common/*.tcl))
 ECO_FINAL_FLOW := flow/gjk_top/final.tcl flow/common/gds_merge.py $(ECO_FLOW) $(CONSTRAINTS)
 
 .PHONY: eco eco-base eco-narrow

@@ -1,4 +1,5 @@
-# Die and core outlines of both levels, base and narrow revisions and the 900 MHz grade
+# Die and core outlines of both levels, base and narrow revisions, the 900 MHz grade and the
+# low-power revision
 
 set revision base
 if {[info exists ::env(REVISION)]} {
@@ -14,8 +15,9 @@ set height_grid 2160
 
 # Cluster outline
 # The narrow revision takes 5% of the top's width from the four cluster columns only. The 900 MHz
-# grade (revision 900) keeps the base outline, so that it drops into the base revision's slot.
-set cluster_columns [dict create base 212 narrow 199 900 212]
+# grade (revision 900) and the low-power revision (lp) keep the base outline, so that they drop into
+# the base revision's slot.
+set cluster_columns [dict create base 212 narrow 199 900 212 lp 212]
 set cluster_width_nm [expr {[dict get $cluster_columns $revision] * $column_grid}]
 set cluster_height_nm [expr {174 * $height_grid / 2}]
 set cluster_margin_x_nm [expr {2 * $column_grid}]

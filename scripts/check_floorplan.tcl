@@ -117,7 +117,7 @@ if {[catch {
   # Utilization limits are the plan's: 50% for the cluster at RTL freeze, 56% in the narrow
   # revision and in the 900 MHz grade, which keeps the base outline. Layers: the cluster routes M1 to M6, the top M1 to M7 with power up to M9.
   if {$level eq "gjk_cluster"} {
-    set utilization_limit [dict get {base 50.0 narrow 56.0 900 56.0} $revision]
+    set utilization_limit [dict get {base 50.0 narrow 56.0 900 56.0 lp 50.0} $revision]
     set signal_layer_limit 6
     set supply_layer_limit 6
     set chain_clocks [dict create 0 clk 1 clk]

@@ -37,7 +37,7 @@ flat_fail_unless_file $sdc "constraints"
 suppress_msg 1212
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dates [dict create AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   dict for {group date} $library_dates {
     set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
     if {![file exists $lib]} {

@@ -14,10 +14,26 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # Left off while the tree is built, so the tree builder does not put the SRAMs on a macro tree of
 # their own that runs early against the flops.
+# In the low-power revision each SRAM's clock gate is taken off the clock instead, so that the tree is
+# built through the gate with the macro pin as its sink.
 set sram_clocks {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
+    if {$revision eq "lp"} {
+      set gate ""
+      foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] comes from no clock gate"
+      }
+      dict set sram_gates $inst $gate
+      set pin [$gate findITerm CLK]
+    }
     lappend sram_clocks $inst [[$pin getNet] getName]
     $pin disconnect
   }
@@ -68,6 +84,11 @@ foreach net [$block getNets] {
     lappend leaves $net $driver [tree_root_net $net]
   }
 }
+# SRAM clock gates of the low-power revision
+# Each gate takes the place of the buffer above and drives only its macro pin. It starts at the
+# strongest plain size and is then sized below against the flops of its leaf.
+set sram_gate_master ICGx5_ASAP7_75t_L
+set gate_leaves {}
 foreach {inst source} $sram_clocks {
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
@@ -90,9 +111,25 @@ foreach {inst source} $sram_clocks {
   if {$best eq ""} {
     error "cts: no leaf net of clock '$source' for [$inst getName]"
   }
-  set buffer [odb::dbInst_create $block [$best_driver getMaster] clock_[string map {. _} [$inst getName]]]
   set macro_box [$inst getBBox]
   set gap [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  if {$revision eq "lp"} {
+    set gate [dict get $sram_gates $inst]
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    if {[$inst getOrient] eq "MY"} {
+      set gate_x [expr {[$macro_box xMax] + $gap}]
+    } else {
+      set gate_x [expr {[$macro_box xMin] - $gap - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$best_driver findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    lappend gate_leaves $inst $gate $best_driver
+    puts "cts: [$inst getName] clock by [$gate getName] beside [$best getName]"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$best_driver getMaster] clock_[string map {. _} [$inst getName]]]
   if {[$inst getOrient] eq "MY"} {
     set buffer_x [expr {[$macro_box xMax] + $gap}]
   } else {
@@ -112,6 +149,37 @@ foreach {inst source} $sram_clocks {
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 estimate_parasitics -placement
+
+# SRAM clock gate sizes
+# The size whose edge at the macro pin comes nearest to the latest edge at the flops of its leaf, so
+# that hold at the macro inputs stays as in the base revision, where a copy of the leaf buffer drives
+# the pin.
+foreach {inst gate driver} $gate_leaves {
+  set flop_arrivals {}
+  foreach sink [[[$driver findITerm Y] getNet] getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [scan_is_flop [$sink getInst]]} {
+      lappend flop_arrivals [get_property [get_pins "[[$sink getInst] getName]/CLK"] arrival_max_rise]
+    }
+  }
+  set target [expr {[tcl::mathfunc::max {*}$flop_arrivals]}]
+  set best_master ""
+  foreach master {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
+    ICGx8DC_ASAP7_75t_L} {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    set difference [expr {abs($arrival - $target)}]
+    if {$best_master eq "" || $difference < $best_difference} {
+      set best_master $master
+      set best_difference $difference
+    }
+    puts [format "cts: %s as %s reaches its macro at %.1f ps, the leaf's flops at %.1f ps" [$gate getName] \
+      $master $arrival $target]
+  }
+  $gate swapMaster [[ord::get_db] findMaster $best_master]
+  puts "cts: [$gate getName] sized as $best_master"
+  estimate_parasitics -placement
+}
 set clock_report $build_dir/reports/3_cts_clock.rpt
 report_clock_latency -scenes $timing_corner > $clock_report
 report_clock_sinks $clock_report 230 40

@@ -32,7 +32,8 @@ if {[info exists ::env(FINAL_MODE)]} {
   exit
 }
 
-read_db $build_dir/4_eco.odb
+# The low-power revision finishes from its leakage recovery, every other from the ECO.
+read_db $build_dir/[expr {$revision eq "lp" ? "4_leakage" : "4_eco"}].odb
 
 # Final database and netlist
 # The netlist leaves out taps and fill, which have no function.
@@ -53,6 +54,9 @@ write_verilog -remove_cells $physical_only $build_dir/5_final.v
 # KLayout streams the DEF with the platform's layer map and merges the kit's cell layouts. The
 # SRAMs have no layout in the kit and stay empty cells, as black boxes for the decks.
 set gds_layouts [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+if {$revision eq "lp"} {
+  lappend gds_layouts $platform/gds/asap7sc7p5t_28_R_220121a.gds
+}
 exec klayout -zz -r $flow_dir/common/gds_merge.py -rd def_file=$build_dir/5_final.def -rd top=$level \
   -rd out=$build_dir/5_final.gds -rd tech=$platform/KLayout/asap7.lyt -rd lefs=$lef_files \
   -rd layouts=$gds_layouts -rd empty=fakeram.* >@ stdout 2>@ stderr

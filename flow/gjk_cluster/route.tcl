@@ -25,10 +25,10 @@ estimate_parasitics -global_routing
 report_stage $build_dir 4_route_global
 global_route -start_incremental
 repair_design
-# In the 900 MHz grade, scan_en's buffer tree, which repair passes over while case analysis holds
-# the net, is repaired on global routes as well: a branch that placement's repair left at 0.34 ns
-# of slew broke the 0.32 ns limit of its scan flops at SS.
-if {$revision eq "900"} {
+# In the 900 MHz grade and the low-power revision, scan_en's buffer tree, which repair passes over
+# while case analysis holds the net, is repaired on global routes as well: a branch that
+# placement's repair left at 0.34 ns of slew broke the 0.32 ns limit of its scan flops at SS.
+if {$revision in {900 lp}} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   read_sdc $mode_sdc

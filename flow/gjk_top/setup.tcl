@@ -52,6 +52,10 @@ set lef_files [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $cluster_views/gjk_cluster.lef]
+# The low-power revision takes cells with margin back to RVT after routing.
+if {$revision eq "lp"} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 
 # Timing corners
 # A session that only reads the settings (the floorplan check) sets ::settings_only first.
@@ -65,7 +69,7 @@ if {![info exists ::settings_only]} {
   set corner_dates [dict create AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120]
   define_corners {*}[string tolower $corners]
   foreach corner $corners {
-    foreach vt {LVT SLVT} {
+    foreach vt [expr {$revision eq "lp" ? {LVT SLVT RVT} : {LVT SLVT}}] {
       dict for {group date} $corner_dates {
         set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
         if {![file exists $lib]} {
@@ -83,6 +87,9 @@ if {![info exists ::settings_only]} {
   # Flops and clock buffers stay LVT. SLVT is freed for data cells only when LVT repair falls short.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4* *_ASAP7_75t_SL}
   set slvt_data_cells {*_ASAP7_75t_SL}
+  if {$revision eq "lp"} {
+    set_dont_use {*_ASAP7_75t_R}
+  }
 }
 
 # Hold guard at the clk inputs of the 900 MHz grade
