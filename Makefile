@@ -414,11 +414,15 @@ handoff:
 	$(if $(filter 900 lp,$(REVISION)),$(MAKE) SLOT_REVISION=$(REVISION) grade-handoff-compare)
 
 # The grade and the low-power revision take the base revision's slot: the top LEF and pin table must
-# equal the base's, whose hand-off (make handoff REVISION=base) comes first.
+# equal the base's, whose hand-off (make handoff REVISION=base) comes first. The low-power abstract
+# also obstructs the RVT implant layers, which no router reads, so those are left out of its comparison.
 SLOT_REVISION ?= 900
+RVT_IMPLANTS := --skip-obs-layers RVTN,RVTP
+SLOT_SKIP_LAYERS = $(if $(filter lp,$(SLOT_REVISION)),$(RVT_IMPLANTS))
 .PHONY: grade-handoff-compare
 grade-handoff-compare:
-	python3 scripts/compare_lef.py build/handoff/base/gjk_top/gjk_top.lef build/handoff/$(SLOT_REVISION)/gjk_top/gjk_top.lef
+	python3 scripts/compare_lef.py $(SLOT_SKIP_LAYERS) build/handoff/base/gjk_top/gjk_top.lef \
+	  build/handoff/$(SLOT_REVISION)/gjk_top/gjk_top.lef
 	cmp <(grep -v '^#' build/handoff/base/gjk_top/gjk_top.pins.txt) \
 	  <(grep -v '^#' build/handoff/$(SLOT_REVISION)/gjk_top/gjk_top.pins.txt) \
 	  || { echo "handoff: the $(SLOT_REVISION) top's pins differ from the base's"; exit 1; }

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Compares two abstract LEF views of one macro, pin by pin and in any order.
 
-    python3 scripts/compare_lef.py REFERENCE.lef OTHER.lef
+    python3 scripts/compare_lef.py [--skip-obs-layers L1,L2] REFERENCE.lef OTHER.lef
 
 The macro's name, class, origin, foreign reference and size, every pin (direction, use and port
-shapes) and the obstructions must be the same. Pins may come in another order: a database read
+shapes) and the obstructions must be the same. --skip-obs-layers leaves out the obstructions on the
+layers named, such as the RVT implant layers that a low-power abstract adds, which no router reads. Pins may come in another order: a database read
 from a DEF lists its ports in the order of the DEF's PINS section, where the supply pins come first,
 while a database built from a netlist lists the signal ports first, so the abstract written from it
 has the same pins in another order. Lines that start with '#' are left out. Exit 0 and
@@ -66,12 +67,32 @@ def read_macro(path):
     fail(f"{path}: macro {name} has no end")
 
 
+def drop_layers(obstructions, layers):
+    kept = []
+    skipping = False
+    for line in obstructions:
+        if line.startswith("LAYER "):
+            skipping = line.split()[1] in layers
+        if not skipping:
+            kept.append(line)
+    return kept
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: python3 scripts/compare_lef.py REFERENCE.lef OTHER.lef")
-    reference_path, other_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    skipped = []
+    if arguments[:1] == ["--skip-obs-layers"] and len(arguments) > 1:
+        skipped = [layer for layer in arguments[1].split(",") if layer]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        fail("usage: python3 scripts/compare_lef.py [--skip-obs-layers L1,L2] REFERENCE.lef OTHER.lef")
+    reference_path, other_path = arguments
     reference = read_macro(reference_path)
     other = read_macro(other_path)
+    if skipped:
+        reference["obs"] = drop_layers(reference["obs"], skipped)
+        other["obs"] = drop_layers(other["obs"], skipped)
+        print(f"compare_lef: obstructions on {', '.join(skipped)} left out")
     problems = []
     for key in ("header", "name", "fields", "obs"):
         if reference[key] != other[key]:
