@@ -281,9 +281,10 @@ power-sources:
 # layout pictures of the final layouts
 # The base top goes into the README, and each level of each revision into the run records. The
 # pictures are drawn from the final DEF, because the open viewer reads an older database format.
-PICTURE_SUFFIX := $(if $(filter narrow,$(REVISION)),-narrow)
+PICTURE_SUFFIX := $(if $(filter narrow 900 lp,$(REVISION)),-$(REVISION))
 PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_LEF)/fakeram_256x64.lef \
   $(PLATFORM_LEF)/fakeram7_128x64.lef
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
 
