@@ -1,8 +1,9 @@
 Tetbury-GJK design review
 =========================
 
-This table keeps the faults found in the plan (R1 to R9) and in the
-specification drafts (S1 to S6). Each entry gives the failing case, its
+This table keeps the faults found in the plan (R1 to R9), in the
+specification drafts (S1 to S6) and in the plan of the low-power revision
+(L1 to L4). Each entry gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. The plan and the drafts were fixed for every finding, in
 *Tetbury-GJK specification* and *Tetbury-GJK interface*. Later changes to
@@ -194,3 +195,65 @@ Review of the specification drafts
        dropped by a reset.
      - bench runs ``test=crossing`` (a reset in each ring cycle of an
        access) and ``test=ring`` (status 1 during a core reset)
+
+Review of the low-power revision
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A register group gets a new clock gate whose enable is its load
+       strobe. Thread 3 waits on its scans with its gate shut, ``rst_n`` is
+       asserted, and the group's synchronous reset never gets an edge. After
+       release the dispatcher counts eight free threads while thread 3 still
+       runs its old query, and at power-up the group never leaves x.
+     - high
+     - No register behind a new gate has a reset: the gated Johnson groups
+       and the SRAMs have none, and thread busy and valid and the
+       sequencer state stay on the free clock.
+     - bench runs ``test=reset_core`` and ``test=reset_both`` of the
+       low-power top (resets in mid-traffic, all threads and credits free
+       afterwards), its four-state reset check (``make check-reset-x
+       REVISION=lp``) and the lockstep of every bench run against the base
+       (``make lp-lockstep``)
+   * - L2
+     - The macro clock pins are hung on the register tree after it is built,
+       behind their new gates. Each macro then sees the edge one gate delay
+       late (19 to 43 ps at FF), and every macro input needs one to three
+       more hold buffers in the bank halos, where congestion is worst.
+     - high
+     - The tree is built through each gate with the macro pin as its sink,
+       the gate sized for that pin, and the bank enable decoded from
+       registered request bits, so that it has nearly a cycle.
+     - the clock arrival at each macro pin, FF hold at the macro inputs and
+       the hold buffers beside the pins against the base, in the run record
+       (``make lp-figures``)
+   * - L3
+     - The RVT swap after routing takes a clock gate, which is neither a flop
+       nor a clock buffer and whose enable has margin. An RVT gate into
+       30 fF is 25 ps slower at SS and 7.6 ps at FF, which shifts every sink
+       behind it after the tree was built.
+     - medium
+     - Flops, clock gates and every cell on a clock net stay LVT, and hold at
+       FF, insertion and skew are checked again after the swap.
+     - the Vt check of the revision (no RVT cell on the clock network, seen
+       failing on a layout with one clock buffer swapped) and the insertion
+       and skew check of the final layout
+   * - L4
+     - The power estimate did not state its lane count. At two lanes two
+       banks are read in most cycles, the banks save 4.85 mW, and the
+       cluster lands at 23.1 mW, above its goal unless the simplex gate is
+       counted.
+     - medium
+     - The plan states ``LANES`` = 1 and counts the simplex gate, and the
+       record derives the saving from the enabled cycles of each macro on
+       the workload.
+     - sign-off's power check of both levels against their goals, and the
+       enabled cycles per macro (``make lp-enable-counts``) in the run record

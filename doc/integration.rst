@@ -282,6 +282,31 @@ base's. The clusters inside differ
 grade's timing, drop and power summaries are ``runs/summary/900.timing.txt``,
 ``900.ir.txt`` and ``900.power.txt``.
 
+Low-power revision
+------------------
+
+Release 1.4 adds a low-power revision of the base (``lp``) at 800 MHz, with
+the SRAM clocks and twelve register groups of each cluster's Johnson unit
+gated and cells with margin returned to RVT. It takes the base revision's
+slot: outline, pins, port budgets, modes, supply pins and feed points are
+the base's. Between the two an integrator swaps:
+
+* the top's GDS (with the low-power clusters merged), netlist, SPEF and
+  Liberty views (SS, TT, FF), from ``make handoff REVISION=lp`` under
+  ``build/handoff/lp/gjk_top``;
+* the power budget of the block, 155.7 mW against 233.1 mW at TT on the
+  workload (``runs/summary/lp.power.txt``);
+* the scan patterns. The chains keep their ports and lengths, but each
+  layout stitches its flops by location, so the order is the revision's own.
+  ``scan_en`` holds every new clock gate open, so shift and capture clock
+  every flop and SRAM as in the base.
+
+The SDC of both modes is unchanged. The revision's sign-off proves ports,
+pin shapes, pin order and outline equal to the base's final layout,
+``make check-pins-lp`` compares every edge, and ``make handoff REVISION=lp``
+fails unless the top's LEF and pin table equal the base's. The cells of the
+GDS use the kit's RVT implant layers beside LVT; no other layer is new.
+
 Estimates
 ---------
 
@@ -295,7 +320,8 @@ and extracts no devices, and the DRC deck runs on a sample of windows.
 Hand-off
 --------
 
-``make handoff REVISION=base`` (or ``narrow``, or ``900`` for the speed grade) writes, for each level, into
+``make handoff REVISION=base`` (or ``narrow``, ``900`` for the speed grade or ``lp`` for the
+low-power revision) writes, for each level, into
 ``build/handoff/REVISION/LEVEL``: the final database and DEF, the GDS (the
 top's merged with its clusters), the LEF abstract, Liberty timing views at
 SS, TT and FF, the final netlist, SPEF for each corner, the plain SDC of each
@@ -330,3 +356,8 @@ Open items
   sample of its sign-off runs does not say whether it covered the changed
   wires, which sign-off's routing check and the router's own rule check
   (both 0 violations) do cover.
+* In the low-power revision the SRAM clock pins can see edges to x in a
+  four-state simulation before the cluster's registered reset, while the
+  gate enables are still unknown; the macro models ignore them because
+  ``ce_in`` is unknown too. Its clusters also carry about 1,000 more hold
+  buffers than the base's (4,784 against 3,763), with every hold target met.

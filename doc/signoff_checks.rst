@@ -22,9 +22,10 @@ clock insertion  ``check-clock-insertion``      insertion above 595 ps from ``cl
 channels         ``check-channels``             a channel between cluster columns wider than 12 um
                                                 or holding a row or a cell, or cluster utilization
                                                 above 50% (56% in the narrow revision and the 900 MHz
-                                                grade) or any other miss of the floorplan check,
+                                                grade, 50% in the low-power revision) or any other miss of the floorplan check,
                                                 which measures the utilization
-Vt mix           ``check-vt``                   more than 25% SLVT among the standard cells of a level
+Vt mix           ``check-vt``                   more than 25% SLVT among the standard cells of a level,
+                                                or an RVT flop, clock gate or cell on a clock net
 scan shift       ``check-scan``                 a chain of either level that does not return a random
                                                 pattern after its length with its polarity
 reset            ``check-reset-x``              an unknown ``query_ready``, ``result_valid`` or
@@ -45,6 +46,15 @@ grade pins       ``check-pins-grade``           a die edge of the 900 MHz grade'
 ECO LEF          ``eco-handoff``                an ECO top's LEF whose macro, size, obstructions or
                                                 any pin (direction, use, shapes) differ from release
                                                 1.1's, in whatever order the pins come
+low-power pins   ``check-pins-lp``              as grade pins, for the low-power revision's top
+gate proof       ``lp-gate-proof``              an SRAM access of the low-power cluster (``ce_in``
+                                                high) while its clock gate's enable is low, proved
+                                                for all inputs at one and at three lanes
+lockstep         ``lp-lockstep``                any bench test on which a low-power cluster differs
+                                                from a copy of the base cluster at an output port or
+                                                an SRAM access in any cycle after reset (simulation)
+enable counts    ``lp-enable-counts``           a bench run that fails, or SRAM ``ce_in`` cycles
+                                                that differ between the revisions on the workload
 ================ ============================== =====================================================
 
 ``make check-own`` runs them all, and ``make check-own-bad`` runs each one on
@@ -58,13 +68,18 @@ and one with two east pins swapped. ``make check-pins-grade-bad`` writes the
 same two cases from the grade's top and also compares the narrow top (whose
 east edge moved) as a grade; the comparison must fail on all three. The ECO
 hand-off compares a copy of the ECO top's LEF with pin ``clk`` moved by one
-track, on which the LEF comparison must fail. Spare cells pass no scan chain,
+track, on which the LEF comparison must fail. The Vt check also runs on a
+copy with one clock buffer made RVT. For the low-power revision ``make
+lp-gate-proof-bad`` proves three cluster copies whose gate enables miss the
+hull write, the lane requests or the simplex enable, and ``make
+lp-lockstep-bad`` runs a cluster copy without the hull term and a Johnson
+copy whose edge gate misses the edge moves; each must fail. Spare cells pass no scan chain,
 so the chain tracing and the floorplan check leave them out.
 
 Each check runs on one revision, chosen with ``REVISION`` (``base`` by
-default, ``narrow``, whose results go to ``build/narrow/checks``, or ``900``
+default, ``narrow``, whose results go to ``build/narrow/checks``, ``900``
 for the grade, in ``build/900/checks``, which reads the grade's
-constraints). The pin comparisons read the final DEF of the top revisions.
+constraints, or ``lp``, in ``build/lp/checks``). The pin comparisons read the final DEF of the top revisions.
 
 Inputs
 ------

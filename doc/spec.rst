@@ -50,7 +50,9 @@ configurations are ``signoff/gjk_cluster.toml`` and ``signoff/gjk_top.toml``
 for the base, and ``signoff/gjk_cluster-narrow.toml`` and
 ``signoff/gjk_top-narrow.toml`` for the narrow revision. A 900 MHz speed
 grade of the base revision (see `900 MHz speed grade`_) has
-``signoff/gjk_cluster-900.toml`` and ``signoff/gjk_top-900.toml``.
+``signoff/gjk_cluster-900.toml`` and ``signoff/gjk_top-900.toml``, and the
+low-power revision (see `Low-power revision`_) has
+``signoff/gjk_cluster-lp.toml`` and ``signoff/gjk_top-lp.toml``.
 
 Cluster
 -------
@@ -664,6 +666,13 @@ hang on the trunk at the same delay as the cluster flops. The SRAM clock
 pins are disconnected while the tree is built and hung on the register tree
 afterwards.
 
+In the 900 MHz grade and the low-power revision the trunk is routed ahead of
+the signals, on M6 and M7 with drops on M5 to M7 to the cluster pins. The
+spine's supply vias leave too little room on M6 for the wide wire at every
+M7 strap, and routed with the signals the grade's trunk went down to M2 at
+each of them and missed its share (370.3 ps). The released 800 MHz
+layouts keep their trunk route.
+
 The limits come from the CPU cluster that we exchange data with. The
 insertion delay from the corner pin to any flop is at most 595 ps, with a
 skew within 100 ps. They are shared out between the levels at SS with
@@ -715,7 +724,9 @@ Threshold voltages
 Cells are LVT. SLVT is used only where a path needs it, for at most 25% of
 the cells of each level, and is chosen during timing repair, not in
 synthesis. Flops and clock buffers are always LVT. The 900 MHz grade keeps
-this rule and closes with LVT alone (see `900 MHz speed grade`_).
+this rule and closes with LVT alone (see `900 MHz speed grade`_). The
+low-power revision returns cells with margin to RVT after routing and keeps
+every cell of the clock network LVT (see `Low-power revision`_).
 
 Narrow revision
 ---------------
@@ -884,9 +895,10 @@ target of this specification stays as it is.
   the narrow revision's cap.
 * **Clock tree.** Insertion at most 595 ps and skew at most 100 ps over
   every flop, as before. The tree is built by the same scripts and its
-  structure is the base's, so the trunk's shares stand; the router's path
-  for the trunk differs (see the run record). No useful skew is used: the
-  clock buffers keep their cells and places from the tree stage on.
+  structure is the base's, so the trunk's shares stand. From release 1.4 the
+  trunk is routed ahead of the signals (see `Clock tree`_). No useful skew
+  is used: the clock buffers keep their cells and places from the tree
+  stage on.
 * **Throughput.** The sign-off goal is 19.69 million queries per second per
   lane, 17.5 million scaled to 900 MHz; the testbench and the power
   workload run at 1.111 ns (``designs/gjk_top-900.json``).
@@ -895,6 +907,91 @@ target of this specification stays as it is.
   the 900 MHz workload's power; plain channels at most 12 um; spare groups
   and decap as in release 1.1; scan chains, the four-state reset check and
   flat timing as in the other revisions.
+
+Low-power revision
+------------------
+
+Release 1.4 adds a low-power revision (``lp``) of the base: 800 MHz, the
+base outline, SRAM places and pins, and every target of the base, with the
+SRAM clocks gated. The reason for this change after RTL freeze is the power
+report of the base cluster (run 28): of its 27.97 mW at TT on the workload,
+the five SRAMs take 20.45 mW. 9.0 mW of that is the fixed figure of
+`Power grid and IR drop`_, and about 10.8 mW is the clock pin energy of the
+kit's SRAM views, 1.345 pJ on every edge whether ``ce_in`` is high or not.
+With ``LANES`` = 1 the crossbar reads at most one bank per cycle, so at least
+three of the four bank clocks do nothing in every cycle.
+
+The revision is built by ``make ... REVISION=lp`` in ``build/lp`` and
+signed off by ``signoff/gjk_cluster-lp.toml`` and
+``signoff/gjk_top-lp.toml``, whose locked limits add goals on power
+(23.0 mW for the cluster, 195.0 mW for the top, at TT on the workload) and
+on the workload's cycle count (at most the base's 28,887).
+
+**RTL.** The gated units are a variant in ``rtl/lp/`` that only
+``designs/gjk_cluster-lp.json`` and ``designs/gjk_top-lp.json`` select, so
+the released revisions keep their sources and build byte-identical.
+
+============================ ============================================ ==========================================
+gate                         enable                                       registers behind it
+============================ ============================================ ==========================================
+``u_bank0`` to ``u_bank3``   a lane request or a hull write for the bank  the bank's macro clock pin
+``u_simplex``                the registered ``simplex_ce``                the simplex macro's clock pin
+``u_johnson`` (12 gates)     each group's own load condition              job operands, limit, five vector
+                                                                          registers, simplex head, three edges,
+                                                                          step outcome (854 flops)
+============================ ============================================ ==========================================
+
+Each SRAM wrapper puts the kit's clock gate, through ``gjk_clock_gate``, in
+front of its macro's clock pin, and ``scan_en`` forces it open. A bank's
+enable is the decode of the registered lane request and hull-write bits, not
+the crossbar's grant: a bank is clocked whenever anyone asks for it, whoever
+wins, and the enable has nearly a whole cycle. With one lane a lane is only
+refused while a hull write holds its bank, so the bank enable equals the
+macro's ``ce_in`` in every cycle. The simplex gate is enabled by the same
+registered bit that drives its ``ce_in``. None of the gated Johnson
+registers has a reset, and every register with a reset (thread busy and
+valid, sequencer state) stays on the free clock, so a reset that comes while
+a gate is shut misses nothing. The thread contexts were already gated in the
+base. Synthesis keeps the registers by name and infers no gates, so every
+gate is written in the RTL. The share of flops behind a gate rises from
+58.5% to 71.3% of the cluster's flops.
+
+**Clock tree.** The tree is built through each SRAM gate with the macro pin
+as its sink. While the tree is built the gate's clock pin is off the clock;
+then the gate takes the place of the leaf-buffer copy that drives the macro
+pin in the base, 3 um off the pin edge, fed from the same leaf net, and is
+sized so that the macro's edge meets the latest edge of that leaf's flops.
+All five gates are ``ICGx8DC``. Insertion and skew over every flop stay
+within 595 ps and 100 ps.
+
+**Threshold voltages.** After routing, a leakage stage returns LVT cells to
+their RVT twins, which have the same footprint and pins, where the worst path
+through the cell keeps 100 ps of setup slack at SS after the swap and no pin
+behind it exceeds 300 ps of slew (20 ps under the kit's limit). Flops,
+clock gates, spare cells and every cell on a clock net stay LVT, because a
+slower cell there would move its sinks after the tree is built, and SLVT
+cells stay as repair chose them. Hold at FF, insertion and skew are checked
+again on the final layout, and the Vt check fails on any RVT cell in the
+clock network.
+
+**Power.** On the workload at TT the cluster draws 18.31 mW against the
+base's 27.97 mW, and the top 155.73 mW against 233.14 mW (runs 61 and 62).
+The banks are clocked in 23.5% of the workload's cycles and the simplex RAM
+in 7.3%, which saves 126,518 macro clock cycles of 2.69 pJ in each cluster,
+8.58 mW; that is the fall of the macro power that sign-off measures. The
+register gates and the leakage stage take the cluster's logic from 7.52 to
+6.44 mW. The static drop falls with the macros' clock current, from 0.261%
+to 0.198% in the cluster and from 0.984% to 0.720% at the top, while the
+stated macro figure of the IR analysis stays fixed. The workload takes the
+base's 28,887 cycles.
+
+**Other targets.** The base's: setup at SS and hold at SS and FF in both
+modes, static drop within 0.5% and 2.5%, the channels, spare groups and
+decap, scan chains, the four-state reset check and flat timing. The top is
+the base top's netlist on the low-power cluster's views, with the base pin
+file and the trunk routed ahead of the signals (see `Clock tree`_); its
+sign-off proves ports, pin shapes, pin order and outline equal to the base's
+final layout (``[frozen]``), and the pin comparison keeps every edge.
 
 RTL freeze
 ----------

@@ -70,6 +70,12 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 57   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    17_release_1_3
 58   900 cluster  release PASS   0 (+35)   0        +8.3     0        0     5,755    17_release_1_3
 59   900 top      release PASS   0 (+65)   0        +11.2    0        0     3,473    17_release_1_3
+60   lp cluster   sign-off FAIL  0 (+51)   0        +8.2     0        0     5,694    18_release_1_4
+61   lp cluster   sign-off PASS  0 (+51)   0        +8.2     0        0     5,694    18_release_1_4
+62   lp top       sign-off PASS  0 (+110)  0        +12.3    0        0     3,337    18_release_1_4
+63   900 top      sign-off FAIL  0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
+64   900 cluster  sign-off PASS  0 (+35)   0        +8.3     0        0     5,755    18_release_1_4
+65   900 top      sign-off PASS  0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -94,6 +100,13 @@ off with ``--record``. Run 48, the 900 MHz grade's cluster with SLVT freed
 after placement, was stopped after a minute when an LVT-only trial closed;
 run 49 failed only ``electrical`` (scan-enable slew). Runs 50 and 51 are the
 grade's cluster and top, signed off with ``--record``, on layouts built by
-the flow of commit ``9147ead``.
+the flow of commit ``9147ead``. Run 60, the low-power cluster, failed
+``electrical`` (scan-enable slew behind RVT cells) and ``record``; runs 61
+and 62 are the low-power cluster and top, and runs 64 and 65 the grade's
+cluster and top with the trunk routed ahead of the signals, each signed off
+with ``--record`` on
+layouts built by the flow of commit ``4d1f3ef``. Run 63, the grade's top
+with the new trunk, failed only ``levels``, because the grade's cluster GDS
+had been streamed again and its own run had not judged it.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

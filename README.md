@@ -10,7 +10,8 @@ merges results and holds the register-ring endpoint. The target is ASAP7 at
 800 MHz. The block is delivered in two outlines from one netlist: the base,
 and a narrow revision that gives the east neighbour a strip of 5% of the
 width. A 900 MHz speed grade of the base, from the same RTL and with the
-same outline and pins, is added in release 1.3.
+same outline and pins, is added in release 1.3, and a low-power revision of
+the base, with gated SRAM clocks, in release 1.4.
 
 ![Routed base top level, run 29](doc/images/gjk_top.png)
 
@@ -26,6 +27,7 @@ final layout.
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
 | 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
 | 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
+| 1.4 | not yet made | recorded as 61, 62, 64 and 65; release run to come | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 
 Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
 and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
@@ -69,7 +71,10 @@ checks of both revisions and both ECO tops and both pin comparisons
 passing (exit 0, 2 h 40 min from an empty build folder). Its figures are those of the recorded runs 40 and 41 below.
 
 Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade and is the
-current release. Its release command (runs 52 to 59) rebuilt the six
+current release. Release 1.4, the low-power revision, is signed off with
+`--record` in runs 61 and 62, and the grade with its new trunk in runs 64
+and 65 (SIGNOFF PASS each); its release run over all ten configurations has not
+been made yet (see *Release 1.4* below). Its release command (runs 52 to 59) rebuilt the six
 layouts of release 1.2 byte-identical and repeated their figures below, and
 signed off the grade's two levels (figures under *Release 1.3*).
 
@@ -78,29 +83,30 @@ setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
 specification's uncertainty. Flat timing, insertion, skew, channels, Vt
 share, spares and scan come from the own checks of the same command.
 
-| target | specification | base (runs 28, 29) | narrow (runs 30, 31) |
-|---|---|---|---|
-| core clock, setup at SS (cluster, top, flat) | 1.25 ns | +51.6, +178.8, flat +51.7 ps | +41.9, +166.7, flat +41.9 ps |
-| hold at FF, both modes (cluster, top, flat) | met | +6.3, +12.4, flat +7.7 ps | +7.3, +9.9, flat +8.0 ps |
-| clock insertion and skew over every flop | 595 ps, 100 ps | 524.9 ps, 62.5 ps over 59,279 flops | 510.2 ps, 47.7 ps |
-| top trunk to the cluster clock pins | 340 ps, 40 ps spread | 315.7 ps, 30.1 ps | 308.4 ps, 30.9 ps |
-| static drop per rail (cluster, top, sum) | 0.5%, 2.5%, 3% | worst 0.261%, 0.984%, sum 1.245% (VSS) | worst 0.272% (VDD), 1.042%, sum 1.284% (VSS) |
-| die area | outline goals | 17,210 um2 cluster, 183,562 um2 top | 16,155 um2 cluster, 174,331 um2 top |
-| cluster utilization (without spares) | 50% at freeze, 56% narrow | 49.8% | 53.1% |
-| spare groups, farthest cell | within about 20 um | 32 per cluster, 70 at the top, 16.0 um | the same counts, 16.3 um |
-| decap, share of the free sites | every free site | 94.6% cluster, 99.2% top | 93.8%, 99.3% |
-| plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty |
-| SLVT share | at most 25% | 0% at both levels | 0% at both levels |
-| pins against the base | west, south, clock identical; east in order | reference | pass (145 west, 112 south, 9 east, clock) |
-| same netlist | frozen | the base synthesis | 0 changes of ports and logic against the base placement |
-| throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | the same netlist |
-| Johnson sequencer | 20 cycles per step | 13.52 cycles per step | the same netlist |
-| cluster cells | 26,000 planned | 29,287 synthesized (29,283 logic); 35,749 placed, 35,237 without spares | 35,880 placed, 35,368 without spares |
-| top cells (own) | 14,000 planned | 12,864 synthesized (12,859 logic); 20,936 placed, 19,816 without spares | 20,915 placed, 19,795 without spares |
-| bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same |
-| unit testbenches, surviving mutants | | pass at 1 to 3 lanes; 2 of 3 survivors caught, 1 proved in parts | the same |
-| scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same |
-| CI time | about 20 min | 930 s in a clean clone of `afc813e` with an empty HOME, beside a release run (679 s alone for release 1.0) | |
+| target | specification | base (runs 28, 29) | narrow (runs 30, 31) | low-power (runs 61, 62) |
+|---|---|---|---|---|
+| core clock, setup at SS (cluster, top, flat) | 1.25 ns | +51.6, +178.8, flat +51.7 ps | +41.9, +166.7, flat +41.9 ps | +50.5, +109.9, flat +50.5 ps |
+| hold at FF, both modes (cluster, top, flat) | met | +6.3, +12.4, flat +7.7 ps | +7.3, +9.9, flat +8.0 ps | +8.2, +12.3, flat +8.2 ps |
+| clock insertion and skew over every flop | 595 ps, 100 ps | 524.9 ps, 62.5 ps over 59,279 flops | 510.2 ps, 47.7 ps | 532.1 ps, 51.0 ps |
+| top trunk to the cluster clock pins | 340 ps, 40 ps spread | 315.7 ps, 30.1 ps | 308.4 ps, 30.9 ps | 314.4 ps, 16.0 ps |
+| static drop per rail (cluster, top, sum) | 0.5%, 2.5%, 3% | worst 0.261%, 0.984%, sum 1.245% (VSS) | worst 0.272% (VDD), 1.042%, sum 1.284% (VSS) | worst 0.198%, 0.720%, sum 0.918% (VSS) |
+| power at TT on the workload (cluster, top) | low-power goals 23.0 and 195.0 mW | 27.97, 233.14 mW | 27.99, 233.35 mW | 18.31, 155.73 mW |
+| die area | outline goals | 17,210 um2 cluster, 183,562 um2 top | 16,155 um2 cluster, 174,331 um2 top | the base outline at both levels |
+| cluster utilization (without spares) | 50% at freeze, 56% narrow | 49.8% | 53.1% | 49.9% |
+| spare groups, farthest cell | within about 20 um | 32 per cluster, 70 at the top, 16.0 um | the same counts, 16.3 um | the same counts, 16.0 um |
+| decap, share of the free sites | every free site | 94.6% cluster, 99.2% top | 93.8%, 99.3% | 94.1%, 99.2% |
+| plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty | 11.664 um, empty |
+| SLVT share | at most 25% | 0% at both levels | 0% at both levels | 0%; RVT 56.7% cluster, 62.0% top |
+| pins against the base | west, south, clock identical; east in order | reference | pass (145 west, 112 south, 9 east, clock) | identical on every edge; `[frozen]` 0 changes |
+| same netlist | frozen | the base synthesis | 0 changes of ports and logic against the base placement | own synthesis of the gated RTL; lockstep with the base on every bench test |
+| throughput per lane | 17.5 M queries/s | 20.33 M queries/s at `LANES` = 1 | the same netlist | 20.33 M queries/s, 28,887 cycles (goal at most 28,887) |
+| Johnson sequencer | 20 cycles per step | 13.52 cycles per step | the same netlist | 13.52 cycles per step |
+| cluster cells | 26,000 planned | 29,287 synthesized (29,283 logic); 35,749 placed, 35,237 without spares | 35,880 placed, 35,368 without spares | 29,597 synthesized (53 clock gates); 37,193 placed |
+| top cells (own) | 14,000 planned | 12,864 synthesized (12,859 logic); 20,936 placed, 19,816 without spares | 20,915 placed, 19,795 without spares | 12,864 synthesized; 19,643 placed |
+| bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same | pass; top 100% lines and 99.8% branches, 29 of 30 |
+| unit testbenches, surviving mutants | | pass at 1 to 3 lanes; 2 of 3 survivors caught, 1 proved in parts | the same | the base RTL's |
+| scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same | 2 cluster and 18 top chains shift, no unknown output |
+| CI time | about 20 min | 930 s in a clean clone of `afc813e` with an empty HOME, beside a release run (679 s alone for release 1.0) | | 640 s in a clean clone of `e0d0de7` with an empty HOME, three strands side by side, beside the end of a sign-off run |
 
 Synthesized cells are sign-off's `synth_cells`, and logic cells its
 `logic_cells` (without buffers and ties). Placed cells count every standard
@@ -188,20 +194,66 @@ it is listed as open. Release 1.2's hand-off now ships the ECO top's own LEF,
 which was found to hold all pins in another order, and
 `runs/images/gjk_top-eco.png` shows the change around its six spares.
 
+### Release 1.4
+
+The low-power revision (specification, section *Low-power revision*) is
+the base at 800 MHz with each SRAM clock gated (a bank is clocked when a
+lane or a hull write asks for it, the simplex RAM with its registered
+enable), twelve register groups of the Johnson unit gated, and LVT cells
+returned to RVT after routing where the worst path through them keeps
+100 ps of setup slack. Flops, clock gates and clock-net cells stay LVT. Its
+gated RTL is a variant in `rtl/lp/` that only its design files select, so
+the released revisions build byte-identical. Its cluster and top are signed
+off with `--record` in runs 61 and 62 (SIGNOFF PASS, 29 and 30 checks, with
+the locked power and cycle goals), and its own checks, pin comparison, gate
+proof, lockstep against the base and hand-off pass. Run 60, the first
+cluster run, failed only on the slew of the scan-enable tree behind RVT
+cells, and the leakage stage now checks that tree. *Runs 60 to 65: release
+1.4* gives the power plan, the enabled cycles per macro and the tables per
+level.
+
+| figure | goal | base (runs 28, 29) | low-power (runs 61, 62) |
+|---|---|---|---|
+| power at TT on the workload (cluster, top) | 23.0 mW, 195.0 mW | 27.97, 233.14 mW | 18.31, 155.73 mW |
+| SRAM power of a cluster | | 20.45 mW | 11.87 mW |
+| cluster logic (clock network, sequential, combinational) | | 1.71, 3.87, 1.95 mW | 1.41, 3.08, 1.95 mW |
+| leakage (cluster, of it standard cells; top's own) | | 0.692, 0.047; 0.031 mW | 0.676, 0.032; 0.018 mW |
+| SRAM clock cycles on the workload (banks, simplex) | | every cycle | 23.5%, 7.3% |
+| flops behind a clock gate (cluster) | | 58.5% | 71.3% |
+| workload cycles | at most 28,887 | 28,887 | 28,887 |
+| SRAM clock at FF (range over the five) | as the base | 134.2 to 142.4 ps | 133.9 to 138.4 ps |
+| FF hold at the SRAM inputs (worst per macro) | met | +8.4 to +13.4 ps | +15.8 to +24.8 ps |
+| hold buffers (cluster; beside the bank pins) | | 3,763; 48 | 4,784; 126 |
+| RVT cells (cluster, top) | | 0, 0 | 21,092, 12,182 |
+
+The low-power clusters carry about 1,000 more hold buffers than the base's
+and more of them beside the bank pins, with every hold target met; the
+cause is not found and is listed as open. The equivalence tool cannot
+compare the gated RTL with the base (*Tools*), so a formal proof that every
+SRAM access finds its gate open and a lockstep simulation against the base
+stand in. The grade is signed off again in runs 64 and 65, with the trunk
+routed ahead of the signals (SIGNOFF PASS, 29 and 30 checks): its trunk
+reaches the cluster clock pins at 318.8 ps with a spread of 15.0 ps, against
+370.3 ps and 35.3 ps in release 1.3 and the design target of 340 ps, so that
+item is closed. Insertion and skew over every flop are 520.9 ps and 53.7 ps,
+the top's setup at SS and hold at FF +64.1 ps and +12.4 ps, flat +34.7 ps
+and +8.1 ps, and its power 253.09 mW. The grade's cluster is byte-identical
+to release 1.3's and repeats its figures.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review table, integration notes, own checks |
 | `eco/` | release 1.2 patches of the RTL and the testbench, and its make rules |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/lp/` the low-power variant of four units |
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, unit benches, SRAM and clock-gate models |
 | `constraints/` | SDC by level and mode, with the 900 MHz grade's (`*-900.*.sdc`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level, outlines of both revisions, the metal-only ECO |
-| `designs/`, `signoff/` | design files and sign-off configurations of both revisions, the ECO tops and the 900 MHz grade, with the locked limits |
+| `designs/`, `signoff/` | design files and sign-off configurations of both revisions, the ECO tops, the 900 MHz grade and the low-power revision, with the locked limits |
 | `scripts/` | floorplan, scan, timing, channel, Vt and pin checks, netlist writer, hand-off summaries |
-| `tests/` | bad inputs of the own checks, scan and reset benches, surviving mutants and their proof |
+| `tests/` | bad inputs of the own checks, scan and reset benches, surviving mutants and their proof, the low-power gate proof, lockstep and enable counts, clock-gate models |
 | `runs/` | the run table, the records of runs that decided something, the hand-off summaries |
 | `tools/` | tool commands, synthesis script, equivalence job and tool versions |
 
@@ -232,11 +284,19 @@ OpenROAD-flow-scripts are also used where they are installed.
     make eco-picture                    # picture of the base ECO top around its used spares
     make handoff REVISION=base          # hand-off views of a revision and of its ECO top, after make signoff
     make handoff REVISION=900           # hand-off views of the grade, after make signoff
+    make final LEVEL=gjk_top REVISION=lp    # the low-power revision in build/lp, cluster views first
+    make check-own REVISION=lp check-pins-lp    # its own checks and its pins against the base
+    make lp-gate-proof lp-lockstep      # formal gate-enable proof, lockstep of every bench test with the base
+    make lp-enable-counts lp-figures    # SRAM clock cycles on the workload, gated flops, SRAM clock and hold
+    make handoff REVISION=lp            # hand-off views of the low-power revision, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
 the unit testbenches and the surviving mutants, the cluster flow through placement with the floorplan check (also shown
 failing on a bad input), early sign-off on both levels, the equivalence
 proof of the placed cluster, the lock, design and bench checks of the
-release 1.2 configuration on the patched RTL, and the lock and design checks
-of the grade's two configurations. Each step prints its wall time. Results go to
+release 1.2 configuration on the patched RTL, the lock and design checks
+of the grade's two configurations, and the lock, design and bench checks of
+the low-power revision with its gate proof (and the proof failing on three
+bad copies). Three independent strands run side by side, and each step
+prints its wall time. Results go to
 `build/`, which may be a link to a scratch folder.
