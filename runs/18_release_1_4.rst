@@ -201,8 +201,9 @@ column drops to the cluster pins on M5), routes them globally alone first
 at the default width with double spacing, puts those guides back into the
 full route's guide file before the detailed route, and routes them first
 there with their wide rule, which the detailed router narrows only across
-the straps. The base and narrow tops keep the old path; the base route
-stage gave byte-identical results with the new script.
+the straps. The base and narrow tops keep the old path: with the flow of
+this release the base cluster, the base top (tree, route, ECO and final
+DEF) and the grade's cluster rebuilt byte-identical to release 1.3's.
 
 =============================================== ====================== ======================
 grade top figure                                run 51 (release 1.3)   run 65
