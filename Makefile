@@ -763,6 +763,25 @@ lp-figures:
 	  done; \
 	done
 
+# scan links and hold at the clock tree stage, base against low-power
+# For each revision's cluster, the scan links by the clock tree stages that their two flops share,
+# with the scan inputs that miss hold at FF once the tree stage's hold buffers are taken out again
+# and the mean clock reconvergence credit (scripts/scan_hold_links.tcl), in
+# build/lp/checks/scan_hold_links.txt. A report for the record, not a check.
+.PHONY: scan-hold-links
+scan-hold-links:
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	rm -f $(LP_CHECKS_DIR)/scan_hold_links.txt
+	for revision in base lp; do \
+	  dir=$$(if [ $$revision = lp ]; then echo build/lp/gjk_cluster; else echo build/gjk_cluster; fi); \
+	  LEVEL=gjk_cluster BUILD_DIR=$$dir CORNERS=FF THREADS=$(THREADS) REVISION=$$revision \
+	    LINKS_OUT=$(LP_CHECKS_DIR)/scan_links.$$revision.txt $(PNR_RUN) scripts/scan_hold_links.tcl \
+	    > $(LP_CHECKS_DIR)/logs/scan_hold_links.$$revision.log 2>&1; \
+	  grep '^scan_links: all' $(LP_CHECKS_DIR)/logs/scan_hold_links.$$revision.log > /dev/null; \
+	  grep '^scan_links:' $(LP_CHECKS_DIR)/logs/scan_hold_links.$$revision.log | sed "s/^/$$revision /" \
+	    | tee -a $(LP_CHECKS_DIR)/scan_hold_links.txt; \
+	done
+
 # lockstep of the low-power revision against the base
 # The equivalence tool cannot compare the two revisions' RTL (Tools, section Equivalence), so each cluster
 # of the low-power top runs beside a renamed copy of the base cluster on the bench's stimulus, for every
