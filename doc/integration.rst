@@ -360,4 +360,8 @@ Open items
   four-state simulation before the cluster's registered reset, while the
   gate enables are still unknown; the macro models ignore them because
   ``ce_in`` is unknown too. Its clusters also carry about 1,000 more hold
-  buffers than the base's (4,784 against 3,763), with every hold target met.
+  buffers than the base's (4,784 against 3,763), with every hold target met:
+  the tree builder splits their root in five, and scan links whose flops
+  share only the root buffer get about 5 ps of reconvergence credit. The
+  chains are stitched at placement; stitching them again after the tree is
+  not made.

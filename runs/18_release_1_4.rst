@@ -124,12 +124,42 @@ The macros see the edge when the base macros did, within 9 ps either way,
 and hold at their inputs improves. The hold buffers beside the pins (within
 6.7 um of the pin edge, the halo, end caps and hold band) are 25, 60, 14, 27
 and 79 against 16, 25, 4, 3 and 83 in the base, 126 against 48 at the banks.
-The extra margin at FF says that the hold repair of the tree stage saw the
-macro inputs worse than they end, but the cause was not found. In the whole
-cluster the tree stage found 1,115 hold endpoints against 420 in the base
-and inserted 3,387 buffers against 1,448. In the final layout about 300 more
-hold chains end at Johnson registers, whose new gated branches the tree
-builder balances coarsely. This is listed as open; every hold target is met.
+In the whole cluster the tree stage found 1,115 hold endpoints against 420
+in the base and inserted 3,387 buffers against 1,448 (4,784 against 3,763 in
+the final layouts).
+
+Hold buffers and scan links (``make scan-hold-links``)
+------------------------------------------------------
+
+The report reads each cluster's tree-stage database (the layouts of runs 28
+and 61), takes the tree stage's hold buffers out again in memory and times
+every scan input and every SRAM input at FF alone. Most of the extra
+buffers sit on scan links, from a flop's QN to the next flop's SI, whose two
+flops share only the clock tree's root buffer. Such a link gets about 5 ps of
+clock reconvergence credit, against 8.5 to 20.7 ps where the two flops part
+further down:
+
+============= ================ ===================== ========================
+shared stages links, base / lp SI below 0, base / lp mean credit, base / lp
+============= ================ ===================== ========================
+1 (root)      317 / 1,749      57 / 859              5.1 / 5.0 ps
+2             1,565 / 610      203 / 67              8.5 / 8.6 ps
+3             1,492 / 1,658    4 / 22                11.7 / 11.5 ps
+4 to 6        3,255 / 2,656    0 / 0                 15.3-20.7 / 14.8-19.7 ps
+all           6,629 / 6,673    264 / 948             14.1 / 12.2 ps
+============= ================ ===================== ========================
+
+The low-power tree's root buffer drives five branches, the base's three;
+the tree builder's sinks differ by the seventeen new clock gates. The
+chains are stitched by location at placement, before the tree exists, so
+the first split falls across them far more often. At the SRAM inputs the
+tree stage sees 6 and 17 inputs of banks 0 and 1 below zero (base none), and
+the simplex RAM's 68 of 73 (base 73); the rest of the difference beside the
+bank pins comes from the later stages' repairs and is not taken apart
+further. Stitching the chains again after the tree, in the order of its
+branches, is the remedy; it would change the signed-off layouts and is not
+made in this release, so the extra buffers stay listed as open, with every
+hold target met.
 
 Leakage recovery
 ----------------

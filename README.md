@@ -227,8 +227,13 @@ level.
 | RVT cells (cluster, top) | | 0, 0 | 21,092, 12,182 |
 
 The low-power clusters carry about 1,000 more hold buffers than the base's
-and more of them beside the bank pins, with every hold target met; the
-cause is not found and is listed as open. The equivalence tool cannot
+and more of them beside the bank pins, with every hold target met. `make
+scan-hold-links` shows why: the tree builder splits the low-power root in
+five, and 1,749 scan links (base 317) join flops that share only the root
+buffer and so get about 5 ps of reconvergence credit; 948 scan inputs miss
+hold before the tree stage's repair against 264. Stitching the chains again
+after the tree would remove most of them; it is not made in this release
+and is listed as open. The equivalence tool cannot
 compare the gated RTL with the base (*Tools*), so a formal proof that every
 SRAM access finds its gate open and a lockstep simulation against the base
 stand in. The grade is signed off again in runs 64 and 65, with the trunk
