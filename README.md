@@ -293,6 +293,7 @@ OpenROAD-flow-scripts are also used where they are installed.
     make check-own REVISION=lp check-pins-lp    # its own checks and its pins against the base
     make lp-gate-proof lp-lockstep      # formal gate-enable proof, lockstep of every bench test with the base
     make lp-enable-counts lp-figures    # SRAM clock cycles on the workload, gated flops, SRAM clock and hold
+    make scan-hold-links                # scan and SRAM inputs missing hold at the tree stage, base and lp, by shared clock stages
     make handoff REVISION=lp            # hand-off views of the low-power revision, after make signoff
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
