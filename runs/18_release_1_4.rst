@@ -1,4 +1,4 @@
-Runs 60 to 65: release 1.4, the low-power revision
+Runs 60 to 75: release 1.4, the low-power revision
 ==================================================
 
 Release 1.4 adds a low-power revision (``lp``) of the base: 800 MHz, the base
@@ -19,8 +19,8 @@ the new trunk, failed only ``levels``: the grade's cluster had been rebuilt
 with the new flow, its DEF byte-identical to run 58's but its GDS new (the
 stream carries its date), and no run of its own had judged that GDS, so the
 top also counted no cluster power. Runs 64 and 65 are the grade's cluster and
-top again with ``--record``. The release run of all ten configurations is
-still to come.
+top again with ``--record``. Runs 66 to 75 are the release run of commit
+``6474c73`` over all ten configurations (see `Release run`_).
 
 Power plan
 ----------
@@ -306,6 +306,49 @@ REVISION=lp`` passed; the low-power top's abstract also obstructs the RVT
 implant layers, which the comparison with the base's abstract leaves out
 (it still fails on a copy with ``clk`` moved by a track).
 
+Release run
+-----------
+
+Runs 66 to 75 are one ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=14`` in a fresh clone of commit ``6474c73`` with an empty build
+folder. It gave SIGNOFF PASS with the release bars at all ten
+configurations, each with its record check passing against
+``runs/signoff.csv`` and no check left unrun:
+
+=== ==================== ====== ========= ======== ======= ========= =========
+run configuration        checks setup SS  hold     drop    power TT  cell area
+=== ==================== ====== ========= ======== ======= ========= =========
+66  gjk_cluster          29     +51.6 ps  +6.3 ps  0.261%  27.97 mW  5,587 um2
+67  gjk_top              30     +178.8    +12.4    0.984%  233.14    3,454
+68  gjk_cluster-narrow   30     +41.9     +7.3     0.272%  27.99     5,636
+69  gjk_top-narrow       31     +166.7    +9.9     1.042%  233.35    3,430
+70  gjk_top-eco          31     +178.8    +12.4    0.984%  233.14    3,454
+71  gjk_top-narrow-eco   31     +166.6    +9.9     1.042%  233.35    3,430
+72  gjk_cluster-900      30     +34.6     +8.3     0.299%  30.30     5,755
+73  gjk_top-900          31     +64.1     +12.4    1.054%  253.09    3,425
+74  gjk_cluster-lp       30     +50.5     +8.2     0.198%  18.31     5,694
+75  gjk_top-lp           31     +109.9    +12.3    0.720%  155.73    3,337
+=== ==================== ====== ========= ======== ======= ========= =========
+
+Setup is the worst at SS and hold the worst over all corners and both
+modes, as sign-off's report gives them. The checks of runs 72 to 75 count
+one more than runs 61, 62, 64 and 65 because a release run adds the record
+check. All ten final DEFs are byte-identical to those of the earlier builds:
+the six of release 1.2 and the grade's cluster to release 1.3's (runs 52 to
+58), the grade's top to run 65's and the low-power cluster and top to runs
+61 and 62. The own checks of every revision, of both ECO tops, of the grade
+and of the low-power revision, the three pin comparisons, the gate proof,
+the lockstep of all twelve bench tests, the enable counts and the figures
+of this record passed in the same command, with the figures given above.
+The command exited 0 after 5 h 5 min.
+
+``make handoff`` for the base, the narrow revision, the grade and the
+low-power revision then ran in the release clone and passed, the low-power
+top's abstract compared with the base's. The hand-off summaries in
+``runs/summary`` are now those of the release run (runs 66 to 75); they
+differ from the earlier ones only in the reports' times and the GDS hashes,
+since each GDS carries its write time.
+
 CI
 --
 
@@ -316,3 +359,5 @@ placement and the early sign-off). It passed in 640 s in a clean clone of
 ``e0d0de7`` with an empty HOME, against 1,255 s for release 1.3's serial
 steps; the longest strand, the top's bench, coverage and mutants, took
 639 s.
+In a clean clone of ``6e08ce4`` with an empty HOME it passed in 1,147 s, run
+at the lowest priority beside the release run (the longest strand 1,148 s).

@@ -76,6 +76,16 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 63   900 top      sign-off FAIL  0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
 64   900 cluster  sign-off PASS  0 (+35)   0        +8.3     0        0     5,755    18_release_1_4
 65   900 top      sign-off PASS  0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
+66   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    18_release_1_4
+67   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    18_release_1_4
+68   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    18_release_1_4
+69   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    18_release_1_4
+70   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    18_release_1_4
+71   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    18_release_1_4
+72   900 cluster  release PASS   0 (+35)   0        +8.3     0        0     5,755    18_release_1_4
+73   900 top      release PASS   0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
+74   lp cluster   release PASS   0 (+51)   0        +8.2     0        0     5,694    18_release_1_4
+75   lp top       release PASS   0 (+110)  0        +12.3    0        0     3,337    18_release_1_4
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -107,6 +117,7 @@ cluster and top with the trunk routed ahead of the signals, each signed off
 with ``--record`` on
 layouts built by the flow of commit ``4d1f3ef``. Run 63, the grade's top
 with the new trunk, failed only ``levels``, because the grade's cluster GDS
-had been streamed again and its own run had not judged it.
+had been streamed again and its own run had not judged it. Runs 66 to 75 are the
+release run of commit ``6474c73``, all ten configurations.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -27,7 +27,7 @@ final layout.
 | 1.1 | `afc813e` | 32 to 35 (recorded as 28 to 31) | spare cells and decap at both levels; ECO and final parasitics from sign-off's extractor, which closes the 10 ps hold gap at the cluster inputs; trunk shares derived again from the limits; unit testbenches settle the three surviving mutants |
 | 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
 | 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
-| 1.4 | not yet made | recorded as 61, 62, 64 and 65; release run to come | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
+| 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 
 Release 1.2 is a metal-only revision of release 1.1: `ID` reads `0x474A4B02`
 and `ITER_CAP` resets to `0x10`, made with six spare cells of the top and
@@ -39,8 +39,9 @@ A release is named by its commit; the repository holds no tags. Each release
 is one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of its commit
 with an empty build folder, which must give SIGNOFF PASS at every
 configuration (four levels, from release 1.2 on the two ECO tops, and from
-release 1.3 on the grade's two levels as well) and pass every own check of
-every revision and the pin comparisons.
+release 1.3 on the grade's two levels and from release 1.4 on the
+low-power revision's two levels as well) and pass every own check of every
+revision and the pin comparisons.
 
 Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade. Its release
 command gave SIGNOFF PASS with the release bars at all eight configurations
@@ -48,6 +49,14 @@ command gave SIGNOFF PASS with the release bars at all eight configurations
 layouts, and the grade's cluster and top), with every own check and both pin
 comparisons passing (exit 0, 3 h 34 min from an empty build folder; see
 *Release 1.3* below).
+
+Release 1.4, commit `6474c73`, adds the low-power revision and routes the
+grade's trunk ahead of the signals. Its release command gave SIGNOFF PASS
+with the release bars at all ten configurations (runs 66 to 75: the eight
+of release 1.3 again, with final layouts byte-identical to the earlier
+builds, and the low-power cluster and top), with every own check, the three
+pin comparisons, the gate proof, the lockstep and the enable counts passing
+(exit 0, 5 h 5 min from an empty build folder; see *Release 1.4* below).
 
 ## Status
 
@@ -70,13 +79,18 @@ both ECO tops with their `[frozen]` tables and no `except`), with its own
 checks of both revisions and both ECO tops and both pin comparisons
 passing (exit 0, 2 h 40 min from an empty build folder). Its figures are those of the recorded runs 40 and 41 below.
 
-Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade and is the
-current release. Release 1.4, the low-power revision, is signed off with
-`--record` in runs 61 and 62, and the grade with its new trunk in runs 64
-and 65 (SIGNOFF PASS each); its release run over all ten configurations has not
-been made yet (see *Release 1.4* below). Its release command (runs 52 to 59) rebuilt the six
-layouts of release 1.2 byte-identical and repeated their figures below, and
-signed off the grade's two levels (figures under *Release 1.3*).
+Release 1.3, commit `327a8fb`, adds the 900 MHz speed grade. Its release
+command (runs 52 to 59) rebuilt the six layouts of release 1.2
+byte-identical and repeated their figures below, and signed off the grade's
+two levels (figures under *Release 1.3*).
+
+Release 1.4, commit `6474c73`, is the current release. It adds the
+low-power revision, signed off with `--record` in runs 61 and 62, and the
+grade with its trunk routed ahead of the signals, in runs 64 and 65. Its
+release command (runs 66 to 75) rebuilt the layouts of release 1.3
+byte-identical, the grade's top as in run 65 with its new trunk, and the
+low-power layouts of runs 61 and 62, and repeated their figures (figures
+under *Release 1.4*).
 
 The RTL is frozen at commit `a9403c5`. Slacks are at SS (0.63 V, 100 C) for
 setup and at SS and FF for hold, with extracted parasitics, 5% OCV and the
@@ -206,9 +220,13 @@ gated RTL is a variant in `rtl/lp/` that only its design files select, so
 the released revisions build byte-identical. Its cluster and top are signed
 off with `--record` in runs 61 and 62 (SIGNOFF PASS, 29 and 30 checks, with
 the locked power and cycle goals), and its own checks, pin comparison, gate
-proof, lockstep against the base and hand-off pass. Run 60, the first
+proof, lockstep against the base and hand-off pass. The revision is
+**released** in release 1.4: the release run of commit `6474c73` (runs 74
+and 75, SIGNOFF PASS with the release bars, 30 and 31 checks with the record
+check) rebuilt both layouts byte-identical and repeated every figure below,
+and the grade's layouts of runs 64 and 65 as well (runs 72 and 73). Run 60, the first
 cluster run, failed only on the slew of the scan-enable tree behind RVT
-cells, and the leakage stage now checks that tree. *Runs 60 to 65: release
+cells, and the leakage stage now checks that tree. *Runs 60 to 75: release
 1.4* gives the power plan, the enabled cycles per macro and the tables per
 level.
 
