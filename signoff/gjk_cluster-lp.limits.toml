@@ -51,3 +51,8 @@ max = 23.0
 [[goal]]
 figure = "bench_cycles"
 max = 28887
+
+# standard-cell area no larger than the base cluster's 5,586.8 um2 (run 28)
+[[goal]]
+figure = "cell_area_um2"
+max = 5587.0
