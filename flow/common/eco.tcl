@@ -60,7 +60,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 if {[llength [info procs eco_level_repair]]} {
   eco_level_repair
 }

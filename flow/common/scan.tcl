@@ -380,3 +380,287 @@ proc scan_stitch {chains band_um report order_out {order_in ""}} {
     }
   }
 }
+
+# Clock path of a flop: the cells that drive its clock pin, from the root down
+proc scan_clock_path {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $cells] < 64} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cells [linsert $cells 0 [$driver getName]]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# Depth-first walk of a clock tree
+# At each branch the nearest subtree (by its centroid) or flop comes first, seen from where the chain
+# stands, so that the chain leaves a leaf only when every flop of it is on.
+namespace eval scan_tree {}
+
+proc scan_tree::walk {node} {
+  variable children
+  variable members
+  variable sum_x
+  variable sum_y
+  variable count
+  variable unit_x
+  variable unit_y
+  variable here_x
+  variable here_y
+  variable order
+  set items {}
+  if {[info exists children($node)]} {
+    foreach child $children($node) {
+      lappend items [list node $child [expr {$sum_x($child) / $count($child)}] \
+        [expr {$sum_y($child) / $count($child)}]]
+    }
+  }
+  if {[info exists members($node)]} {
+    foreach unit $members($node) {
+      lappend items [list unit $unit $unit_x($unit) $unit_y($unit)]
+    }
+  }
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance ""
+    set position 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 2] - $here_x) + abs([lindex $item 3] - $here_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    lassign [lindex $items $best] kind id x y
+    set items [lreplace $items $best $best]
+    if {$kind eq "unit"} {
+      lappend order $id
+      set here_x $x
+      set here_y $y
+    } else {
+      walk $id
+    }
+  }
+}
+
+# Pin that chain index ends on: the input of the scan_out port's buffer, or the port itself
+# Cells between the last flop and that buffer are left to the dangling-net cleanup.
+proc scan_chain_tail {block index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "scan: scan_out\[$index\] has no net"
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
+      return [[$pin getInst] findITerm A]
+    }
+  }
+  return $port
+}
+
+# Chain stitching along the clock tree
+# Run after the tree is built. The flops of each clock chain of the placement's order file are put
+# in the order of a depth-first walk of their clock tree, starting at the chain's scan_in port, so
+# that a flop and the next one on the chain hang on the same leaf, or on leaves that part low in the
+# tree, and hold on the link no longer depends on the skew between far branches. The chains are cut
+# by the same rule as at placement (equal lengths, synchronizers whole and in stage order), and the
+# port buffers at both ends stay. Writes the chains to the report file and the order to order_out.
+proc scan_restitch_by_tree {chains order_in report order_out} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set given [scan_read_order $block $order_in]
+  set file [open $report w]
+  set order_file [open $order_out w]
+  puts $order_file "# clock, chain and flop in shift order"
+  set moved_links 0
+  set total_links 0
+
+  dict for {clock indices} $chains {
+    if {![dict exists $given $clock]} {
+      close $file
+      close $order_file
+      error "scan: $order_in has no chain on clock '$clock'"
+    }
+
+    # Units: single flops, and synchronizers in stage order
+    set flops {}
+    set old_next [dict create]
+    set previous_flop ""
+    set previous_index ""
+    foreach {index flop} [dict get $given $clock] {
+      lappend flops $flop
+      if {$previous_index eq $index} {
+        dict set old_next [$previous_flop getName] [$flop getName]
+      }
+      set previous_flop $flop
+      set previous_index $index
+    }
+    set unit_list {}
+    set groups [dict create]
+    foreach flop $flops {
+      set group [scan_sync_group $flop]
+      if {$group eq ""} {
+        lappend unit_list [list $flop]
+      } else {
+        dict lappend groups $group $flop
+      }
+    }
+    dict for {group members} $groups {
+      lappend unit_list [scan_order_stages $members]
+    }
+
+    # Tree of the clock paths
+    foreach name {children members sum_x sum_y count unit_x unit_y} {
+      array unset ::scan_tree::$name
+    }
+    set ::scan_tree::order {}
+    set node_of [dict create {} 0]
+    set next_node 1
+    set unit_id 0
+    foreach unit $unit_list {
+      set box [[lindex $unit 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set scan_tree::unit_x($unit_id) $x
+      set scan_tree::unit_y($unit_id) $y
+      set key {}
+      set node 0
+      set path_nodes [list 0]
+      foreach cell [scan_clock_path [lindex $unit 0]] {
+        lappend key $cell
+        if {![dict exists $node_of $key]} {
+          dict set node_of $key $next_node
+          lappend scan_tree::children($node) $next_node
+          incr next_node
+        }
+        set node [dict get $node_of $key]
+        lappend path_nodes $node
+      }
+      lappend scan_tree::members($node) $unit_id
+      foreach node $path_nodes {
+        if {![info exists scan_tree::count($node)]} {
+          set scan_tree::count($node) 0
+          set scan_tree::sum_x($node) 0.0
+          set scan_tree::sum_y($node) 0.0
+        }
+        incr scan_tree::count($node)
+        set scan_tree::sum_x($node) [expr {$scan_tree::sum_x($node) + $x}]
+        set scan_tree::sum_y($node) [expr {$scan_tree::sum_y($node) + $y}]
+      }
+      incr unit_id
+    }
+
+    # Walk from the first chain's scan_in port
+    set port [$block findBTerm "scan_in\[[lindex $indices 0]\]"]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set scan_tree::here_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set scan_tree::here_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    scan_tree::walk 0
+    if {[llength $scan_tree::order] != [llength $unit_list]} {
+      error "scan: the tree walk of clock '$clock' reached [llength $scan_tree::order] of [llength $unit_list] units"
+    }
+    set ordered [lmap id $scan_tree::order {lindex $unit_list $id}]
+
+    # Cut into chains on unit boundaries
+    set total [llength $flops]
+    set count [llength $indices]
+    set chain_flops {}
+    set current {}
+    set chain 0
+    set done 0
+    foreach unit $ordered {
+      if {$done >= ($chain + 1) * $total / $count && $chain < $count - 1} {
+        lappend chain_flops $current
+        set current {}
+        incr chain
+      }
+      lappend current {*}$unit
+      incr done [llength $unit]
+    }
+    lappend chain_flops $current
+
+    # Ends of each chain, found before any pin moves
+    # The head is the net on the first flop's scan input, behind the scan_in port's buffers.
+    set heads {}
+    set tails {}
+    set first_flops [dict create]
+    foreach {index flop} [dict get $given $clock] {
+      if {![dict exists $first_flops $index]} {
+        dict set first_flops $index $flop
+      }
+    }
+    foreach index $indices {
+      if {![dict exists $first_flops $index]} {
+        error "scan: $order_in has no chain $index"
+      }
+      lappend heads [[[dict get $first_flops $index] findITerm SI] getNet]
+      lappend tails [scan_chain_tail $block $index]
+    }
+
+    # Wire the chains
+    set old_nets {}
+    foreach index $indices flops $chain_flops head $heads tail $tails {
+      set previous $head
+      set previous_name ""
+      foreach flop $flops {
+        puts $order_file [list $clock $index [$flop getName]]
+        incr total_links
+        if {$previous_name ne "" && (![dict exists $old_next $previous_name]
+            || [dict get $old_next $previous_name] ne [$flop getName])} {
+          incr moved_links
+        }
+        set scan_input [$flop findITerm SI]
+        set old [$scan_input getNet]
+        if {$old ne "NULL" && $old ne $previous} {
+          lappend old_nets [$old getName]
+          $scan_input disconnect
+          $scan_input connect $previous
+        }
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+          $output connect $previous
+        }
+        set previous_name [$flop getName]
+      }
+      if {[$tail getNet] ne $previous} {
+        lappend old_nets [[$tail getNet] getName]
+        $tail disconnect
+        $tail connect $previous
+      }
+      puts $file [format "%-10s scan_in\[%d\] %5d flops, %s .. %s" $clock $index [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    }
+
+    # Buffers that fed only a scan input before
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        scan_remove_dangling $net
+      }
+    }
+  }
+  puts $file [format "links changed: %d of %d" $moved_links $total_links]
+  close $file
+  close $order_file
+  return [list $moved_links $total_links]
+}

@@ -34,7 +34,7 @@ if {$revision in {900 lp}} {
   read_sdc $mode_sdc
 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -117,6 +117,15 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
 
+# Scan chains along the tree
+# In the 900 MHz grade and the low-power revision the chains are stitched again in the order of the
+# tree, so that a scan link joins flops on one leaf or on leaves that part low in the tree.
+if {$area_recovery} {
+  lassign [scan_restitch_by_tree $scan_chains $build_dir/scan_order.txt $build_dir/reports/3_cts_scan.rpt \
+    $build_dir/scan_order_tree.txt] changed links
+  puts "cts: scan chains stitched along the tree, $changed of $links links changed"
+}
+
 # Timing with the tree
 set ::clock_tree_built 1
 read_sdc $mode_sdc
@@ -144,7 +153,7 @@ close $file
 
 # Setup and hold repair
 repair_timing -setup
-repair_timing -hold
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

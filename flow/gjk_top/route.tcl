@@ -79,7 +79,7 @@ if {$revision in {900 lp}} {
   guard_port_hold
 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

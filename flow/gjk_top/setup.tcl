@@ -5,6 +5,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/outlines.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hold.tcl
 
 set build_dir build/$level
 if {[info exists ::env(BUILD_DIR)]} {
