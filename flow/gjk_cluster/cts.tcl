@@ -194,6 +194,12 @@ report_clock_latency -scenes $timing_corner > $clock_report
 report_clock_sinks $clock_report 230 40
 
 # Setup and hold repair
+# In the grade and the low-power revision hold is repaired first as well, with the delay cells. Once
+# the tree is in, the SRAM inputs of the grade's cluster miss hold by up to 25 ps, and setup repair's
+# own hold pass mended them with 623 plain buffers.
+if {$area_recovery} {
+  repair_hold
+}
 repair_timing -setup
 repair_hold
 detailed_placement

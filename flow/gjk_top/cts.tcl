@@ -152,6 +152,12 @@ puts $file $line
 close $file
 
 # Setup and hold repair
+# In the grade and the low-power revision hold is repaired first as well, with the delay cells. Once
+# the tree is in, the SRAM inputs of the grade's cluster miss hold by up to 25 ps, and setup repair's
+# own hold pass mended them with 623 plain buffers.
+if {$area_recovery} {
+  repair_hold
+}
 repair_timing -setup
 repair_hold
 detailed_placement
