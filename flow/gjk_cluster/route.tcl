@@ -20,9 +20,11 @@ global_route -guide_file $build_dir/4_route.guide \
 
 # Repair on global routes
 # Hold gets 6 ps over the target, because hold inside the cluster reads a few ps worse in flat
-# timing across both levels than in the cluster alone.
+# timing across both levels than in the cluster alone, and the low-power cluster's outputs more
+# (guard_port_hold).
 estimate_parasitics -global_routing
 report_stage $build_dir 4_route_global
+guard_port_hold
 global_route -start_incremental
 repair_design
 # In the 900 MHz grade and the low-power revision, scan_en's buffer tree, which repair passes over
@@ -32,6 +34,7 @@ if {$revision in {900 lp}} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   read_sdc $mode_sdc
+  guard_port_hold
 }
 repair_timing -setup -setup_margin 10
 repair_hold -hold_margin 6

@@ -88,6 +88,25 @@ if {![info exists ::settings_only]} {
   }
 }
 
+# Hold guard at the outputs of the grade's and the low-power cluster
+# The output budgets count from the mean clock arrival at the cluster's registers, with a minimum
+# output delay of 0, but flat timing across both levels finds the top's result registers clocked up
+# to 42 ps later. With hold repaired by delay cells and the chains stitched along the tree, no
+# repair padded those outputs any more: flat hold missed by 0.5 ps at FF from result_data_q[59] of
+# the low-power cluster[6], where the cluster's timing views read 50 ps of slack at the top, and
+# the grade's worst flat hold fell from 8.1 to 6.7 ps on the same kind of path. These revisions'
+# repairs therefore see the minimum output delay of every output 20 ps later. This holds in the
+# flow only: the constraints are not changed.
+proc guard_port_hold {} {
+  if {!$::area_recovery} {
+    return
+  }
+  source /opt/signoff/sdc.tcl
+  set outputs [all_outputs]
+  set_output_delay {*}[at_mean_arrival clk] -min -20 $outputs
+  puts "guard_port_hold: hold at [llength $outputs] outputs repaired with 20 ps in hand"
+}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # Layers
