@@ -1,12 +1,17 @@
 # Scan links and hold at the clock tree stage
-# Reads a cluster's 3_cts database, takes the hold buffers that the tree stage's repair inserted out
+# Reads a level's 3_cts database (LEVEL, the cluster by default), takes the hold buffers that the
+# tree stage's repair inserted out
 # again in memory, and times every scan input (SI) at the one corner loaded (CORNERS=FF). For each
 # link from a flop's QN to the next flop's SI it gives the clock tree stages that both flops share,
 # and for each scan input its hold slack without the buffers and the clock reconvergence credit of
 # its worst hold path. The database is not written. Prints lines that start with "scan_links:" and
 # the table of links by shared stages; LINKS_OUT, if set, gets one line per link.
 
-source flow/gjk_cluster/setup.tcl
+set links_level gjk_cluster
+if {[info exists ::env(LEVEL)]} {
+  set links_level $::env(LEVEL)
+}
+source flow/$links_level/setup.tcl
 read_db $build_dir/3_cts.odb
 set block [ord::get_db_block]
 
@@ -26,7 +31,7 @@ remove_buffers {*}$hold_buffers
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer [expr {$links_level eq "gjk_top" ? "M7" : "M5"}]
 estimate_parasitics -placement
 
 # Clock path of a pin: the cells that drive its clock, from the root down
@@ -154,6 +159,9 @@ puts [format "scan_links: all | %5d | %5d | %5.1f" $total $total_failing [expr {
 
 # SRAM inputs
 # The same figures at each SRAM's inputs, whose hold repair the base and low-power clusters differ in too.
+if {$links_level ne "gjk_cluster"} {
+  exit
+}
 set macros 0
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
