@@ -322,52 +322,78 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # full sign-off
-# Both revisions, each from its sources to GDS with the cluster's views in between and then the
-# sign-off command on each level, cluster first. The metal-only change of both tops and its sign-off
-# come next, then the own checks of each revision and of each ECO layout and the pin comparisons, and
-# then the 900 MHz grade from its sources to GDS, its sign-off at both levels, its own checks and its
-# pin comparison with the base, and last the low-power revision in the same way, with its gate proof,
-# its lockstep against the base, its SRAM enable counts and the figures of its record. Every step runs
-# even after a miss, and the target fails at the end if any of them failed. SIGNOFF_ARGS passes
-# options to each sign-off run, for example --record, and a release run (--release) follows a recorded
-# one, whose figures it compares.
-SIGNOFF_JOBS ?= 12
+# Two strands run side by side. The layout strand builds every revision from its sources to GDS, in
+# the order base, narrow, the metal-only change of both tops, the 900 MHz grade and the low-power
+# revision, and marks each one ready in build/signoff-ready as it ends. It then runs the own checks
+# of each revision and of each ECO layout, the pin comparisons, and the low-power revision's gate
+# proof, lockstep against the base, SRAM enable counts and record figures. The sign-off strand waits
+# for each mark and runs the sign-off command on that revision's configurations, one at a time and
+# cluster first, because the top's run reads the cluster's. The sign-off runs are the longer strand,
+# so they start as soon as the base is laid out. Every step runs even after a miss, and the target
+# fails at the end if any of them failed. SIGNOFF_ARGS passes options to each sign-off run, for
+# example --record, and a release run (--release) follows a recorded one, whose figures it compares.
+# The layout strand's log is build/signoff-ready/layouts.log. A flat timing session of the own checks
+# takes up to 16 GB and a top's sign-off run about 12 GB, so while sign-off runs, the own checks run
+# one flat timing session at a time, and three once the sign-off strand has ended.
+SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
+SIGNOFF_READY := build/signoff-ready
+SIGNOFF_ORDER := base:gjk_cluster base:gjk_top narrow:gjk_cluster-narrow narrow:gjk_top-narrow eco:gjk_top-eco \
+  eco:gjk_top-narrow-eco 900:gjk_cluster-900 900:gjk_top-900 lp:gjk_cluster-lp lp:gjk_top-lp
+
+.PHONY: signoff-layouts signoff-runs
 
 signoff:
+	rm -rf $(SIGNOFF_READY)
+	mkdir -p $(SIGNOFF_READY)
+	echo 1 > $(SIGNOFF_READY)/sta_slots
+	status=0; \
+	  $(MAKE) --no-print-directory STA_SLOTS=$(SIGNOFF_READY)/sta_slots signoff-layouts \
+	    > $(SIGNOFF_READY)/layouts.log 2>&1 & layouts=$$!; \
+	  $(MAKE) --no-print-directory signoff-runs || status=1; \
+	  echo 3 > $(SIGNOFF_READY)/sta_slots; \
+	  wait $$layouts || status=1; \
+	  tail -n 40 $(SIGNOFF_READY)/layouts.log; \
+	  grep -q '^signoff-layouts: every step passed' $(SIGNOFF_READY)/layouts.log || status=1; \
+	  exit $$status
+
+# Each revision is marked ready even when a step of it failed, so that the sign-off strand never
+# waits in vain; its sign-off run then fails on what is missing.
+signoff-layouts:
 	status=0; \
 	  for revision in base narrow; do \
-	    suffix=$$(if [ $$revision = narrow ]; then echo -narrow; fi); \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_cluster views || status=1; \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
-	    for level in gjk_cluster gjk_top; do \
-	      signoff run signoff/$$level$$suffix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	    done; \
+	    touch $(SIGNOFF_READY)/$$revision; \
 	  done; \
 	  $(MAKE) eco || status=1; \
-	  for config in gjk_top-eco gjk_top-narrow-eco; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  touch $(SIGNOFF_READY)/eco; \
+	  for revision in 900 lp; do \
+	    $(MAKE) REVISION=$$revision LEVEL=gjk_cluster views || status=1; \
+	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
+	    touch $(SIGNOFF_READY)/$$revision; \
 	  done; \
 	  for revision in base narrow; do \
 	    $(MAKE) -k -j 4 REVISION=$$revision check-own || status=1; \
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
 	  $(MAKE) eco-check-own || status=1; \
-	  $(MAKE) REVISION=900 LEVEL=gjk_cluster views || status=1; \
-	  $(MAKE) REVISION=900 LEVEL=gjk_top final || status=1; \
-	  for level in gjk_cluster gjk_top; do \
-	    signoff run signoff/$$level-900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  done; \
 	  $(MAKE) -k -j 4 REVISION=900 check-own || status=1; \
 	  $(MAKE) check-pins-grade || status=1; \
-	  $(MAKE) REVISION=lp LEVEL=gjk_cluster views || status=1; \
-	  $(MAKE) REVISION=lp LEVEL=gjk_top final || status=1; \
-	  for level in gjk_cluster gjk_top; do \
-	    signoff run signoff/$$level-lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  done; \
 	  $(MAKE) -k -j 4 REVISION=lp check-own || status=1; \
 	  $(MAKE) check-pins-lp || status=1; \
 	  $(MAKE) lp-gate-proof lp-lockstep lp-enable-counts lp-figures || status=1; \
+	  if [ $$status -eq 0 ]; then echo "signoff-layouts: every step passed"; \
+	  else echo "signoff-layouts: a step failed"; fi; \
+	  exit $$status
+
+signoff-runs:
+	status=0; \
+	  for entry in $(SIGNOFF_ORDER); do \
+	    revision=$${entry%%:*}; config=$${entry##*:}; \
+	    until [ -e $(SIGNOFF_READY)/$$revision ]; do sleep 15; done; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  done; \
 	  exit $$status
 
 # hand-off views of a revision
@@ -437,7 +463,10 @@ CHECKS_DIR ?= $(REVISION_DIR)/checks
 CHECK_TOP_DIR ?= $(REVISION_DIR)/gjk_top
 CHECK_CLUSTER_DIR ?= $(CLUSTER_DIR)
 CHECK_THREADS ?= 3
-STA_RUN = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+# A flat timing session takes up to 16 GB. STA_SLOTS, where set, names a file that bounds how many
+# run at once (scripts/sta_slot.sh), which the full sign-off uses beside its sign-off runs.
+STA_SLOTS ?=
+STA_RUN = $(if $(STA_SLOTS),scripts/sta_slot.sh $(STA_SLOTS) )sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 OPENROAD_RUN = openroad -no_init -no_splash -threads 1 -exit
 CHECK_LOGS := $(CHECKS_DIR)/logs
 
