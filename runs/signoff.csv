@@ -23,36 +23,36 @@ gjk_cluster-900,bench_lanes,1
 gjk_cluster-900,bench_mqps,22.85
 gjk_cluster-900,bench_steady_end_ns,32510.4
 gjk_cluster-900,bench_steady_start_ns,9663.3
-gjk_cluster-900,cell_area_um2,5754.52
+gjk_cluster-900,cell_area_um2,5510.79
 gjk_cluster-900,core_area_um2,16497.6
 gjk_cluster-900,die_area_um2,17210.5
 gjk_cluster-900,excepted_endpoints,0
 gjk_cluster-900,exceptions,3
-gjk_cluster-900,hold_slack_ns,0.008253
+gjk_cluster-900,hold_slack_ns,0.007992
 gjk_cluster-900,period_ns,1.111
-gjk_cluster-900,power_mw,30.2996
-gjk_cluster-900,setup_slack_ns,0.034643
+gjk_cluster-900,power_mw,30.197
+gjk_cluster-900,setup_slack_ns,0.038892
 gjk_cluster-900,synth_cells,30259
 gjk_cluster-900,timed_endpoints,27741
-gjk_cluster-900,wire_length_um,238754
+gjk_cluster-900,wire_length_um,240113
 gjk_cluster-lp,bench_cycles,28887
 gjk_cluster-lp,bench_johnson_cycles_per_step,13.52
 gjk_cluster-lp,bench_lanes,1
 gjk_cluster-lp,bench_mqps,20.33
 gjk_cluster-lp,bench_steady_end_ns,36500
 gjk_cluster-lp,bench_steady_start_ns,10817.5
-gjk_cluster-lp,cell_area_um2,5693.74
+gjk_cluster-lp,cell_area_um2,5372.21
 gjk_cluster-lp,core_area_um2,16497.6
 gjk_cluster-lp,die_area_um2,17210.5
 gjk_cluster-lp,excepted_endpoints,0
 gjk_cluster-lp,exceptions,3
-gjk_cluster-lp,hold_slack_ns,0.008165
+gjk_cluster-lp,hold_slack_ns,0.008295
 gjk_cluster-lp,period_ns,1.25
-gjk_cluster-lp,power_mw,18.3113
-gjk_cluster-lp,setup_slack_ns,0.050525
+gjk_cluster-lp,power_mw,18.2252
+gjk_cluster-lp,setup_slack_ns,0.054773
 gjk_cluster-lp,synth_cells,29597
 gjk_cluster-lp,timed_endpoints,27775
-gjk_cluster-lp,wire_length_um,234522
+gjk_cluster-lp,wire_length_um,235695
 gjk_cluster-narrow,bench_cycles,28887
 gjk_cluster-narrow,bench_johnson_cycles_per_step,13.52
 gjk_cluster-narrow,bench_lanes,1
@@ -97,20 +97,20 @@ gjk_top-900,bench_lanes,1
 gjk_top-900,bench_mqps,22.85
 gjk_top-900,bench_steady_end_ns,32510.4
 gjk_top-900,bench_steady_start_ns,9663.3
-gjk_top-900,cell_area_um2,3425.28
+gjk_top-900,cell_area_um2,3261.65
 gjk_top-900,core_area_um2,183562
 gjk_top-900,die_area_um2,183562
 gjk_top-900,excepted_endpoints,252
 gjk_top-900,exceptions,12
-gjk_top-900,hold_slack_ns,0.012403
+gjk_top-900,hold_slack_ns,0.011998
 gjk_top-900,max_delays_ns,1.111
 gjk_top-900,mqps_per_lane,22.85
 gjk_top-900,period_ns,1.111
-gjk_top-900,power_mw,253.09
-gjk_top-900,setup_slack_ns,0.064134
+gjk_top-900,power_mw,251.968
+gjk_top-900,setup_slack_ns,0.040125
 gjk_top-900,synth_cells,12853
 gjk_top-900,timed_endpoints,23932
-gjk_top-900,wire_length_um,272877
+gjk_top-900,wire_length_um,267183
 gjk_top-eco,bench_cycles,28887
 gjk_top-eco,bench_johnson_cycles_per_step,13.52
 gjk_top-eco,bench_lanes,1
@@ -137,20 +137,20 @@ gjk_top-lp,bench_lanes,1
 gjk_top-lp,bench_mqps,20.33
 gjk_top-lp,bench_steady_end_ns,36500
 gjk_top-lp,bench_steady_start_ns,10817.5
-gjk_top-lp,cell_area_um2,3337.48
+gjk_top-lp,cell_area_um2,3236.05
 gjk_top-lp,core_area_um2,183562
 gjk_top-lp,die_area_um2,183562
 gjk_top-lp,excepted_endpoints,252
 gjk_top-lp,exceptions,12
-gjk_top-lp,hold_slack_ns,0.012326
+gjk_top-lp,hold_slack_ns,0.012259
 gjk_top-lp,max_delays_ns,1.25
 gjk_top-lp,mqps_per_lane,20.33
 gjk_top-lp,period_ns,1.25
-gjk_top-lp,power_mw,155.728
-gjk_top-lp,setup_slack_ns,0.109882
+gjk_top-lp,power_mw,154.96
+gjk_top-lp,setup_slack_ns,0.086043
 gjk_top-lp,synth_cells,12864
 gjk_top-lp,timed_endpoints,23932
-gjk_top-lp,wire_length_um,252879
+gjk_top-lp,wire_length_um,250156
 gjk_top-narrow,bench_cycles,28887
 gjk_top-narrow,bench_johnson_cycles_per_step,13.52
 gjk_top-narrow,bench_lanes,1
