@@ -297,7 +297,9 @@ the base's. Between the two an integrator swaps:
 * the power budget of the block, 155.7 mW against 233.1 mW at TT on the
   workload (``runs/summary/lp.power.txt``);
 * the scan patterns. The chains keep their ports and lengths, but each
-  layout stitches its flops by location, so the order is the revision's own.
+  layout orders its own flops: the base and narrow revisions by location at
+  placement, the grade and the low-power revision along the clock tree after
+  the tree stage, so the order is the revision's own.
   ``scan_en`` holds every new clock gate open, so shift and capture clock
   every flop and SRAM as in the base.
 
@@ -359,9 +361,12 @@ Open items
 * In the low-power revision the SRAM clock pins can see edges to x in a
   four-state simulation before the cluster's registered reset, while the
   gate enables are still unknown; the macro models ignore them because
-  ``ce_in`` is unknown too. Its clusters also carry about 1,000 more hold
-  buffers than the base's (4,784 against 3,763), with every hold target met:
-  the tree builder splits their root in five, and scan links whose flops
-  share only the root buffer get about 5 ps of reconvergence credit. The
-  chains are stitched at placement; stitching them again after the tree is
-  not made.
+  ``ce_in`` is unknown too.
+* The grade's and the low-power clusters repair hold at their outputs with
+  20 ps in hand in the flow, because their output budgets count from the
+  mean clock arrival at the cluster's registers while the top's result
+  registers are clocked up to 42 ps later, and the cluster's timing views
+  read about 50 ps more hold slack at the top than flat timing does on
+  those paths. The base and narrow revisions, whose layouts stay as
+  released, have no such guard; their flat hold at FF passes with +7.7 and
+  +8.0 ps, but nothing in their flow holds that margin on these paths.

@@ -893,6 +893,9 @@ target of this specification stays as it is.
   the net, on global routes.
 * **Utilization.** The cluster may fill at most 56% of the base outline,
   the narrow revision's cap.
+* **Hold cells and scan order.** From release 1.5 the grade repairs hold
+  with the kit's delay cells and stitches its scan chains again after the
+  tree, as `Hold cells and scan order`_ describes.
 * **Clock tree.** Insertion at most 595 ps and skew at most 100 ps over
   every flop, as before. The tree is built by the same scripts and its
   structure is the base's, so the trunk's shares stand. From release 1.4 the
@@ -925,7 +928,9 @@ The revision is built by ``make ... REVISION=lp`` in ``build/lp`` and
 signed off by ``signoff/gjk_cluster-lp.toml`` and
 ``signoff/gjk_top-lp.toml``, whose locked limits add goals on power
 (23.0 mW for the cluster, 195.0 mW for the top, at TT on the workload) and
-on the workload's cycle count (at most the base's 28,887).
+on the workload's cycle count (at most the base's 28,887). From release 1.5
+the cluster also has a goal on its standard-cell area, ``cell_area_um2`` at
+most 5,587.0 um2, the base cluster's area (run 28).
 
 **RTL.** The gated units are a variant in ``rtl/lp/`` that only
 ``designs/gjk_cluster-lp.json`` and ``designs/gjk_top-lp.json`` select, so
@@ -974,6 +979,10 @@ cells stay as repair chose them. Hold at FF, insertion and skew are checked
 again on the final layout, and the Vt check fails on any RVT cell in the
 clock network.
 
+**Hold cells and scan order.** From release 1.5 the revision repairs hold
+with the kit's delay cells and stitches its scan chains again after the
+tree (see `Hold cells and scan order`_).
+
 **Power.** On the workload at TT the cluster draws 18.31 mW against the
 base's 27.97 mW, and the top 155.73 mW against 233.14 mW (runs 61 and 62).
 The banks are clocked in 23.5% of the workload's cycles and the simplex RAM
@@ -992,6 +1001,36 @@ the base top's netlist on the low-power cluster's views, with the base pin
 file and the trunk routed ahead of the signals (see `Clock tree`_); its
 sign-off proves ports, pin shapes, pin order and outline equal to the base's
 final layout (``[frozen]``), and the pin comparison keeps every edge.
+
+Hold cells and scan order
+-------------------------
+
+Release 1.5 applies two changes to the 900 MHz grade and the low-power
+revision, at both levels. The base, the narrow revision and both ECO tops
+keep the flow they were released with, so their layouts stay byte-identical.
+
+* **Delay cells.** Hold repair at the tree, route and ECO stages may use the
+  kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the stock dont_use list
+  leaves out. One of them gives the delay of two or three ``BUFx2`` in less
+  area. They are freed for the hold repair call alone, because their drive
+  is too weak for any other repair. At the tree stage hold is repaired once
+  before setup repair as well, so that the SRAM inputs, which miss hold by
+  up to 25 ps once the tree is in, get delay cells rather than the plain
+  buffers of setup repair's own hold pass. Synthesis keeps its list, since
+  it repairs no hold.
+* **Scan order.** Right after the tree is built, the chains of each clock
+  are stitched again in the order of a depth-first walk of the clock tree,
+  starting at the chain's ``scan_in`` port and taking at each branch the
+  nearest subtree or flop first. A scan link then joins two flops on one
+  leaf, or on leaves that part low in the tree, so its hold no longer
+  depends on the skew between far branches. The chains keep their count,
+  their ports and port buffers, and the placement's rule of equal lengths
+  with synchronizers whole. The order is written to
+  ``scan_order_tree.txt`` in the level's build folder.
+
+The hold uncertainty, OCV and the repair margins are unchanged. The
+floorplan check reads the final cluster and top of these revisions for
+their chains, and the scan shift bench runs every chain.
 
 RTL freeze
 ----------

@@ -86,6 +86,17 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 73   900 top      release PASS   0 (+64)   0        +12.4    0        0     3,425    18_release_1_4
 74   lp cluster   release PASS   0 (+51)   0        +8.2     0        0     5,694    18_release_1_4
 75   lp top       release PASS   0 (+110)  0        +12.3    0        0     3,337    18_release_1_4
+76   lp cluster   stopped                                                            19_release_1_5
+77   lp cluster   stopped                                                            19_release_1_5
+78   lp cluster   sign-off PASS  0 (+54)   0        +8.3     0        0     5,369    19_release_1_5
+79   lp top       sign-off PASS  0 (+80)   0        +12.0    0        0     3,194    19_release_1_5
+80   900 cluster  stopped                                                            19_release_1_5
+81   900 cluster  stopped                                                            19_release_1_5
+82   900 cluster  stopped                                                            19_release_1_5
+83   lp cluster   sign-off PASS  0 (+55)   0        +8.3     0        0     5,372    19_release_1_5
+84   900 cluster  sign-off PASS  0 (+39)   0        +8.0     0        0     5,511    19_release_1_5
+85   lp top       sign-off PASS  0 (+86)   0        +12.3    0        0     3,236    19_release_1_5
+86   900 top      sign-off PASS  0 (+40)   0        +12.0    0        0     3,262    19_release_1_5
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -118,6 +129,12 @@ with ``--record`` on
 layouts built by the flow of commit ``4d1f3ef``. Run 63, the grade's top
 with the new trunk, failed only ``levels``, because the grade's cluster GDS
 had been streamed again and its own run had not judged it. Runs 66 to 75 are the
-release run of commit ``6474c73``, all ten configurations.
+release run of commit ``6474c73``, all ten configurations. Runs 76 to 86 are
+the grade's and the low-power revision with the kit's delay cells in hold
+repair and the scan chains stitched along the clock tree: runs 76, 77 and 80
+to 82 were stopped (two of them at once, started by a waiting script before
+their layout was rebuilt), runs 78 and 79 passed but their layouts missed
+flat hold by 0.5 ps, and runs 83 to 86, on layouts built by the flow of
+commit ``ed70ff4``, are signed off with ``--record``.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.
