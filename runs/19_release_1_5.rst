@@ -301,6 +301,11 @@ sign-off now runs them. With ``-j 4`` and no bound, three flat timing
 sessions of 16, 11.5 and 11 GB beside a cluster's sign-off run left under
 2.5 GB free.
 
+``make handoff`` passed for both revisions on the layouts of runs 83 to 86,
+and ``summary/`` holds its timing, IR and power summaries of them; the
+pictures in ``images/`` (``gjk_cluster-lp.png``, ``gjk_top-900.png`` and the
+others) were drawn from the same layouts by ``make picture``.
+
 Runs
 ----
 
