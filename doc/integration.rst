@@ -294,7 +294,7 @@ the base's. Between the two an integrator swaps:
 * the top's GDS (with the low-power clusters merged), netlist, SPEF and
   Liberty views (SS, TT, FF), from ``make handoff REVISION=lp`` under
   ``build/handoff/lp/gjk_top``;
-* the power budget of the block, 155.7 mW against 233.1 mW at TT on the
+* the power budget of the block, 155.0 mW against 233.1 mW at TT on the
   workload (``runs/summary/lp.power.txt``);
 * the scan patterns. The chains keep their ports and lengths, but each
   layout orders its own flops: the base and narrow revisions by location at

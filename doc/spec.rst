@@ -984,7 +984,9 @@ with the kit's delay cells and stitches its scan chains again after the
 tree (see `Hold cells and scan order`_).
 
 **Power.** On the workload at TT the cluster draws 18.31 mW against the
-base's 27.97 mW, and the top 155.73 mW against 233.14 mW (runs 61 and 62).
+base's 27.97 mW, and the top 155.73 mW against 233.14 mW (runs 61 and 62);
+with release 1.5's hold cells and scan order 18.23 and 154.96 mW (runs 83
+and 85).
 The banks are clocked in 23.5% of the workload's cycles and the simplex RAM
 in 7.3%, which saves 126,518 macro clock cycles of 2.69 pJ in each cluster,
 8.58 mW; that is the fall of the macro power that sign-off measures. The
