@@ -332,8 +332,11 @@ run   level        result
 Runs 77 to 86 were made with ``--record``, and runs 83 to 86 left the
 figures in ``signoff.csv``. The layouts of runs 78 and 79 were built by the
 flow of commit ``05f4913``, those of runs 83 to 86 by the flow of commit
-``ed70ff4``. The base cluster and the base top's floorplan, rebuilt
-with that flow, are byte-identical to release 1.4's.
+``ed70ff4``. With the flow of commit ``229a0c8`` the base cluster and top,
+the narrow cluster and top and both ECO tops were built again, and all six
+final DEFs are byte-identical to those of release 1.4's release run. CI
+passed in clean clones of ``2804747`` and ``74d9746`` with an empty HOME, in
+516 and 517 s at low priority beside the own checks.
 
 Open
 ----
