@@ -136,7 +136,14 @@ Open items and known weaknesses:
   same changes cuts its tree stage's hold cells by 73%, about 225 um2 in all
   by estimate, for its next all-layer spin.
 - The equivalence tool cannot compare the gated RTL with the base, so a
-  formal gate-enable proof and a lockstep simulation stand in.
+  formal gate-enable proof and a lockstep simulation stand in. In four-state
+  simulation the low-power SRAM clock pins can see edges to x before the
+  registered reset, which the macro models ignore.
+- The leakage stage's RVT cells save about a third of the standard cells'
+  leakage but about 2% of the total, which the SRAM views' fixed leakage
+  dominates.
+- The top's Liberty views leave out the exceptions between `clk` and
+  `ring_clk`, so they are slightly tighter than the layout.
 
 ## Tools
 
