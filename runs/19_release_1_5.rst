@@ -1,4 +1,4 @@
-Runs 76 to 86: hold cells and scan order for release 1.5
+Runs 76 to 90: hold cells and scan order for release 1.5
 ========================================================
 
 Release 1.5 takes area out of the hold repair of the 900 MHz grade and the
@@ -338,11 +338,29 @@ final DEFs are byte-identical to those of release 1.4's release run. CI
 passed in clean clones of ``2804747`` and ``74d9746`` with an empty HOME, in
 516 and 517 s at low priority beside the own checks.
 
+Rehearsal of the release command
+--------------------------------
+
+Runs 87 to 90 are the two-strand ``make signoff SIGNOFF_ARGS=--release``
+from a fresh clone of commit ``c398cbc`` with an empty build folder, started
+to try the command, not as the release. The layout strand built every
+revision in 20 minutes, and the base cluster, base top and narrow cluster
+gave SIGNOFF PASS with the release bars and their record checks (runs 87 to
+89, 15, 27 and 15 minutes) while the own checks of the base and narrow
+revisions ran beside them with one flat timing session at a time. Memory
+peaked at 24.4 GB of 48. Its final DEFs of the base, narrow, ECO, grade and
+low-power layouts are byte-identical to those of this record. It was stopped
+during run 90, the narrow top, 70 minutes in, because the session ended. At
+that pace the ten sign-off runs take about three and a half hours after the
+base's four minutes of layout, against 5 h 5 min for release 1.4's serial
+command.
+
 Open
 ----
 
 * Release 1.5's release run, one ``make signoff SIGNOFF_ARGS=--release``
-  from a fresh clone, has not been made, nor its hand-off views.
+  from a fresh clone, has not been made (runs 87 to 90 were a rehearsal),
+  nor the hand-off from it.
 * The cluster output guard is a flow setting: the cluster's timing views
   still read about 50 ps more hold slack than flat timing at the top's
   result registers, and the base and narrow revisions, which keep their

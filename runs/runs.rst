@@ -97,6 +97,10 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 84   900 cluster  sign-off PASS  0 (+39)   0        +8.0     0        0     5,511    19_release_1_5
 85   lp top       sign-off PASS  0 (+86)   0        +12.3    0        0     3,236    19_release_1_5
 86   900 top      sign-off PASS  0 (+40)   0        +12.0    0        0     3,262    19_release_1_5
+87   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    19_release_1_5
+88   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    19_release_1_5
+89   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    19_release_1_5
+90   narrow top   stopped                                                            19_release_1_5
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -135,6 +139,9 @@ repair and the scan chains stitched along the clock tree: runs 76, 77 and 80
 to 82 were stopped (two of them at once, started by a waiting script before
 their layout was rebuilt), runs 78 and 79 passed but their layouts missed
 flat hold by 0.5 ps, and runs 83 to 86, on layouts built by the flow of
-commit ``ed70ff4``, are signed off with ``--record``.
+commit ``ed70ff4``, are signed off with ``--record``. Runs 87 to 90 are a
+rehearsal of the two-strand ``make signoff SIGNOFF_ARGS=--release`` from a
+fresh clone of commit ``c398cbc``, stopped during run 90 at the end of the
+session; it is no release.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

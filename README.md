@@ -66,7 +66,7 @@ kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release and of the ECO tops are in
 [*Tetbury-GJK releases*](doc/releases.rst), and the grade's and low-power
 revision's release 1.4 against 1.5 in
-[*Runs 76 to 86*](runs/19_release_1_5.rst).
+[*Runs 76 to 90*](runs/19_release_1_5.rst).
 
 ## Releases
 
@@ -101,12 +101,14 @@ proof and the lockstep passed on them. Their hold-cell area fell by 80% and
 82% in the clusters and by 68% and 57% at the tops. Release 1.5's release
 command, one `make signoff SIGNOFF_ARGS=--release` from a fresh clone, has
 not been made, so the grade and the low-power revision are **not released**
-at their current limits.
+at their current limits. A rehearsal of that command from a fresh clone
+(runs 87 to 90, stopped in the narrow top) rebuilt every layout
+byte-identical and passed the base cluster, base top and narrow cluster.
 
 The RTL is frozen at `a9403c5`. CI, which aims at about 20 minutes, passed in
 516 s at low priority in a clean clone of `2804747` with an empty HOME. The
 details are in the run records, above all
-[*Runs 76 to 86*](runs/19_release_1_5.rst) and
+[*Runs 76 to 90*](runs/19_release_1_5.rst) and
 [*Runs 60 to 75: release 1.4*](runs/18_release_1_4.rst).
 
 Open items and known weaknesses:
