@@ -1074,8 +1074,9 @@ the flow of the cluster through global placement, ``signoff run --early``
 on every level, and an equivalence proof of the placed netlist against the
 RTL. ``make signoff``
 rebuilds every level from a clean checkout to GDS and runs the whole
-command and the project's own scripts. Each miss that is not yet fixed is
-listed in ``signoff/pending`` with its figure.
+command and the project's own scripts. ``signoff/pending`` holds only rows
+whose reason starts with ``tool:``, for a check that the command cannot make
+on this design; a missed target is reported with its figure and cause.
 
 The project's own short scripts cover what the command does not measure:
 

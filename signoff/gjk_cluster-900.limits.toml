@@ -2,8 +2,8 @@
 # The grade keeps every limit of the 800 MHz part except the core clock period.
 kind = "block"
 kit = "asap7"
-# planned 26,000 cells, doubled because synthesis settings alone move the count by half
-cells = 52000
+# planned 26,000 cells; sign-off allows 1.5 times the plan
+cells = 26000
 
 # cluster share of the 3% static drop; the top has 2.5%
 [limits]

@@ -3,8 +3,8 @@
 # partner's launch and capture times stay as they are in ns.
 kind = "block"
 kit = "asap7"
-# planned 14,000 cells of the top's own, doubled because synthesis settings alone move the count by half
-cells = 28000
+# planned 14,000 cells of the top's own; sign-off allows 1.5 times the plan
+cells = 14000
 
 # top share of the 3% static drop; the cluster has 0.5%
 [limits]

@@ -53,8 +53,8 @@ own checks of the same command.
 | decap, share of the free sites | every free site | 94.6% cluster, 99.2% top | 93.8%, 99.3% | 95.0%, 99.3% | 94.7%, 99.3% |
 | pins against the base | west, south, clock identical; east in order | reference | pass (145 west, 112 south, 9 east, clock) | identical on every edge; `[frozen]` 0 changes | identical on every edge; `[frozen]` 0 changes |
 | same netlist | frozen | the base synthesis | 0 changes of ports and logic against the base placement | own synthesis of the frozen RTL at 1.111 ns | own synthesis of the gated RTL; lockstep with the base on every bench test |
-| cluster cells | 26,000 planned | 29,287 synthesized (29,283 logic); 35,749 placed, 35,237 without spares | 35,880 placed, 35,368 without spares | 30,259 synthesized; 34,345 placed | 29,597 synthesized (53 clock gates); 33,691 placed |
-| top cells (own) | 14,000 planned | 12,864 synthesized (12,859 logic); 20,936 placed, 19,816 without spares | 20,915 placed, 19,795 without spares | 12,853 synthesized; 18,418 placed | 12,864 synthesized; 18,637 placed |
+| cluster cells | 26,000 planned; at most 39,000 logic cells | 29,287 synthesized (29,283 logic); 35,749 placed, 35,237 without spares | 35,880 placed, 35,368 without spares | 30,259 synthesized; 34,345 placed | 29,597 synthesized (53 clock gates); 33,691 placed |
+| top cells (own) | 14,000 planned; at most 21,000 logic cells | 12,864 synthesized (12,859 logic); 20,936 placed, 19,816 without spares | 20,915 placed, 19,795 without spares | 12,853 synthesized; 18,418 placed | 12,864 synthesized; 18,637 placed |
 | bench, coverage, mutants | pass, 90%, 26 of 30 | 15 items pass, top 100% lines and 99.8% branches, 28 of 30 | the same | pass, top 100% lines and 99.8% branches, 28 of 30 | pass, top 100% lines and 99.8% branches, 29 of 30 |
 | unit testbenches, surviving mutants | | pass at 1 to 3 lanes; 2 of 3 survivors caught, 1 proved in parts | the same | the same RTL | the base RTL's |
 | scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same | the same | the same |
