@@ -310,53 +310,89 @@ gain that such an alternation shows is ``d . (B - A)`` for two points of the
 feature, at most about 2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far
 above zero but within the error bound below.
 
-In REDUCE, ``A = S[0]`` is the newest point and ``ao = -A``. ``SEG(A, X)``
-is the segment case below with ``X`` as the second point.
+REDUCE returns the feature of the simplex ``[w] + S`` that is closest to the
+origin (a vertex, an edge, a face, or the inside of a tetrahedron), the
+direction from it toward the origin, and ``hit`` when the origin lies on it.
+It tests the regions of the features that hold the newest point first,
+because with exact directions the closest feature always holds it, and then
+the regions of the other features, because the rounded directions can leave
+the closest point on the older ones. Each region test is the sign of one
+dot product.
 
-``REDUCE([A])``
-  ``d = NORM(ao)``. If ``d`` is zero, ``hit`` is set. ``S = [A]``.
+``A = S[0]`` is the newest point. For points ``X`` and ``Y`` of the simplex,
+``xo = -X`` and ``xy = Y - X``, so ``ao = -A`` and ``ab = B - A``. A result
+lists its points in the order of its arguments unless it says otherwise.
 
-``REDUCE([A, B])``
-  ``ab = B - A``. If ``DOT(ab, ao) > 0`` the result is ``SEG(A, B)``.
-  Otherwise ``S = [A]`` and ``d = NORM(ao)``, and ``hit`` is set if ``d``
-  is zero.
+``POINT(X)``
+  ``d = NORM(xo)``. If ``d`` is zero, ``hit`` is set. ``S = [X]``.
 
-``SEG(A, X)``
-  ``ax = X - A`` and ``c = NORM(CROSS(ax, ao))``. If ``c`` is zero the
-  origin is on the line, and ``hit`` is set. Otherwise
-  ``d = NORM(CROSS(c, ax))`` and ``S = [A, X]``.
+``SEG(X, Y)``
+  ``c = NORM(CROSS(xy, xo))``. If ``c`` is zero the origin is on the line,
+  and ``hit`` is set. Otherwise ``d = NORM(CROSS(c, xy))`` and
+  ``S = [X, Y]``.
 
-``REDUCE([A, B, C])``
-  ``ab = B - A``, ``ac = C - A`` and ``n = NORM(CROSS(ab, ac))``. If ``n``
-  is zero the triangle is degenerate and the result is ``REDUCE([A, B])``.
-  Otherwise ``eac = NORM(CROSS(n, ac))`` and ``eab = NORM(CROSS(ab, n))``,
-  which are the outward normals of edges AC and AB in the triangle's plane.
+``LINE(X, Y)``, the closest feature of a segment
+  If ``DOT(xy, xo) <= 0`` the result is ``POINT(X)``. Else, if
+  ``DOT(xy, yo) >= 0``, it is ``POINT(Y)``. Otherwise it is ``SEG(X, Y)``.
 
-  * If ``DOT(eac, ao) > 0``, the result is ``SEG(A, C)`` if
-    ``DOT(ac, ao) > 0``, and EDGE_AB otherwise.
-  * Else, if ``DOT(eab, ao) > 0``, the result is EDGE_AB.
-  * Else ``s = DOT(n, ao)``. If ``s > 0``, ``S = [A, B, C]`` and ``d = n``.
-    If ``s < 0``, ``S = [A, C, B]`` and ``d = -n``. If ``s = 0``, ``hit``
-    is set.
+``FACE(X, Y, Z, n)``, with ``n = NORM(CROSS(xy, xz))``
+  ``s = DOT(n, xo)``. If ``s > 0``, ``S = [X, Y, Z]`` and ``d = n``. If
+  ``s < 0``, ``S = [X, Z, Y]`` and ``d = -n``. If ``s = 0``, ``hit`` is
+  set. The order keeps the rule that ``CROSS(S[1] - S[0], S[2] - S[0])``
+  points toward the origin for a stored triangle.
 
-  EDGE_AB is ``SEG(A, B)`` if ``DOT(ab, ao) > 0``. Otherwise ``S = [A]`` and
-  ``d = NORM(ao)``, and ``hit`` is set if ``d`` is zero.
+``REDUCE([A])`` is ``POINT(A)``, and ``REDUCE([A, B])`` is ``LINE(A, B)``.
 
-  The order ``[A, C, B]`` keeps the rule that
-  ``CROSS(S[1] - S[0], S[2] - S[0])`` points toward the origin for a stored
-  triangle.
+``REDUCE([A, B, C])`` is ``TRI(A, B, C)``:
+  ``n = NORM(CROSS(ab, ac))``. If ``n`` is zero the points lie on a line,
+  and the result is ``LINE(B, C)`` if ``DOT(ab, ac) <= 0``, else
+  ``LINE(A, B)`` if ``DOT(ab, B - C) >= 0``, else ``LINE(A, C)``.
+  Otherwise ``cab = NORM(CROSS(ab, ao))`` and ``cac = NORM(CROSS(ac, ao))``.
+  The projection of the origin onto the plane lies outside edge AB when
+  ``DOT(cab, n) < 0`` and outside edge AC when ``DOT(cac, n) > 0`` (these
+  are the signs of its barycentric coordinates for C and B).
+
+  1. If ``DOT(ab, ao) <= 0`` and ``DOT(ac, ao) <= 0``, the result is
+     ``POINT(A)``.
+  2. Else, if it is outside AB, ``DOT(ab, ao) > 0`` and ``DOT(ab, bo) < 0``,
+     the result is ``SEG(A, B)``.
+  3. Else, if it is outside AC, ``DOT(ac, ao) > 0`` and ``DOT(ac, co) < 0``,
+     the result is ``SEG(A, C)``.
+  4. Else, if it is outside neither AB nor AC and
+     ``DOT(NORM(CROSS(bc, bo)), n) >= 0`` (inside edge BC), the result is
+     ``FACE(A, B, C, n)``.
+  5. Otherwise the closest point lies on BC, and the result is
+     ``LINE(B, C)``.
 
 ``REDUCE([A, B, C, D])``
-  ``ab``, ``ac`` and ``ad`` are formed as above, and
-  ``n1 = NORM(CROSS(ab, ac))``. If ``DOT(n1, ad) >= 0`` the tetrahedron is
-  flat or inverted and the result is ``REDUCE([A, B, C])``. Otherwise:
+  ``n1 = NORM(CROSS(ab, ac))`` and ``o = DOT(n1, ad)``. If ``o = 0`` the
+  tetrahedron is flat, and the result is ``TRI(A, B, C)``. Otherwise
+  ``g = 1`` if ``o < 0`` and ``g = -1`` if ``o > 0``,
+  ``n2 = NORM(CROSS(ac, ad))`` and ``n3 = NORM(CROSS(ad, ab))``; ``g n1``,
+  ``g n2`` and ``g n3`` are the outward normals of the faces ABC, ACD and
+  ADB, and a face is visible when ``DOT(g n, ao) > 0``.
+  ``cax = NORM(CROSS(ax, ao))`` for X = B, C and D. Each face is taken as
+  ``(A, X, Y, n)``: ``(A, B, C, n1)``, ``(A, C, D, n2)`` and
+  ``(A, D, B, n3)``. In a face, the projection of the origin lies inside
+  edge AX when ``DOT(cax, n) >= 0``, inside edge AY when
+  ``DOT(cay, n) <= 0``, and inside edge XY when
+  ``DOT(NORM(CROSS(xy, xo)), n) >= 0``. The origin is outside edge AX of the
+  tetrahedron when its projection is outside AX in both faces that hold AX.
 
-  * If ``DOT(n1, ao) > 0``, the result is ``REDUCE([A, B, C])``.
-  * Else ``n2 = NORM(CROSS(ac, ad))``. If ``DOT(n2, ao) > 0``, the result is
-    ``REDUCE([A, C, D])``.
-  * Else ``n3 = NORM(CROSS(ad, ab))``. If ``DOT(n3, ao) > 0``, the result
-    is ``REDUCE([A, D, B])``.
-  * Else the origin is inside, and ``hit`` is set.
+  1. The first visible face, in the order above, whose projection is inside
+     all three edges gives ``FACE(A, X, Y, n)``.
+  2. Else the first X, in the order B, C, D, for which the origin is outside
+     edge AX, ``DOT(ax, ao) > 0`` and ``DOT(ax, xo) < 0`` gives
+     ``SEG(A, X)``.
+  3. Else, if ``DOT(ax, ao) <= 0`` for X = B, C and D, the result is
+     ``POINT(A)``.
+  4. Else, if a face is visible, the closest point lies on the triangle BCD,
+     and the result is ``TRI(B, C, D)``.
+  5. Otherwise, with ``n4 = NORM(CROSS(bd, bc))``, the result is
+     ``TRI(B, C, D)`` if ``DOT(g n4, bo) > 0`` (the origin is beyond the
+     face BCD), and ``hit`` is set if not (the origin is inside).
+
+``TRI(B, C, D)`` is the triangle case with B in the place of A.
 
 Every operand above is at most 24 bits. Points are 17 bits, edges 18, and
 ``NORM`` results 24.

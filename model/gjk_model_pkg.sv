@@ -115,14 +115,14 @@ package gjk_model_pkg;
       return s;
     endfunction
 
-    // REDUCE of one point
+    // POINT(X)
     static function void reduce_point(input vec_t a, output simplex_t s, output vec_t d, output bit hit);
       d = model_norm(vec_neg(a));
       hit = vec_is_zero(d);
       s = simplex_make(1, a, a, a);
     endfunction
 
-    // SEG(A, X)
+    // SEG(X, Y)
     static function void reduce_segment(input vec_t a, input vec_t x, output simplex_t s, output vec_t d,
         output bit hit);
       vec_t ax;
@@ -139,49 +139,24 @@ package gjk_model_pkg;
       end
     endfunction
 
-    // REDUCE of two points, also EDGE_AB of the triangle case
+    // LINE(X, Y): the closest feature of a segment
     static function void reduce_line(input vec_t a, input vec_t b, output simplex_t s, output vec_t d,
         output bit hit);
-      if (vec_dot(vec_sub(b, a), vec_neg(a)) > 0)
-        reduce_segment(a, b, s, d, hit);
-      else
+      vec_t ab;
+      ab = vec_sub(b, a);
+      if (vec_dot(ab, vec_neg(a)) <= 0)
         reduce_point(a, s, d, hit);
+      else if (vec_dot(ab, vec_neg(b)) >= 0)
+        reduce_point(b, s, d, hit);
+      else
+        reduce_segment(a, b, s, d, hit);
     endfunction
 
-    // REDUCE of three points
-    static function void reduce_triangle(input vec_t a, input vec_t b, input vec_t c, output simplex_t s,
+    // FACE(X, Y, Z, n)
+    static function void reduce_face(input vec_t a, input vec_t b, input vec_t c, input vec_t n, output simplex_t s,
         output vec_t d, output bit hit);
-      vec_t ao;
-      vec_t ab;
-      vec_t ac;
-      vec_t n;
-      vec_t edge_ac;
-      vec_t edge_ab;
       longint side;
-      ao = vec_neg(a);
-      ab = vec_sub(b, a);
-      ac = vec_sub(c, a);
-      n = model_norm(vec_cross(ab, ac));
-      if (vec_is_zero(n)) begin
-        reduce_line(a, b, s, d, hit);
-        return;
-      end
-
-      edge_ac = model_norm(vec_cross(n, ac));
-      edge_ab = model_norm(vec_cross(ab, n));
-      if (vec_dot(edge_ac, ao) > 0) begin
-        if (vec_dot(ac, ao) > 0)
-          reduce_segment(a, c, s, d, hit);
-        else
-          reduce_line(a, b, s, d, hit);
-        return;
-      end
-      if (vec_dot(edge_ab, ao) > 0) begin
-        reduce_line(a, b, s, d, hit);
-        return;
-      end
-
-      side = vec_dot(n, ao);
+      side = vec_dot(n, vec_neg(a));
       hit = side == 0;
       if (side >= 0) begin
         s = simplex_make(3, a, b, c);
@@ -192,38 +167,132 @@ package gjk_model_pkg;
       end
     endfunction
 
-    // REDUCE of four points
-    static function void reduce_tetrahedron(input vec_t a, input vec_t b, input vec_t c, input vec_t e,
-        output simplex_t s, output vec_t d, output bit hit);
+    // TRI(A, B, C): the closest feature of a triangle, the regions that hold A first
+    static function void reduce_triangle(input vec_t a, input vec_t b, input vec_t c, output simplex_t s,
+        output vec_t d, output bit hit);
       vec_t ao;
       vec_t ab;
       vec_t ac;
-      vec_t ae;
-      vec_t n1;
-      vec_t n2;
-      vec_t n3;
+      vec_t n;
+      vec_t cab;
+      vec_t cac;
+      vec_t cbc;
+      bit outside_ab;
+      bit outside_ac;
       ao = vec_neg(a);
       ab = vec_sub(b, a);
       ac = vec_sub(c, a);
-      ae = vec_sub(e, a);
-      n1 = model_norm(vec_cross(ab, ac));
-      if (vec_dot(n1, ae) >= 0 || vec_dot(n1, ao) > 0) begin
+      n = model_norm(vec_cross(ab, ac));
+      if (vec_is_zero(n)) begin
+        // collinear: the segment between the two outer points
+        if (vec_dot(ab, ac) <= 0)
+          reduce_line(b, c, s, d, hit);
+        else if (vec_dot(ab, vec_sub(b, c)) >= 0)
+          reduce_line(a, b, s, d, hit);
+        else
+          reduce_line(a, c, s, d, hit);
+        return;
+      end
+
+      if (vec_dot(ab, ao) <= 0 && vec_dot(ac, ao) <= 0) begin
+        reduce_point(a, s, d, hit);
+        return;
+      end
+
+      cab = model_norm(vec_cross(ab, ao));
+      cac = model_norm(vec_cross(ac, ao));
+      outside_ab = vec_dot(cab, n) < 0;
+      outside_ac = vec_dot(cac, n) > 0;
+      if (outside_ab && vec_dot(ab, ao) > 0 && vec_dot(ab, vec_neg(b)) < 0) begin
+        reduce_segment(a, b, s, d, hit);
+        return;
+      end
+      if (outside_ac && vec_dot(ac, ao) > 0 && vec_dot(ac, vec_neg(c)) < 0) begin
+        reduce_segment(a, c, s, d, hit);
+        return;
+      end
+      if (!outside_ab && !outside_ac) begin
+        cbc = model_norm(vec_cross(vec_sub(c, b), vec_neg(b)));
+        if (vec_dot(cbc, n) >= 0) begin
+          reduce_face(a, b, c, n, s, d, hit);
+          return;
+        end
+      end
+      reduce_line(b, c, s, d, hit);
+    endfunction
+
+    // REDUCE of four points: the closest feature of a tetrahedron
+    static function void reduce_tetrahedron(input vec_t a, input vec_t b, input vec_t c, input vec_t e,
+        output simplex_t s, output vec_t d, output bit hit);
+      vec_t ao;
+      vec_t p [3];
+      vec_t ap [3];
+      vec_t n [3];
+      vec_t cp [3];
+      vec_t n4;
+      longint orientation;
+      longint g;
+      bit visible [3];
+      bit any_visible;
+      int x;
+      int y;
+      ao = vec_neg(a);
+      p[0] = b;
+      p[1] = c;
+      p[2] = e;
+      for (int k = 0; k < 3; k++)
+        ap[k] = vec_sub(p[k], a);
+
+      // faces (A, p[k], p[k+1], n[k]): ABC, ACD, ADB
+      n[0] = model_norm(vec_cross(ap[0], ap[1]));
+      orientation = vec_dot(n[0], ap[2]);
+      if (orientation == 0) begin
         reduce_triangle(a, b, c, s, d, hit);
         return;
       end
+      g = orientation < 0 ? 1 : -1;
+      n[1] = model_norm(vec_cross(ap[1], ap[2]));
+      n[2] = model_norm(vec_cross(ap[2], ap[0]));
+      any_visible = 0;
+      for (int k = 0; k < 3; k++) begin
+        visible[k] = g * vec_dot(n[k], ao) > 0;
+        any_visible |= visible[k];
+        cp[k] = model_norm(vec_cross(ap[k], ao));
+      end
 
-      n2 = model_norm(vec_cross(ac, ae));
-      if (vec_dot(n2, ao) > 0) begin
-        reduce_triangle(a, c, e, s, d, hit);
+      // 1. a visible face with the projection inside its three edges
+      for (int k = 0; k < 3; k++) begin
+        x = k;
+        y = (k + 1) % 3;
+        if (visible[k] && vec_dot(cp[x], n[k]) >= 0 && vec_dot(cp[y], n[k]) <= 0
+            && vec_dot(model_norm(vec_cross(vec_sub(p[y], p[x]), vec_neg(p[x]))), n[k]) >= 0) begin
+          reduce_face(a, p[x], p[y], n[k], s, d, hit);
+          return;
+        end
+      end
+
+      // 2. an edge AX with the origin outside it in both faces and within its two ends
+      // Edge A p[k] is the first edge of face k and the second edge of face k-1.
+      for (int k = 0; k < 3; k++) begin
+        if (vec_dot(cp[k], n[k]) < 0 && vec_dot(cp[k], n[(k + 2) % 3]) > 0 && vec_dot(ap[k], ao) > 0
+            && vec_dot(ap[k], vec_neg(p[k])) < 0) begin
+          reduce_segment(a, p[k], s, d, hit);
+          return;
+        end
+      end
+
+      // 3. the vertex A
+      if (vec_dot(ap[0], ao) <= 0 && vec_dot(ap[1], ao) <= 0 && vec_dot(ap[2], ao) <= 0) begin
+        reduce_point(a, s, d, hit);
         return;
       end
 
-      n3 = model_norm(vec_cross(ae, ab));
-      if (vec_dot(n3, ao) > 0) begin
-        reduce_triangle(a, e, b, s, d, hit);
+      // 4. and 5. the triangle BCD, or the inside
+      n4 = model_norm(vec_cross(vec_sub(e, b), vec_sub(c, b)));
+      if (any_visible || g * vec_dot(n4, vec_neg(b)) > 0) begin
+        reduce_triangle(b, c, e, s, d, hit);
         return;
       end
-
       s = simplex_make(3, a, b, c);
       d = vec_zero();
       hit = 1;
