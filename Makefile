@@ -265,8 +265,6 @@ ci-layout:
 	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
 	$(CI_START); signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v; \
 	  $(call ci_took,top early sign-off)
-	$(CI_START); $(MAKE) eco-src; signoff run signoff/gjk_top-eco.toml --only lock,design,bench; \
-	  $(call ci_took,bench of the metal-only revision)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -323,9 +321,9 @@ clean:
 
 # full sign-off
 # Two strands run side by side. The layout strand builds every revision from its sources to GDS, in
-# the order base, narrow, the metal-only change of both tops, the 900 MHz grade and the low-power
-# revision, and marks each one ready in build/signoff-ready as it ends. It then runs the own checks
-# of each revision and of each ECO layout, the pin comparisons, and the low-power revision's gate
+# the order base, narrow, the 900 MHz grade and the low-power revision, and marks each one ready in
+# build/signoff-ready as it ends. It then runs the own checks of each revision, the pin
+# comparisons, and the low-power revision's gate
 # proof, lockstep against the base, SRAM enable counts and record figures. The sign-off strand waits
 # for each mark and runs the sign-off command on that revision's configurations, one at a time and
 # cluster first, because the top's run reads the cluster's. The sign-off runs are the longer strand,
@@ -338,8 +336,8 @@ clean:
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_READY := build/signoff-ready
-SIGNOFF_ORDER := base:gjk_cluster base:gjk_top narrow:gjk_cluster-narrow narrow:gjk_top-narrow eco:gjk_top-eco \
-  eco:gjk_top-narrow-eco 900:gjk_cluster-900 900:gjk_top-900 lp:gjk_cluster-lp lp:gjk_top-lp
+SIGNOFF_ORDER := base:gjk_cluster base:gjk_top narrow:gjk_cluster-narrow narrow:gjk_top-narrow \
+  900:gjk_cluster-900 900:gjk_top-900 lp:gjk_cluster-lp lp:gjk_top-lp
 
 .PHONY: signoff-layouts signoff-runs
 
@@ -366,8 +364,6 @@ signoff-layouts:
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
 	    touch $(SIGNOFF_READY)/$$revision; \
 	  done; \
-	  $(MAKE) eco || status=1; \
-	  touch $(SIGNOFF_READY)/eco; \
 	  for revision in 900 lp; do \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_cluster views || status=1; \
 	    $(MAKE) REVISION=$$revision LEVEL=gjk_top final || status=1; \
@@ -377,7 +373,6 @@ signoff-layouts:
 	    $(MAKE) -k -j 4 REVISION=$$revision check-own || status=1; \
 	  done; \
 	  $(MAKE) REVISION=base check-pins || status=1; \
-	  $(MAKE) eco-check-own || status=1; \
 	  $(MAKE) -k -j 4 REVISION=900 check-own || status=1; \
 	  $(MAKE) check-pins-grade || status=1; \
 	  $(MAKE) -k -j 4 REVISION=lp check-own || status=1; \
@@ -437,7 +432,6 @@ handoff:
 	@missing=0; for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
 	  exit $$missing
 	@echo "handoff: $(words $(HANDOFF_FILES)) files for the $(REVISION) revision"
-	$(if $(filter base narrow,$(REVISION)),$(MAKE) REVISION=$(REVISION) eco-handoff)
 	$(if $(filter 900 lp,$(REVISION)),$(MAKE) SLOT_REVISION=$(REVISION) grade-handoff-compare)
 
 # The grade and the low-power revision take the base revision's slot: the top LEF and pin table must
@@ -962,4 +956,3 @@ lp-enable-counts:
 	  | tee $(LP_CHECKS_DIR)/enable_counts.txt
 
 # metal-only revision of the top
-include eco/eco.mk
