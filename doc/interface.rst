@@ -115,7 +115,9 @@ or resource, or states that their order is free.
      - A query taken after the first byte of the reply to a write of
        ``ITER_CAP`` or ``TOLERANCE`` has appeared on ``ring_out_data`` uses
        the new value, and from that byte on ``query_ready`` follows a new
-       value of ``CTRL`` bit 0. Before it, either value can apply.
+       value of ``CTRL`` bit 0. Before it, a query uses the value held when
+       a cluster accepts it, which can be later than its transfer while
+       every thread is busy.
    * - a ring frame for another node while an own access is outstanding
      - The frame is forwarded unchanged, in order with the other forwarded
        frames. The reply goes out by the rule given under `Register ring`_,
@@ -123,7 +125,9 @@ or resource, or states that their order is free.
        matches a reply by its node number and index.
    * - a second request for this node while one is outstanding
      - The second request is discarded without a reply. The ring master
-       keeps at most one access to this node outstanding.
+       keeps at most one access to this node outstanding. An access is
+       outstanding at the node until the last byte of its reply has left
+       it.
 
 Resets
 ------
@@ -151,7 +155,10 @@ While a domain's logic is in reset, its ports accept nothing.
 ``query_ready``, ``result_valid`` and ``ring_out_valid`` are 0 and hull
 writes are ignored. The assertion reaches the logic two edges after
 ``rst_n`` falls, through the plain stages, so the partner never sees an
-output change other than at a clock edge.
+output change other than at a clock edge. The ring reset has no early port
+stage, so the assertion of ``ring_rst_n`` clears ``ring_out_valid`` from the
+third ring edge after it falls, and a frame that the node starts at the
+second edge is cut after its first byte.
 
 The table gives the first edge at which the query, hull and ring inputs
 are taken after their reset ends. A hull write at edge 5 or earlier is
@@ -223,7 +230,8 @@ byte  meaning
 1     bit 7 write (1) or read (0), bit 6 reply (1) or request (0),
       bits 5:0 register index
 2     status (replies only, 0 in requests)
-3..6  data bits 7:0, 15:8, 23:16, 31:24
+3..6  data bits 7:0, 15:8, 23:16, 31:24 (0 in a write reply and in
+      every reply whose status is not 0)
 ===== ============================================================
 
 =========== ==================================================
@@ -243,31 +251,43 @@ status      meaning
   discarded without a reply.
 * The reply is sent at the first frame boundary of the output stream at
   which the node's forward buffer is empty. Frames that arrive meanwhile wait
-  in the buffer, which holds 16 bytes.
+  in the buffer, which holds 16 bytes. The buffer is empty at a boundary
+  only after two or more idle cycles at the input, so a ring master that
+  sends frames one idle cycle apart delays every reply until it leaves such
+  a gap.
 
 For example, a read of ``ITER_CAP`` after reset is the request
 ``21 02 00 00 00 00 00`` (hexadecimal, byte 0 first), and its reply is
-``21 42 00 10 00 00 00`` in release 1.2 (``21 42 00 20 00 00 00`` in
-releases 1.0 and 1.1).
+``21 42 00 10 00 00 00``.
 
 Registers
 ---------
 
 The registers are 32 bits wide, in the ``clk`` domain, and reset by the
-core reset. The table gives release 1.2, the metal revision of release 1.1.
-Two values differ between them: ``ID`` reads ``0x474A4B01`` in releases 1.0
-and 1.1 and ``0x474A4B02`` in release 1.2, and ``ITER_CAP`` resets to
-``0x00000020`` in releases 1.0 and 1.1 and to ``0x00000010`` in release 1.2.
-Software tells the releases apart by ``ID``.
+core reset. The table below gives release 1.6. ``ID`` and the reset value of
+``ITER_CAP`` of each release and revision as built are these, and software
+tells the releases apart by ``ID``:
+
+=============================================== ============ ==============
+release and revision                            ``ID``       ``ITER_CAP``
+=============================================== ============ ==============
+1.0 and 1.1, base and narrow                    0x474A4B01   0x00000020
+1.2 to 1.5, base and narrow (metal-only change) 0x474A4B02   0x00000010
+1.3 to 1.5, 900 MHz grade                       0x474A4B01   0x00000020
+1.4 and 1.5, low-power                          0x474A4B01   0x00000020
+1.6, every revision                             0x474A4B03   0x00000010
+=============================================== ============ ==============
+
 
 ===== ============= ==== =========== ==========================================
 index name          type reset       meaning
 ===== ============= ==== =========== ==========================================
-0x00  ID            RO   0x474A4B02  identification
+0x00  ID            RO   0x474A4B03  identification
 0x01  CTRL          RW   0x00000001  bit 0 enable, 0 holds ``query_ready`` low
 0x02  ITER_CAP      RW   0x00000010  bits 7:0 iteration cap (0 acts as 1)
 0x03  TOLERANCE     RW   0x00000800  bits 15:0 termination tolerance
-0x04  STATUS        RO   0           bit 0 busy (a query is in the engine)
+0x04  STATUS        RO   0           bit 0 busy: a query has been taken whose
+                                       result has not been taken
 0x05  QUERY_COUNT   RO   0           queries taken
 0x06  RESULT_COUNT  RO   0           results delivered
 0x07  ERROR_COUNT   RO   0           results with TAG_ERROR or BAD_QUERY
