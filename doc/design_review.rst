@@ -2,8 +2,8 @@ Tetbury-GJK design review
 =========================
 
 This table keeps the faults found in the plan (R1 to R9), in the
-specification drafts (S1 to S6) and in the plan of the low-power revision
-(L1 to L4). Each entry gives the failing case, its
+specification drafts (S1 to S6), in the plan of the low-power revision
+(L1 to L4) and in the released design (D1). Each entry gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. The plan and the drafts were fixed for every finding, in
 *Tetbury-GJK specification* and *Tetbury-GJK interface*. Later changes to
@@ -257,3 +257,36 @@ Review of the low-power revision
        the workload.
      - sign-off's power check of both levels against their goals, and the
        enabled cycles per macro (``make lp-enable-counts``) in the run record
+
+Review of the released design
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Hull A (1043, 470, 645), (321, -405, 1098), (530, 453, 693),
+       (115, 415, 818) against hull B (811, -240, 466), (196, 440, 671), at
+       the reset settings. At iteration 7 the simplex is a triangle at
+       dist2 17038, and the new point (334, 13, 22) makes a tetrahedron that
+       the Johnson step reduces to a segment at dist2 70417, although the
+       triangle is one of its faces. The simplex then repeats every seven
+       iterations, and the query ends in CAP with dist2 44030 where the
+       exact value is 13859.3. The step was the shortcut of the GJK
+       intersection test: it never tested the regions of the older points
+       of a triangle, and it took the first tetrahedron face with the origin
+       outside, not the closest feature.
+     - high
+     - The Johnson step returns the closest feature of the simplex and tests
+       every vertex, edge and face region that can hold the closest point,
+       those that hold the newest point first.
+     - bench run ``test=directed`` (this pair returns SEPARATED within the
+       bound) and the model's check against a real-valued distance on
+       random hull pairs (no separated pair ends in CAP at cap 255, every
+       SEPARATED result within the bound)

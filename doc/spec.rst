@@ -414,19 +414,29 @@ needs 34 steps.
 Accuracy
 ~~~~~~~~
 
-The feature choice and the final distance use the normalized directions, so
+The region tests and the final distance use the normalized directions, so
 the result is close to, but not always equal to, the exact squared distance.
 ``NORM`` keeps 22 or more significant bits, which puts each direction within
 about 2^-21 radians of the exact one after the two normalizations of the
-segment case. For a final feature with diameter ``D`` (at most 2^18.6) and
+segment case. A region test that the rounding decides wrongly lies within
+that angle of a region boundary, where the two features are at nearly the
+same distance. For a final feature with diameter ``D`` (at most 2^18.6) and
 true distance ``r``, the error of the returned dist2 is at most
-``1 + 2^-19 * D * r`` units, plus the floor.
+``1 + 2^-19 x D x r`` units, plus the floor. A SEPARATED result can also
+exceed the exact value by up to ``2^-13 x tol x r + 2^-28 x tol^2``, because
+the iteration stops once the gain is within the tolerance.
+
+Because REDUCE keeps the closest feature, the distance of the simplex does
+not grow from one iteration to the next beyond this rounding, and the
+iteration ends on polytopes in a few steps. CAP is left for a cap set below
+what a pair needs, and for a tolerance too small for the rounding (see
+`Johnson step`_).
 
 The thin triangle with vertices (-59000, -7, 5), (1000, -7, 5) and
 (1000, 7, 5) in the Minkowski difference returns 25, the exact value,
 because the face normal is formed by an exact cross product before any
 rounding. The reference model is checked against a real-valued distance on
-such thin simplexes, within the bound above.
+such thin simplexes and on random hull pairs, within the bound above.
 
 Termination
 ~~~~~~~~~~~
@@ -821,7 +831,10 @@ Metal-only revision
 
 Release 1.2 changes two register values of ``gjk_regs`` after the base
 layers of release 1.1 are taped out, in both outlines, with spare cells and
-wires alone:
+wires alone. From release 1.6 the RTL itself carries the change (see
+`RTL freeze`_), so the metal-only change below is no longer built. Its
+patches, scripts and sign-off configurations stay in the tree, and they run
+at commit ``3fcb8a7``.
 
 ============= ============== ============== =====================================
 register      release 1.1    release 1.2    reason
@@ -1082,6 +1095,15 @@ the plan measures it. The top that follows is 446.688 x 410.94 um
 (183,562 um2), with 12,859 logic cells of its own at synthesis and 15,426
 placed. Coverage is then 100% of lines and 99.8% of branches at the top and
 100% of both at the cluster, and it is part of CI from freeze on.
+
+Release 1.6 changes the RTL of every revision, for three failing tests. The
+Johnson step ran a separated pair to the cap (design review D1), so it now
+returns the closest feature of the simplex. ``JOHNSON_STEPS`` counted the job
+that ends a BAD_QUERY or a TAG_ERROR query as a step, and now counts only
+finished Johnson steps. The grade and the low-power tops were built with
+release 1.1's register values, so ``rtl/gjk_regs.sv`` now carries ``ID``
+``0x474A4B03`` and the ``ITER_CAP`` reset value ``0x10`` for every
+revision. Every revision is synthesized and laid out again.
 
 Verification and sign-off
 -------------------------
