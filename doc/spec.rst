@@ -289,8 +289,9 @@ The simplex ``S`` is a list of 0 to 3 points stored between iterations,
 newest first. After a support step with result ``(w, p)`` for direction
 ``d``, at iteration number ``it`` (1 for the first), the step is:
 
-1. If ``S`` is not empty, ``q = DOT(d, S[0])``. If ``p - q <= tol x 2^8``, the
-   query ends with FINAL(S, d) and status SEPARATED.
+1. If ``S`` is not empty, ``q = DOT(d, S[0])``. If ``p - q <= tol x 2^8``, or
+   if ``w`` equals a point of ``S``, the query ends with FINAL(S, d) and
+   status SEPARATED.
 2. ``S := [w] + S``.
 3. ``(S, d, hit) := REDUCE(S)``. If ``hit`` is set, the query ends with
    status COLLISION.
@@ -301,14 +302,13 @@ newest first. After a support step with result ``(w, p)`` for direction
 Note that ``d`` is not a unit vector, so ``p - q`` is the gain in LSB of
 distance times ``|d|``, which lies between 2^22 and about 2^23.8. A
 tolerance of 2^14 is therefore about one LSB of gain, and the reset value of
-2048 is at most 1/8 LSB. A nonzero tolerance is needed, because ``NORM``
-rounds the direction of a segment or face slightly differently depending on
-which end is the newest point. Without it the direction can alternate
-between two values that differ in their last bits while every new support
-point is a vertex already in the simplex, and the query runs to the cap. The
-gain that such an alternation shows is ``d . (B - A)`` for two points of the
-feature, at most about 2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far
-above zero but within the error bound below.
+2048 is at most 1/8 LSB. Because ``NORM`` rounds, the points of a feature
+do not all have the same projection on ``d``, so a support point that is
+already in the simplex can still show a gain, of up to ``d . (B - A)`` for
+two points of the feature. That is at most about
+2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far above zero but within
+the error bound below. Such a step brings nothing new, so step 1 ends the
+query on it whatever the tolerance.
 
 REDUCE returns the feature of the simplex ``[w] + S`` that is closest to the
 origin (a vertex, an edge, a face, or the inside of a tetrahedron), the
@@ -429,8 +429,7 @@ the iteration stops once the gain is within the tolerance.
 Because REDUCE keeps the closest feature, the distance of the simplex does
 not grow from one iteration to the next beyond this rounding, and the
 iteration ends on polytopes in a few steps. CAP is left for a cap set below
-what a pair needs, and for a tolerance too small for the rounding (see
-`Johnson step`_).
+what a pair needs.
 
 The thin triangle with vertices (-59000, -7, 5), (1000, -7, 5) and
 (1000, 7, 5) in the Minkowski difference returns 25, the exact value,

@@ -319,6 +319,7 @@ package gjk_model_pkg;
       simplex_t next_s;
       vec_t next_d;
       bit hit;
+      bit repeated;
       int cap_value;
       longint tol_value;
       cap_value = cap & 255;
@@ -330,7 +331,10 @@ package gjk_model_pkg;
       dist2 = 0;
 
       // termination test
-      if (s.count > 0 && p - vec_dot(d, s.p[0]) <= tol_value) begin
+      repeated = 0;
+      for (int k = 0; k < s.count; k++)
+        repeated |= vec_equal(w, s.p[k]);
+      if (s.count > 0 && (p - vec_dot(d, s.p[0]) <= tol_value || repeated)) begin
         done = 1;
         dist2 = model_final(s, d);
         return;
