@@ -66,7 +66,7 @@
       "+test=reset_core +seed=5",
       "+test=reset_ring +seed=6",
       "+test=reset_both +seed=7",
-      "+test=ring +seed=8",
+      "+test=ring,revision +seed=8",
       "+test=crossing +seed=9",
       "+test=workload +seed=10",
       "+test=clusters +seed=11"

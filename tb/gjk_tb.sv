@@ -18,7 +18,8 @@ module gjk_tb;
   localparam int REG_ERROR_COUNT = 7;
   localparam int REG_JOHNSON_STEPS = 8;
   localparam int REG_JOHNSON_BUSY = 9;
-  localparam logic [31:0] ID_VALUE = 32'h474a4b01;
+  localparam logic [31:0] ID_VALUE = 32'h474a4b03;
+  localparam logic [31:0] ITER_CAP_RESET = 32'h10;
   localparam logic [31:0] TOLERANCE_RESET = 32'h800;
   localparam int RING_OK = 0;
   localparam int RING_CORE_RESET = 1;
@@ -191,13 +192,12 @@ module gjk_tb;
   // shadow state of the hull memory and the registers
   logic [63:0] shadow [1024];
   logic [31:0] reg_ctrl = 32'h1;
-  logic [31:0] reg_iter_cap = 32'h20;
+  logic [31:0] reg_iter_cap = ITER_CAP_RESET;
   logic [31:0] reg_tolerance = TOLERANCE_RESET;
   longint count_queries = 0;
   longint count_results = 0;
   longint count_errors = 0;
-  longint count_steps_low = 0;
-  longint count_steps_high = 0;
+  longint count_steps = 0;
 
   initial begin
     for (int i = 0; i < 1024; i++)
@@ -274,13 +274,12 @@ module gjk_tb;
       tag_busy[int'(query_queue[i].query[63:48])] = 1;
     offering = 0;
     reg_ctrl = 32'h1;
-    reg_iter_cap = 32'h20;
+    reg_iter_cap = ITER_CAP_RESET;
     reg_tolerance = TOLERANCE_RESET;
     count_queries = 0;
     count_results = 0;
     count_errors = 0;
-    count_steps_low = 0;
-    count_steps_high = 0;
+    count_steps = 0;
   endfunction
 
   // result checking
@@ -301,15 +300,11 @@ module gjk_tb;
     count_results++;
     if (status == STATUS_TAG_ERROR || status == STATUS_BAD_QUERY)
       count_errors++;
-    if (status <= STATUS_CAP) begin
-      count_steps_low += iterations;
-      count_steps_high += iterations;
-    end else if (status == STATUS_TAG_ERROR) begin
-      count_steps_low += iterations - 1;
-      count_steps_high += iterations;
-    end else begin
-      count_steps_high += 1;
-    end
+    // A TAG_ERROR at iteration k has finished k - 1 Johnson steps, and a BAD_QUERY none.
+    if (status <= STATUS_CAP)
+      count_steps += iterations;
+    else if (status == STATUS_TAG_ERROR)
+      count_steps += iterations - 1;
 
     if (!expected.exists(qtag)) begin
       fail($sformatf("result %h has a qtag that is not outstanding (lost, repeated or stale)", word));
@@ -714,12 +709,11 @@ module gjk_tb;
     ring_read_check(REG_RESULT_COUNT, 32'(count_results));
     ring_read_check(REG_ERROR_COUNT, 32'(count_errors));
     ring_access(0, REG_JOHNSON_STEPS, 0, 400, status, data);
-    if (status != RING_OK || longint'(data) < count_steps_low || longint'(data) > count_steps_high)
-      fail($sformatf("JOHNSON_STEPS reads %0d (status %0d), expected %0d to %0d", data, status, count_steps_low,
-          count_steps_high));
+    if (status != RING_OK || longint'(data) != count_steps)
+      fail($sformatf("JOHNSON_STEPS reads %0d (status %0d), expected %0d", data, status, count_steps));
     ring_access(0, REG_JOHNSON_BUSY, 0, 400, status, data);
-    if (status != RING_OK || (count_steps_low > 0 && data == 0))
-      fail($sformatf("JOHNSON_BUSY reads %0d (status %0d) after %0d steps", data, status, count_steps_low));
+    if (status != RING_OK || (count_steps > 0 && data == 0))
+      fail($sformatf("JOHNSON_BUSY reads %0d (status %0d) after %0d steps", data, status, count_steps));
   endtask
 
   // reset pulses
@@ -1134,6 +1128,98 @@ module gjk_tb;
     wait_idle(20000);
 
     check_registers();
+    check_counters();
+    case_closest_feature();
+    case_step_counts();
+  endtask
+
+  // directed cases that start from the reset values of the registers
+  task automatic core_reset_idle();
+    wait_idle(200000);
+    core_reset_pulse(50.0);
+    wait_core_up();
+    check_registers();
+  endtask
+
+  // Hull writes on consecutive edges
+  task automatic write_words(input int addresses [$], input logic [63:0] words [$]);
+    hull_item_t h;
+    @(posedge clk);
+    foreach (words[i]) begin
+      h.valid = 1;
+      h.lands = 1;
+      h.addr = 10'(addresses[i]);
+      h.data = words[i];
+      hull_queue.push_back(h);
+    end
+    while (hull_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  // A query word with its own qtag, kept from the tag allocator while it runs
+  task automatic run_fixed_query(input logic [63:0] query, output logic [63:0] result);
+    tag_busy[int'(query[63:48])] = 1;
+    run_query(query, result);
+  endtask
+
+  task automatic check_johnson_steps(input string name, input longint value);
+    int status;
+    logic [31:0] data;
+    ring_access(0, REG_JOHNSON_STEPS, 0, 400, status, data);
+    if (status != RING_OK || longint'(data) != value)
+      fail($sformatf("%s: JOHNSON_STEPS reads %0d (status %0d), expected %0d", name, data, status, value));
+  endtask
+
+  // A pair on which a Johnson step that does not keep the closest feature of a tetrahedron cycles to the cap.
+  // The exact squared distance is 13859.3. The bound takes the diameter of the whole Minkowski difference,
+  // 1711.6, for that of the final feature.
+  task automatic case_closest_feature();
+    logic [63:0] result;
+    real exact;
+    real r;
+    real diameter;
+    real tolerance;
+    real bound;
+    real error;
+    core_reset_idle();
+    write_words('{0, 1, 2, 3, 16, 17}, '{64'h0001_0285_01d6_0413, 64'h0001_044a_fe6b_0141, 64'h0001_02b5_01c5_0212,
+        64'h0001_0332_019f_0073, 64'h0002_01d2_ff10_032b, 64'h0002_029f_01b8_00c4});
+    run_fixed_query(64'h0055_0000_0820_0c00, result);
+
+    exact = 13859.3;
+    r = $sqrt(exact);
+    diameter = 1711.6;
+    tolerance = real'(effective_tolerance());
+    bound = 2.0 + diameter * r / 524288.0 + tolerance * r / 8192.0 + tolerance * tolerance / 268435456.0;
+    error = real'(result[35:0]) - exact;
+    if (error < 0.0)
+      error = -error;
+    if (int'(result[46:44]) != STATUS_SEPARATED || error > bound)
+      fail($sformatf("closest feature: status %0d, %0d steps, dist2 %0d, expected SEPARATED within %0.1f of %0.1f",
+          result[46:44], result[43:36], result[35:0], bound, exact));
+    else
+      $display("case closest feature: status %0d, %0d steps, dist2 %0d", result[46:44], result[43:36], result[35:0]);
+    check_counters();
+  endtask
+
+  // JOHNSON_STEPS counts no step for a BAD_QUERY, and k - 1 for a TAG_ERROR at iteration k.
+  task automatic case_step_counts();
+    logic [63:0] result;
+    core_reset_idle();
+    check_johnson_steps("after a core reset", 0);
+
+    run_fixed_query(64'h1234_0100_0000_0000, result);
+    check_outcome("reserved bit 40", result, STATUS_BAD_QUERY);
+    check_johnson_steps("after a BAD_QUERY", 0);
+
+    write_words('{0, 1, 2, 16}, '{model_vertex_word(100, 0, 0, 16'h0001), model_vertex_word(200, 0, 0, 16'h0002),
+        model_vertex_word(300, 50, 0, 16'h0001), model_vertex_word(-5000, 0, 0, 16'h0003)});
+    run_fixed_query(64'h4321_0000_0020_0800, result);
+    check_outcome("tag error in the first scan", result, STATUS_TAG_ERROR);
+    if (result[43:36] != 1)
+      fail($sformatf("tag error in the first scan ends after %0d steps, expected 1", result[43:36]));
+    check_johnson_steps("after a TAG_ERROR at iteration 1", 0);
     check_counters();
   endtask
 
@@ -1565,7 +1651,7 @@ module gjk_tb;
     // reset values
     ring_read_check(REG_ID, ID_VALUE);
     ring_read_check(REG_CTRL, 32'h1);
-    ring_read_check(REG_ITER_CAP, 32'h20);
+    ring_read_check(REG_ITER_CAP, ITER_CAP_RESET);
     ring_read_check(REG_TOLERANCE, TOLERANCE_RESET);
     ring_read_check(REG_STATUS, 32'h0);
     for (int index = REG_QUERY_COUNT; index <= REG_JOHNSON_BUSY; index++)
@@ -2061,9 +2147,89 @@ module gjk_tb;
     check_counters();
   endtask
 
+  // test: register values of the release
+  // A segment against a point at zero tolerance. The rounded direction is never exactly normal to the segment,
+  // so every support point is an end of the segment with a gain of a few thousand units of p, and the query
+  // never converges.
+  task automatic place_endless_pair();
+    logic [63:0] result;
+    logic [15:0] a_tag;
+    logic [15:0] b_tag;
+    a_tag = new_hull_tag();
+    b_tag = new_hull_tag();
+    write_words('{0, 1, 2}, '{model_vertex_word(-10129, 17380, -8024, a_tag), model_vertex_word(21836, 25933, -16205,
+        a_tag), model_vertex_word(0, 0, 0, b_tag)});
+    result = model_query(shadow, model_query_word(0, 2, 2, 1, 0), 255, effective_tolerance());
+    if (int'(result[46:44]) != STATUS_CAP || int'(result[43:36]) != 255)
+      fail($sformatf("revision: the segment and point give status %0d after %0d steps at cap 255 in the model",
+          result[46:44], result[43:36]));
+  endtask
+
+  // One query on that pair, which must stop with status CAP after exactly cap steps.
+  task automatic check_cap_stop(input string name, input int cap);
+    logic [63:0] result;
+    run_query(new_query(0, 2, 2, 1), result);
+    if (int'(result[46:44]) != STATUS_CAP || int'(result[43:36]) != cap)
+      fail($sformatf("%s: status %0d after %0d steps (result %h), expected status %0d after %0d", name,
+          result[46:44], result[43:36], result, STATUS_CAP, cap));
+    else
+      $display("case %s: status %0d, %0d steps, dist2 %0d", name, result[46:44], result[43:36], result[35:0]);
+  endtask
+
+  // After another test in the same run, a core reset comes first.
+  task automatic test_revision(input bit after_power_up);
+    if (!after_power_up) begin
+      wait_idle(200000);
+      core_reset_pulse(50.0);
+      wait_core_up();
+    end
+
+    // reset values
+    ring_read_check(REG_ID, ID_VALUE);
+    ring_read_check(REG_ITER_CAP, ITER_CAP_RESET);
+    ring_read_check(REG_TOLERANCE, TOLERANCE_RESET);
+
+    // Only TOLERANCE is written before the first query, so that the query runs at the reset cap.
+    set_register(REG_TOLERANCE, 0);
+    place_endless_pair();
+    check_cap_stop("reset cap", int'(ITER_CAP_RESET));
+
+    // written caps
+    set_register(REG_ITER_CAP, 40);
+    ring_read_check(REG_ITER_CAP, 32'd40);
+    check_cap_stop("cap 40", 40);
+    set_register(REG_ITER_CAP, 8);
+    ring_read_check(REG_ITER_CAP, 32'd8);
+    check_cap_stop("cap 8", 8);
+
+    // A core reset also restores TOLERANCE, so it is written to 0 again; the hull memory keeps the pair.
+    core_reset_pulse(50.0);
+    wait_core_up();
+    check_registers();
+    set_register(REG_TOLERANCE, 0);
+    check_cap_stop("reset cap after a core reset", int'(ITER_CAP_RESET));
+    check_counters();
+  endtask
+
   // run control
+  typedef string string_queue_t [$];
+
+  function automatic string_queue_t split_tests(input string names);
+    string_queue_t parts;
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == ",") begin
+        parts.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    return parts;
+  endfunction
+
   initial begin
     string text;
+    string_queue_t tests;
+    string test;
     if ($value$plusargs("test=%s", text))
       test_name = text;
     if ($value$plusargs("seed=%d", seed))
@@ -2084,20 +2250,28 @@ module gjk_tb;
     wait_core_up();
     wait_ring_up();
 
-    case (test_name)
-      "directed": test_directed();
-      "random": test_random();
-      "ready": test_ready();
-      "reload": test_reload();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "ring": test_ring();
-      "crossing": test_crossing();
-      "workload": test_workload();
-      "clusters": test_clusters();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which follow one another.
+    tests = split_tests(test_name);
+    foreach (tests[index]) begin
+      test = tests[index];
+      case (test)
+        "directed": test_directed();
+        "random": test_random();
+        "ready": test_ready();
+        "reload": test_reload();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "ring": test_ring();
+        "crossing": test_crossing();
+        "workload": test_workload();
+        "clusters": test_clusters();
+        "revision": test_revision(index == 0);
+        "closest_feature": case_closest_feature();
+        "step_counts": case_step_counts();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
 
     wait_idle(200000);
     ring_wait_drained(400);

@@ -271,12 +271,412 @@ package gjk_tb_model_pkg;
     return errors;
   endfunction
 
+  // real-valued distance between two hulls
+  localparam int HULL_LIMIT = 32;
+
+  typedef struct {
+    int count;
+    rvec_t p [HULL_LIMIT];
+  } rhull_t;
+
+  typedef struct {
+    int count;
+    rvec_t p [4];
+  } rsimplex_t;
+
+  function automatic rvec_t rcross(input rvec_t a, input rvec_t b);
+    rvec_t r;
+    r[0] = a[1] * b[2] - a[2] * b[1];
+    r[1] = a[2] * b[0] - a[0] * b[2];
+    r[2] = a[0] * b[1] - a[1] * b[0];
+    return r;
+  endfunction
+
+  function automatic real rabs(input real a);
+    return a < 0.0 ? -a : a;
+  endfunction
+
+  // Point of the Minkowski difference with the least dot product with v
+  function automatic rvec_t rsupport(input rhull_t a, input rhull_t b, input rvec_t v);
+    int best_a;
+    int best_b;
+    best_a = 0;
+    best_b = 0;
+    for (int i = 1; i < a.count; i++)
+      if (rdot(a.p[i], v) < rdot(a.p[best_a], v))
+        best_a = i;
+    for (int i = 1; i < b.count; i++)
+      if (rdot(b.p[i], v) > rdot(b.p[best_b], v))
+        best_b = i;
+    return rsub(a.p[best_a], b.p[best_b]);
+  endfunction
+
+  // Closest point to the origin of the affine hull of the points of one subset, as barycentric weights.
+  // Returns 0 when the points are degenerate.
+  function automatic bit affine_weights(input rvec_t points [4], input int count, output real weights [4]);
+    rvec_t edges [3];
+    real gram [3][3];
+    real right [3];
+    real solution [3];
+    real determinant;
+    real scale;
+    for (int i = 0; i < 4; i++)
+      weights[i] = 0.0;
+    if (count == 1) begin
+      weights[0] = 1.0;
+      return 1;
+    end
+    for (int i = 1; i < count; i++)
+      edges[i - 1] = rsub(points[i], points[0]);
+    for (int i = 0; i < count - 1; i++) begin
+      for (int j = 0; j < count - 1; j++)
+        gram[i][j] = rdot(edges[i], edges[j]);
+      right[i] = -rdot(edges[i], points[0]);
+    end
+
+    if (count == 2) begin
+      if (gram[0][0] <= 0.0)
+        return 0;
+      solution[0] = right[0] / gram[0][0];
+    end else if (count == 3) begin
+      determinant = gram[0][0] * gram[1][1] - gram[0][1] * gram[1][0];
+      scale = gram[0][0] * gram[1][1];
+      if (determinant <= 1e-12 * scale)
+        return 0;
+      solution[0] = (right[0] * gram[1][1] - gram[0][1] * right[1]) / determinant;
+      solution[1] = (gram[0][0] * right[1] - right[0] * gram[1][0]) / determinant;
+    end else begin
+      // The Gram determinant of three edges is the squared volume, so a flat set is refused here.
+      determinant = rdot(edges[0], rcross(edges[1], edges[2]));
+      determinant = determinant * determinant;
+      scale = gram[0][0] * gram[1][1] * gram[2][2];
+      if (determinant <= 1e-12 * scale)
+        return 0;
+      for (int k = 0; k < 3; k++) begin
+        real column [3][3];
+        for (int i = 0; i < 3; i++)
+          for (int j = 0; j < 3; j++)
+            column[i][j] = j == k ? right[i] : gram[i][j];
+        solution[k] = (column[0][0] * (column[1][1] * column[2][2] - column[1][2] * column[2][1]) -
+            column[0][1] * (column[1][0] * column[2][2] - column[1][2] * column[2][0]) +
+            column[0][2] * (column[1][0] * column[2][1] - column[1][1] * column[2][0])) / determinant;
+      end
+    end
+
+    weights[0] = 1.0;
+    for (int i = 1; i < count; i++) begin
+      weights[i] = solution[i - 1];
+      weights[0] -= solution[i - 1];
+    end
+    return 1;
+  endfunction
+
+  // Closest point of a simplex of up to four points: every subset is tried, and of those whose weights are
+  // all non-negative the closest one is kept. The point is rebuilt from the weights, so it lies in the hull.
+  function automatic void closest_subset(inout rsimplex_t s, output rvec_t closest);
+    rvec_t points [4];
+    real weights [4];
+    rsimplex_t best;
+    real best_distance2;
+    real distance2;
+    rvec_t point;
+    int count;
+    bit feasible;
+    best_distance2 = -1.0;
+    best = s;
+    closest = s.p[0];
+    for (int mask = 1; mask < (1 << s.count); mask++) begin
+      count = 0;
+      for (int i = 0; i < s.count; i++)
+        if (mask[i]) begin
+          points[count] = s.p[i];
+          count++;
+        end
+      if (!affine_weights(points, count, weights))
+        continue;
+      feasible = 1;
+      for (int i = 0; i < count; i++)
+        if (weights[i] < 0.0)
+          feasible = 0;
+      if (!feasible)
+        continue;
+      point = '{0.0, 0.0, 0.0};
+      for (int i = 0; i < count; i++)
+        point = rscale_add(point, points[i], weights[i]);
+      distance2 = rdot(point, point);
+      if (best_distance2 < 0.0 || distance2 < best_distance2) begin
+        best_distance2 = distance2;
+        closest = point;
+        best.count = 0;
+        for (int i = 0; i < count; i++)
+          if (weights[i] > 0.0 || count == 1) begin
+            best.p[best.count] = points[i];
+            best.count++;
+          end
+      end
+    end
+    s = best;
+  endfunction
+
+  // Squared distance between two hulls by a floating-point GJK. upper is the distance of closest, a point of
+  // the Minkowski difference, lower follows from its support plane, and both are returned as squares.
+  function automatic void hull_distance2(input rhull_t a, input rhull_t b, output real upper, output real lower,
+      output rvec_t closest);
+    rsimplex_t s;
+    rvec_t next;
+    rvec_t w;
+    real vv;
+    real vw;
+    s.count = 1;
+    s.p[0] = rsub(a.p[0], b.p[0]);
+    closest = s.p[0];
+    lower = 0.0;
+    upper = rdot(closest, closest);
+    for (int iteration = 0; iteration < 100; iteration++) begin
+      vv = rdot(closest, closest);
+      upper = vv;
+      if (vv == 0.0) begin
+        lower = 0.0;
+        return;
+      end
+      w = rsupport(a, b, closest);
+      vw = rdot(closest, w);
+      if (vw > 0.0 && vw * vw / vv > lower)
+        lower = vw * vw / vv;
+      if (vv - vw <= 1e-12 * vv)
+        return;
+
+      s.p[s.count] = w;
+      s.count++;
+      closest_subset(s, next);
+
+      // origin inside the tetrahedron
+      if (s.count == 4) begin
+        upper = 0.0;
+        lower = 0.0;
+        closest = '{0.0, 0.0, 0.0};
+        return;
+      end
+      if (rdot(next, next) >= vv)
+        return;
+      closest = next;
+    end
+  endfunction
+
+  // unit vector of a uniform random direction
+  function automatic rvec_t random_direction();
+    rvec_t v;
+    real length;
+    do begin
+      for (int k = 0; k < 3; k++)
+        v[k] = real'(random_range(-10000, 10000)) / 10000.0;
+      length = $sqrt(rdot(v, v));
+    end while (length < 0.1 || length > 1.0);
+    for (int k = 0; k < 3; k++)
+      v[k] = v[k] / length;
+    return v;
+  endfunction
+
+  // points on a sphere, rounded to the grid
+  function automatic void sphere_points(input int count, input real radius, output rvec_t points [HULL_LIMIT]);
+    rvec_t v;
+    for (int i = 0; i < HULL_LIMIT; i++)
+      points[i] = '{0.0, 0.0, 0.0};
+    for (int i = 0; i < count; i++) begin
+      v = random_direction();
+      for (int k = 0; k < 3; k++)
+        points[i][k] = $floor(radius * v[k] + 0.5);
+    end
+  endfunction
+
+  // a shape moved to its centre, on the grid
+  function automatic void place_hull(inout rhull_t h, input rvec_t centre, input rvec_t shape [HULL_LIMIT]);
+    for (int i = 0; i < HULL_LIMIT; i++)
+      for (int k = 0; k < 3; k++)
+        h.p[i][k] = $floor(centre[k] + shape[i][k] + 0.5);
+  endfunction
+
+  // A model query that also returns its final simplex
+  function automatic logic [63:0] model_query_feature(input logic [63:0] hull [1024], input logic [63:0] query,
+      input int cap, input longint tol, output simplex_t s);
+    vec_t d;
+    vec_t a;
+    vec_t b;
+    longint ha;
+    longint hb;
+    bit tag_a_valid;
+    bit tag_b_valid;
+    logic [15:0] tag_a;
+    logic [15:0] tag_b;
+    bit error_a;
+    bit error_b;
+    bit done;
+    int status;
+    longint dist2;
+    s.count = 0;
+    d = vec_make(DIRECTION_LIMIT, 0, 0);
+    tag_a_valid = 0;
+    tag_b_valid = 0;
+    tag_a = '0;
+    tag_b = '0;
+    for (int it = 1; it <= 256; it++) begin
+      model_core::model_scan(hull, int'(query[9:0]), int'(query[16:10]), d, tag_a_valid, tag_a, a, ha, error_a);
+      model_core::model_scan(hull, int'(query[26:17]), int'(query[33:27]), model_core::vec_neg(d), tag_b_valid,
+          tag_b, b, hb, error_b);
+      if (error_a || error_b)
+        return model_result_word(query[63:48], STATUS_TAG_ERROR, it, 0);
+      model_step(s, d, model_core::vec_sub(a, b), ha + hb, it, cap, tol, done, status, dist2);
+      if (done)
+        return model_result_word(query[63:48], status, it, dist2);
+    end
+    return '0;
+  endfunction
+
+  // Random sphere-like hull pairs against the real-valued distance: most separated, some overlapping, some
+  // near-touching
+  function automatic int check_random_hulls(input int count, input int cap, input longint tol);
+    int errors;
+    logic [63:0] hull [1024];
+    logic [63:0] result;
+    simplex_t s;
+    rhull_t a;
+    rhull_t b;
+    rvec_t shape_a [HULL_LIMIT];
+    rvec_t shape_b [HULL_LIMIT];
+    rvec_t centre_a;
+    rvec_t centre_b;
+    rvec_t direction;
+    rvec_t closest;
+    real radius_a;
+    real radius_b;
+    real reach_a;
+    real reach_b;
+    real gap;
+    real exact;
+    real lower;
+    real r;
+    real diameter;
+    real bound;
+    real error;
+    real worst;
+    int kind;
+    int status;
+    bit fits;
+    int kinds [3];
+    int caps [3];
+    int collisions [3];
+    int unresolved;
+    errors = 0;
+    worst = 0.0;
+    unresolved = 0;
+    kinds = '{0, 0, 0};
+    caps = '{0, 0, 0};
+    collisions = '{0, 0, 0};
+    for (int i = 0; i < 1024; i++)
+      hull[i] = '0;
+
+    for (int trial = 0; trial < count; trial++) begin
+      // shapes, and the gap between their support planes along a random axis
+      kind = trial % 10 == 0 ? 1 : trial % 10 == 1 ? 2 : 0;
+      a.count = $urandom_range(9) == 0 ? 1 + $urandom_range(4) : 6 + $urandom_range(HULL_LIMIT - 6);
+      b.count = $urandom_range(9) == 0 ? 1 + $urandom_range(4) : 6 + $urandom_range(HULL_LIMIT - 6);
+      do begin
+        radius_a = real'(random_range(20, 9000));
+        radius_b = real'(random_range(20, 9000));
+        sphere_points(a.count, radius_a, shape_a);
+        sphere_points(b.count, radius_b, shape_b);
+        direction = random_direction();
+        reach_a = rdot(shape_a[0], direction);
+        for (int i = 1; i < a.count; i++)
+          if (rdot(shape_a[i], direction) > reach_a)
+            reach_a = rdot(shape_a[i], direction);
+        reach_b = -rdot(shape_b[0], direction);
+        for (int i = 1; i < b.count; i++)
+          if (-rdot(shape_b[i], direction) > reach_b)
+            reach_b = -rdot(shape_b[i], direction);
+        gap = kind == 0 ? 2.0 ** (real'(random_range(0, 14000)) / 1000.0) : 0.0;
+        for (int k = 0; k < 3; k++)
+          centre_a[k] = real'(random_range(-15000, 15000));
+        centre_b = rscale_add(centre_a, direction, reach_a + reach_b + gap);
+        place_hull(a, centre_a, shape_a);
+        place_hull(b, centre_b, shape_b);
+
+        // Overlapping and near-touching pairs move B along the closest vector, into A by up to half the smaller
+        // radius or to a distance of -2 to 6 units.
+        if (kind > 0) begin
+          hull_distance2(a, b, exact, lower, closest);
+          if (exact > 0.0) begin
+            if (kind == 1)
+              gap = -real'(random_range(1, 1000)) * (radius_a < radius_b ? radius_a : radius_b) / 2000.0;
+            else
+              gap = real'(random_range(-2, 6));
+            centre_b = rscale_add(centre_b, closest, 1.0 - gap / $sqrt(exact));
+            place_hull(b, centre_b, shape_b);
+          end
+        end
+        fits = 1;
+        for (int i = 0; i < HULL_LIMIT; i++)
+          for (int k = 0; k < 3; k++)
+            if (rabs(a.p[i][k]) > 32000.0 || rabs(b.p[i][k]) > 32000.0)
+              fits = 0;
+      end while (!fits);
+      kinds[kind]++;
+
+      for (int i = 0; i < a.count; i++)
+        hull[i] = model_vertex_word(longint'(a.p[i][0]), longint'(a.p[i][1]), longint'(a.p[i][2]), 16'h00c0);
+      for (int i = 0; i < b.count; i++)
+        hull[64 + i] = model_vertex_word(longint'(b.p[i][0]), longint'(b.p[i][1]), longint'(b.p[i][2]), 16'h00d0);
+      result = model_query_feature(hull, model_query_word(0, a.count, 64, b.count, 16'(trial)), cap, tol, s);
+      if (result != model_query(hull, model_query_word(0, a.count, 64, b.count, 16'(trial)), cap, tol)) begin
+        $display("BENCH FAIL model: hull pair %0d, the query with its final simplex differs from the model", trial);
+        errors++;
+      end
+
+      // real distance, and the bound of the final feature
+      hull_distance2(a, b, exact, lower, closest);
+      r = $sqrt(exact);
+      diameter = 0.0;
+      for (int i = 0; i < s.count; i++)
+        for (int j = i + 1; j < s.count; j++)
+          if ($sqrt(rdot(rsub(rvec(s.p[i]), rvec(s.p[j])), rsub(rvec(s.p[i]), rvec(s.p[j])))) > diameter)
+            diameter = $sqrt(rdot(rsub(rvec(s.p[i]), rvec(s.p[j])), rsub(rvec(s.p[i]), rvec(s.p[j]))));
+      bound = 2.0 + diameter * r / 524288.0 + real'(tol) * r / 8192.0 + real'(tol) * real'(tol) / 268435456.0;
+      if (exact - lower > 1e-3 * bound)
+        unresolved++;
+      error = rabs(real'(result[35:0]) - exact);
+      status = int'(result[46:44]);
+      if (status == STATUS_CAP)
+        caps[kind]++;
+      if (status == STATUS_COLLISION)
+        collisions[kind]++;
+      if (status != STATUS_CAP && error / bound > worst)
+        worst = error / bound;
+
+      if (status == STATUS_CAP || status > STATUS_CAP || error > bound) begin
+        $display("BENCH FAIL model: hull pair %0d of %0d and %0d vertices, gap %0.1f: result %h, exact %0.2f,",
+            trial, a.count, b.count, gap, result, exact);
+        $display("BENCH FAIL model:   bound %0.2f", bound);
+        errors++;
+      end
+    end
+    $display("model: %0d hull pairs (%0d separated, %0d overlapping, %0d near-touching), cap %0d, tolerance %0d",
+        count, kinds[0], kinds[1], kinds[2], cap, tol);
+    $display("model:   %0d, %0d and %0d reached the cap, %0d, %0d and %0d collided, worst error %f of the bound",
+        caps[0], caps[1], caps[2], collisions[0], collisions[1], collisions[2], worst);
+    if (unresolved > 0) begin
+      $display("BENCH FAIL model: the real-valued distance did not converge on %0d hull pairs", unresolved);
+      errors++;
+    end
+    return errors;
+  endfunction
+
   function automatic int model_self_test();
     int errors;
     errors = check_norm();
     errors += check_worked_cases();
     errors += check_thin_triangle();
     errors += check_random_triangles(2000);
+    errors += check_random_hulls(500, 255, 2048);
     return errors;
   endfunction
 
