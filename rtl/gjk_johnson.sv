@@ -1,8 +1,9 @@
 // Johnson unit of the cluster: one simplex step per finished support step, shared by the eight threads.
 // A microcoded sequencer issues one operation per cycle to three signed 24x24 multipliers, so a dot product is
 // one issue and a cross product two. Cross products pass through NORM into a small vector register file, dot
-// products leave sign flags, and an instruction waits only for the registers it reads. The thread's simplex is
-// read from and written back to the simplex RAM, and a finished query's distance goes to gjk_divider.
+// products leave sign flags, and the program branches on those flags to the closest vertex, edge or face of the
+// simplex. The simplex points are read back from the simplex RAM relative to any of them, which moves the step
+// onto the face or edge of another point, and a finished query's distance goes to gjk_divider.
 module gjk_johnson
   import gjk_pkg::*;
 (
@@ -65,13 +66,13 @@ module gjk_johnson
     logic [3:0] source_a;
     logic [3:0] source_b;
     logic [4:0] destination;
-    logic [3:0] ram;
+    logic [4:0] ram;
     logic [1:0] count;
-    logic [1:0] move;
+    logic [2:0] move;
     logic [2:0] control;
-    logic [2:0] condition;
+    logic [4:0] condition;
     logic [4:0] flag;
-    logic [5:0] target;
+    logic [6:0] target;
     logic direction;
     logic [2:0] status;
   } micro_t;
@@ -102,8 +103,23 @@ module gjk_johnson
   localparam logic [3:0] SOURCE_SQUARE_B = 4'd14;
   localparam int SOURCES = 15;
 
-  // registers that an instruction can wait for
-  localparam int REGISTERS = 22;
+  // Sources that the program puts on each multiplier input. The others stay off the operand multiplexers,
+  // and the final direction resolves to normal1 or work2 on both inputs.
+  localparam logic [SOURCES-1:0] SOURCES_A = SOURCES'(1) << SOURCE_DIRECTION | SOURCES'(1) << SOURCE_HEAD
+      | SOURCES'(1) << SOURCE_AB | SOURCES'(1) << SOURCE_AC | SOURCES'(1) << SOURCE_AD
+      | SOURCES'(1) << SOURCE_NORMAL1 | SOURCES'(1) << SOURCE_NORMAL2 | SOURCES'(1) << SOURCE_NORMAL3
+      | SOURCES'(1) << SOURCE_WORK1 | SOURCES'(1) << SOURCE_WORK2 | SOURCES'(1) << SOURCE_MINUS_ONE
+      | SOURCES'(1) << SOURCE_SQUARE_A;
+  localparam logic [SOURCES-1:0] SOURCES_B = SOURCES'(1) << SOURCE_DIRECTION | SOURCES'(1) << SOURCE_HEAD
+      | SOURCES'(1) << SOURCE_ORIGIN | SOURCES'(1) << SOURCE_AB | SOURCES'(1) << SOURCE_AC
+      | SOURCES'(1) << SOURCE_AD | SOURCES'(1) << SOURCE_NORMAL1 | SOURCES'(1) << SOURCE_WORK2
+      | SOURCES'(1) << SOURCE_SQUARE_B;
+
+  // Registers that an instruction can wait for. Each sign flag holds {negative, zero} of one dot product:
+  // sign_ab, sign_ac and sign_ad of the edges with ao, sign_far_b of DOT(ab, B) and sign_far_c of DOT(ac, C),
+  // sign_beyond of DOT(n1, ad), sign_normalN of the face normals with ao, sign_cXY_nN of an edge normal with a
+  // face normal, and sign_work of the last single test.
+  localparam int REGISTERS = 30;
   localparam logic [4:0] REG_NONE = 5'd0;
   localparam logic [4:0] REG_NORMAL1 = 5'd1;
   localparam logic [4:0] REG_NORMAL2 = 5'd2;
@@ -114,232 +130,605 @@ module gjk_johnson
   localparam logic [4:0] REG_DIVISOR = 5'd7;
   localparam logic [4:0] REG_SIGN_AB = 5'd8;
   localparam logic [4:0] REG_SIGN_AC = 5'd9;
-  localparam logic [4:0] REG_SIGN_BEYOND = 5'd10;
-  localparam logic [4:0] REG_SIGN_NORMAL1 = 5'd11;
-  localparam logic [4:0] REG_SIGN_NORMAL2 = 5'd12;
-  localparam logic [4:0] REG_SIGN_NORMAL3 = 5'd13;
-  localparam logic [4:0] REG_SIGN_WORK1 = 5'd14;
-  localparam logic [4:0] REG_SIGN_WORK2 = 5'd15;
-  localparam logic [4:0] REG_HOLD = 5'd16;
-  localparam logic [4:0] REG_AB = 5'd17;
-  localparam logic [4:0] REG_AC = 5'd18;
-  localparam logic [4:0] REG_AD = 5'd19;
-  localparam logic [4:0] REG_HEAD = 5'd20;
-  localparam logic [4:0] REG_TEST = 5'd21;
+  localparam logic [4:0] REG_SIGN_AD = 5'd10;
+  localparam logic [4:0] REG_SIGN_FAR_B = 5'd11;
+  localparam logic [4:0] REG_SIGN_FAR_C = 5'd12;
+  localparam logic [4:0] REG_SIGN_BEYOND = 5'd13;
+  localparam logic [4:0] REG_SIGN_NORMAL1 = 5'd14;
+  localparam logic [4:0] REG_SIGN_NORMAL2 = 5'd15;
+  localparam logic [4:0] REG_SIGN_NORMAL3 = 5'd16;
+  localparam logic [4:0] REG_SIGN_CAB_N1 = 5'd17;
+  localparam logic [4:0] REG_SIGN_CAC_N1 = 5'd18;
+  localparam logic [4:0] REG_SIGN_CAC_N2 = 5'd19;
+  localparam logic [4:0] REG_SIGN_CAD_N2 = 5'd20;
+  localparam logic [4:0] REG_SIGN_CAD_N3 = 5'd21;
+  localparam logic [4:0] REG_SIGN_CAB_N3 = 5'd22;
+  localparam logic [4:0] REG_SIGN_WORK = 5'd23;
+  localparam logic [4:0] REG_HOLD = 5'd24;
+  localparam logic [4:0] REG_AB = 5'd25;
+  localparam logic [4:0] REG_AC = 5'd26;
+  localparam logic [4:0] REG_AD = 5'd27;
+  localparam logic [4:0] REG_HEAD = 5'd28;
+  localparam logic [4:0] REG_TEST = 5'd29;
 
-  // simplex RAM operations
-  localparam logic [3:0] RAM_NONE = 4'd0;
-  localparam logic [3:0] RAM_READ_SECOND = 4'd1;
-  localparam logic [3:0] RAM_READ_THIRD = 4'd2;
-  localparam logic [3:0] RAM_WRITE_HEAD = 4'd3;
-  localparam logic [3:0] RAM_WRITE_SECOND = 4'd4;
-  localparam logic [3:0] RAM_WRITE_SECOND_ORDERED = 4'd5;
-  localparam logic [3:0] RAM_WRITE_THIRD_ORDERED = 4'd6;
-  localparam logic [3:0] RAM_WRITE_DIVISOR = 4'd7;
-  localparam logic [3:0] RAM_WRITE_HIGH = 4'd8;
-  localparam logic [3:0] RAM_WRITE_LOW = 4'd9;
+  // Simplex RAM operations. A read names a word relative to word_offset and the registers that it fills, and
+  // READ_HEAD_END picks word 0 or 1 by sign_work. READ_SECOND and READ_THIRD are the entry reads of S[1] and
+  // S[2], which the repeated point check watches, and READ_THIRD reads only a stored tetrahedron's S[2].
+  localparam logic [4:0] RAM_NONE = 5'd0;
+  localparam logic [4:0] RAM_READ_SECOND = 5'd1;
+  localparam logic [4:0] RAM_READ_THIRD = 5'd2;
+  localparam logic [4:0] RAM_READ_HEAD_0 = 5'd3;
+  localparam logic [4:0] RAM_READ_HEAD_1 = 5'd4;
+  localparam logic [4:0] RAM_READ_HEAD_2 = 5'd5;
+  localparam logic [4:0] RAM_READ_HEAD_3 = 5'd6;
+  localparam logic [4:0] RAM_READ_HEAD_END = 5'd7;
+  localparam logic [4:0] RAM_READ_PAIR_0 = 5'd8;
+  localparam logic [4:0] RAM_READ_PAIR_1 = 5'd9;
+  localparam logic [4:0] RAM_READ_PAIR_2 = 5'd10;
+  localparam logic [4:0] RAM_READ_AC_1 = 5'd11;
+  localparam logic [4:0] RAM_READ_POINT_1 = 5'd12;
+  localparam logic [4:0] RAM_WRITE_HEAD = 5'd13;
+  localparam logic [4:0] RAM_WRITE_SECOND = 5'd14;
+  localparam logic [4:0] RAM_WRITE_SECOND_ORDERED = 5'd15;
+  localparam logic [4:0] RAM_WRITE_THIRD_ORDERED = 5'd16;
+  localparam logic [4:0] RAM_WRITE_DIVISOR = 5'd17;
+  localparam logic [4:0] RAM_WRITE_HIGH = 5'd18;
+  localparam logic [4:0] RAM_WRITE_LOW = 5'd19;
+  localparam logic [4:0] RAM_WRITE_ORIGIN = 5'd20;
 
-  // Simplex RAM words of a thread: S[0] with the count in bits 52:51, S[1], S[2], and from word 4 on the
-  // divisor and the two halves of the numerator of a finished query. A point is x, y and z in 17 bits each.
+  // Registers that a word read back fills: head takes the raw point with edge_ab its edge from the reference
+  // point (-origin), edge_ac an edge, and edge_ad an edge or a raw point.
+  localparam logic [2:0] DEST_HEAD = 3'd0;
+  localparam logic [2:0] DEST_PAIR = 3'd1;
+  localparam logic [2:0] DEST_AC = 3'd2;
+  localparam logic [2:0] DEST_AD = 3'd3;
+  localparam logic [2:0] DEST_POINT = 3'd4;
+
+  // Simplex RAM words of a thread: S[0] with the count in bits 52:51, S[1], S[2], a spare point, and from word 4
+  // on the divisor and the two halves of the numerator of a finished query. A point is x, y and z in 17 bits each.
   localparam logic [3:0] WORD_HEAD = 4'd0;
   localparam logic [3:0] WORD_SECOND = 4'd1;
   localparam logic [3:0] WORD_THIRD = 4'd2;
   localparam logic [3:0] WORD_DIVISOR = 4'd4;
 
   // register moves
-  localparam logic [1:0] MOVE_NONE = 2'd0;
-  localparam logic [1:0] MOVE_FACE_ACD = 2'd1;
-  localparam logic [1:0] MOVE_FACE_ADB = 2'd2;
-  localparam logic [1:0] MOVE_EDGE_AC = 2'd3;
+  localparam logic [2:0] MOVE_NONE = 3'd0;
+  localparam logic [2:0] MOVE_EDGE_AC = 3'd1;
+  localparam logic [2:0] MOVE_NORMAL2 = 3'd2;
+  localparam logic [2:0] MOVE_NORMAL3 = 3'd3;
+  localparam logic [2:0] MOVE_ORIGIN = 3'd4;
+  localparam logic [2:0] MOVE_SHIFT = 3'd5;
 
   // sequencing
   localparam logic [2:0] CONTROL_NEXT = 3'd0;
   localparam logic [2:0] CONTROL_GOTO = 3'd1;
   localparam logic [2:0] CONTROL_BRANCH = 3'd2;
   localparam logic [2:0] CONTROL_FINISH = 3'd3;
-  localparam logic [2:0] CONTROL_TRIANGLE = 3'd4;
-  localparam logic [2:0] CONTROL_DISPATCH = 3'd5;
-  localparam logic [2:0] CONTROL_DONE = 3'd6;
+  localparam logic [2:0] CONTROL_DISPATCH = 3'd4;
+  localparam logic [2:0] CONTROL_DONE = 3'd5;
 
-  localparam logic [2:0] CONDITION_NEVER = 3'd0;
-  localparam logic [2:0] CONDITION_POSITIVE = 3'd1;
-  localparam logic [2:0] CONDITION_NOT_POSITIVE = 3'd2;
-  localparam logic [2:0] CONDITION_ZERO = 3'd3;
-  localparam logic [2:0] CONDITION_NOT_NEGATIVE = 3'd4;
-  localparam logic [2:0] CONDITION_TEST = 3'd5;
+  // Conditions on the flag that the instruction names, then tests that combine fixed flags
+  localparam logic [4:0] CONDITION_NEVER = 5'd0;
+  localparam logic [4:0] CONDITION_POSITIVE = 5'd1;
+  localparam logic [4:0] CONDITION_NOT_POSITIVE = 5'd2;
+  localparam logic [4:0] CONDITION_ZERO = 5'd3;
+  localparam logic [4:0] CONDITION_NEGATIVE = 5'd4;
+  localparam logic [4:0] CONDITION_TEST = 5'd5;
+  localparam logic [4:0] CONDITION_POINT = 5'd6;
+  localparam logic [4:0] CONDITION_SEGMENT_AB = 5'd7;
+  localparam logic [4:0] CONDITION_SEGMENT_AC = 5'd8;
+  localparam logic [4:0] CONDITION_FACE = 5'd9;
+  localparam logic [4:0] CONDITION_FACE_ABC = 5'd10;
+  localparam logic [4:0] CONDITION_FACE_ACD = 5'd11;
+  localparam logic [4:0] CONDITION_FACE_ADB = 5'd12;
+  localparam logic [4:0] CONDITION_NOT_EDGE_AB = 5'd13;
+  localparam logic [4:0] CONDITION_NOT_EDGE_AC = 5'd14;
+  localparam logic [4:0] CONDITION_NOT_EDGE_AD = 5'd15;
+  localparam logic [4:0] CONDITION_VERTEX = 5'd16;
+  localparam logic [4:0] CONDITION_VISIBLE = 5'd17;
+  localparam logic [4:0] CONDITION_BEYOND = 5'd18;
+  localparam int CONDITIONS = 19;
+
+  // flags that a condition of the first kind can name
+  localparam logic [REGISTERS-1:0] TESTED_FLAGS = REGISTERS'(1) << REG_NORMAL1 | REGISTERS'(1) << REG_WORK1
+      | REGISTERS'(1) << REG_WORK2 | REGISTERS'(1) << REG_SIGN_AB | REGISTERS'(1) << REG_SIGN_FAR_B
+      | REGISTERS'(1) << REG_SIGN_BEYOND | REGISTERS'(1) << REG_SIGN_NORMAL1 | REGISTERS'(1) << REG_SIGN_WORK;
 
   localparam logic DIRECTION_WORK2 = 1'b0;
   localparam logic DIRECTION_TRIANGLE = 1'b1;
 
-  // program addresses
-  localparam logic [5:0] ADDRESS_ENTRY = 6'd0;
-  localparam logic [5:0] ADDRESS_LINE = 6'd2;
-  localparam logic [5:0] ADDRESS_SEGMENT_END = 6'd6;
-  localparam logic [5:0] ADDRESS_SIDE_AC = 6'd9;
-  localparam logic [5:0] ADDRESS_EDGE_AB = 6'd10;
-  localparam logic [5:0] ADDRESS_SEGMENT = 6'd11;
-  localparam logic [5:0] ADDRESS_SEGMENT_AC = 6'd14;
-  localparam logic [5:0] ADDRESS_POINT = 6'd15;
-  localparam logic [5:0] ADDRESS_HIT = 6'd17;
-  localparam logic [5:0] ADDRESS_TRIANGLE = 6'd18;
-  localparam logic [5:0] ADDRESS_FACE = 6'd21;
-  localparam logic [5:0] ADDRESS_DEGENERATE = 6'd30;
-  localparam logic [5:0] ADDRESS_TETRAHEDRON = 6'd31;
-  localparam logic [5:0] ADDRESS_FACE_ADB = 6'd42;
-  localparam logic [5:0] ADDRESS_FACE_ACD = 6'd43;
-  localparam logic [5:0] ADDRESS_FINAL_SEPARATED = 6'd44;
-  localparam logic [5:0] ADDRESS_FINAL_CAP = 6'd47;
-  localparam logic [5:0] ADDRESS_TAG_ERROR = 6'd53;
-  localparam logic [5:0] ADDRESS_BAD_QUERY = 6'd54;
+  // Program addresses. A block falls through into the next one where the layout says so.
+  localparam logic [6:0] ADDRESS_ENTRY = 7'd0;
+  localparam logic [6:0] ADDRESS_LINE = ADDRESS_ENTRY + 7'd2;
+  localparam logic [6:0] ADDRESS_SEGMENT_TAIL = ADDRESS_LINE + 7'd6;
+  localparam logic [6:0] ADDRESS_POINT_OTHER = ADDRESS_SEGMENT_TAIL + 7'd2;
+  localparam logic [6:0] ADDRESS_POINT = ADDRESS_POINT_OTHER + 7'd1;
+  localparam logic [6:0] ADDRESS_TRIANGLE = ADDRESS_POINT + 7'd2;
+  localparam logic [6:0] ADDRESS_LINE_OTHER = ADDRESS_TRIANGLE + 7'd17;
+  localparam logic [6:0] ADDRESS_SEGMENT_AB = ADDRESS_LINE_OTHER + 7'd1;
+  localparam logic [6:0] ADDRESS_SEGMENT_AC = ADDRESS_SEGMENT_AB + 7'd2;
+  localparam logic [6:0] ADDRESS_SEGMENT_WRITE = ADDRESS_SEGMENT_AC + 7'd2;
+  localparam logic [6:0] ADDRESS_COLLINEAR = ADDRESS_SEGMENT_WRITE + 7'd1;
+  localparam logic [6:0] ADDRESS_TETRAHEDRON = ADDRESS_COLLINEAR + 7'd7;
+  localparam logic [6:0] ADDRESS_CHECK_ABC = ADDRESS_TETRAHEDRON + 7'd25;
+  localparam logic [6:0] ADDRESS_CHECK_ACD = ADDRESS_CHECK_ABC + 7'd1;
+  localparam logic [6:0] ADDRESS_CHECK_ADB = ADDRESS_CHECK_ACD + 7'd1;
+  localparam logic [6:0] ADDRESS_EDGE_AB = ADDRESS_CHECK_ADB + 7'd1;
+  localparam logic [6:0] ADDRESS_EDGE_AC = ADDRESS_EDGE_AB + 7'd3;
+  localparam logic [6:0] ADDRESS_EDGE_AD = ADDRESS_EDGE_AC + 7'd3;
+  localparam logic [6:0] ADDRESS_CHECK_VERTEX = ADDRESS_EDGE_AD + 7'd3;
+  localparam logic [6:0] ADDRESS_OPPOSITE = ADDRESS_CHECK_VERTEX + 7'd1;
+  localparam logic [6:0] ADDRESS_HIT = ADDRESS_OPPOSITE + 7'd7;
+  localparam logic [6:0] ADDRESS_TEST_ABC = ADDRESS_HIT + 7'd1;
+  localparam logic [6:0] ADDRESS_FACE = ADDRESS_TEST_ABC + 7'd4;
+  localparam logic [6:0] ADDRESS_FACE_ORDER = ADDRESS_FACE + 7'd1;
+  localparam logic [6:0] ADDRESS_TEST_ACD = ADDRESS_FACE_ORDER + 7'd2;
+  localparam logic [6:0] ADDRESS_TEST_ADB = ADDRESS_TEST_ACD + 7'd6;
+  localparam logic [6:0] ADDRESS_FLAT = ADDRESS_TEST_ADB + 7'd6;
+  localparam logic [6:0] ADDRESS_FINAL_SEPARATED = ADDRESS_FLAT + 7'd1;
+  localparam logic [6:0] ADDRESS_FINAL_CAP = ADDRESS_FINAL_SEPARATED + 7'd3;
+  localparam logic [6:0] ADDRESS_TAG_ERROR = ADDRESS_FINAL_CAP + 7'd5;
+  localparam logic [6:0] ADDRESS_BAD_QUERY = ADDRESS_TAG_ERROR + 7'd1;
 
-  // The program. Each block lists its issues in the order that keeps the multipliers busy, and an
-  // instruction stalls until every register it reads has left the pipeline.
-  function automatic micro_t micro_rom(input logic [5:0] address);
+  // word builders of the program
+  function automatic micro_t operation(input logic [2:0] op, input logic [3:0] source_a, input logic [3:0] source_b,
+      input logic [4:0] destination);
     micro_t word;
     word = '0;
-    word.control = CONTROL_NEXT;
+    word.op = op;
+    word.source_a = source_a;
+    word.source_b = source_b;
+    word.destination = destination;
+    return word;
+  endfunction
+
+  function automatic micro_t branch(input micro_t word, input logic [4:0] condition, input logic [4:0] flag,
+      input logic [6:0] target);
+    micro_t result;
+    result = word;
+    result.control = CONTROL_BRANCH;
+    result.condition = condition;
+    result.flag = flag;
+    result.target = target;
+    return result;
+  endfunction
+
+  function automatic micro_t jump(input micro_t word, input logic [6:0] target);
+    micro_t result;
+    result = word;
+    result.control = CONTROL_GOTO;
+    result.target = target;
+    return result;
+  endfunction
+
+  // The program. A block of a reduction works in the frame of its reference point X: origin = -X, edge_ab and
+  // edge_ac run from X to the next points Y and Z, head holds Y and, in a triangle, edge_ad holds Z. Each block
+  // lists its issues in the order that keeps the multipliers busy and answers the common outcomes first, and an
+  // instruction stalls until every register it reads has left the pipeline. A read that shares a word with a
+  // branch refills only registers that no later instruction of the other path reads first.
+  function automatic micro_t micro_rom(input logic [6:0] address);
+    micro_t word;
+    word = '0;
 
     case (address)
-      // entry: speculative DOT(d, d), termination projection, dispatch on the stored count
+      // entry: speculative DOT(d, d), termination projection, dispatch on the stored count, and the stored
+      // points read back for the repeated point check
       ADDRESS_ENTRY: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_DIRECTION;
-        word.source_b = SOURCE_DIRECTION;
-        word.destination = REG_DIVISOR;
+        word = operation(OP_DOT, SOURCE_DIRECTION, SOURCE_DIRECTION, REG_DIVISOR);
         word.ram = RAM_READ_SECOND;
       end
 
-      ADDRESS_ENTRY + 6'd1: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_DIRECTION;
-        word.source_b = SOURCE_HEAD;
-        word.destination = REG_PROJECTION;
-        word.ram = RAM_READ_THIRD;
+      ADDRESS_ENTRY + 7'd1: begin
+        word = operation(OP_DOT, SOURCE_DIRECTION, SOURCE_HEAD, REG_PROJECTION);
         word.control = CONTROL_DISPATCH;
+        word.ram = RAM_READ_THIRD;
       end
 
-      // line [A, B]: the segment normal is formed while DOT(ab, ao) is pending
+      // line X, Y: the segment normal is formed while the end tests are pending
       ADDRESS_LINE: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
+        word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_ORIGIN, REG_NONE);
       end
 
-      ADDRESS_LINE + 6'd1: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_WORK1;
+      ADDRESS_LINE + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_ORIGIN, REG_WORK1);
       end
 
-      ADDRESS_LINE + 6'd2: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_AB;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_TEST;
-        word.target = ADDRESS_FINAL_SEPARATED;
+      ADDRESS_LINE + 7'd2: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_ORIGIN, REG_SIGN_AB);
+        word = branch(word, CONDITION_TEST, REG_NONE, ADDRESS_FINAL_SEPARATED);
       end
 
-      ADDRESS_LINE + 6'd3: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_WORK1;
-        word.source_b = SOURCE_AB;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_NOT_POSITIVE;
-        word.flag = REG_SIGN_AB;
-        word.target = ADDRESS_POINT;
+      ADDRESS_LINE + 7'd3: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_HEAD, REG_SIGN_FAR_B);
       end
 
-      // segment end: d = NORM(CROSS(c, ab)) with c in work1, S = [A, B]
-      ADDRESS_SEGMENT_END: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_WORK1;
-        word.source_b = SOURCE_AB;
-        word.destination = REG_WORK2;
+      ADDRESS_LINE + 7'd4: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_WORK1, SOURCE_AB, REG_NONE);
+        word = branch(word, CONDITION_NOT_POSITIVE, REG_SIGN_AB, ADDRESS_POINT);
+      end
+
+      // DOT(xy, yo) >= 0 is DOT(xy, Y) <= 0
+      ADDRESS_LINE + 7'd5: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_WORK1, SOURCE_AB, REG_WORK2);
+        word = branch(word, CONDITION_NOT_POSITIVE, REG_SIGN_FAR_B, ADDRESS_POINT_OTHER);
         word.ram = RAM_WRITE_HEAD;
         word.count = 2'd2;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_ZERO;
-        word.flag = REG_WORK1;
-        word.target = ADDRESS_HIT;
       end
 
-      ADDRESS_SEGMENT_END + 6'd1: begin
+      // segment end: S = [X, Y], d = NORM(CROSS(c, xy)) with c in work1
+      ADDRESS_SEGMENT_TAIL: begin
+        word = branch(word, CONDITION_ZERO, REG_WORK1, ADDRESS_HIT);
         word.ram = RAM_WRITE_SECOND;
       end
 
-      ADDRESS_SEGMENT_END + 6'd2: begin
+      ADDRESS_SEGMENT_TAIL + 7'd1: begin
         word.control = CONTROL_FINISH;
         word.direction = DIRECTION_WORK2;
       end
 
-      // outer side of edge AC
-      ADDRESS_SIDE_AC: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_AB;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_POSITIVE;
-        word.flag = REG_SIGN_AC;
-        word.target = ADDRESS_SEGMENT_AC;
+      // point Y: X moves to Y
+      ADDRESS_POINT_OTHER: begin
+        word.move = MOVE_ORIGIN;
       end
 
-      // edge AB: segment or point
-      ADDRESS_EDGE_AB: begin
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_NOT_POSITIVE;
-        word.flag = REG_SIGN_AB;
-        word.target = ADDRESS_POINT;
-      end
-
-      // segment [A, B]: c = NORM(CROSS(ab, ao))
-      ADDRESS_SEGMENT: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-      end
-
-      ADDRESS_SEGMENT + 6'd1: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_WORK1;
-      end
-
-      ADDRESS_SEGMENT + 6'd2: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_WORK1;
-        word.source_b = SOURCE_AB;
-        word.control = CONTROL_GOTO;
-        word.target = ADDRESS_SEGMENT_END;
-      end
-
-      // segment [A, C]
-      ADDRESS_SEGMENT_AC: begin
-        word.move = MOVE_EDGE_AC;
-        word.control = CONTROL_GOTO;
-        word.target = ADDRESS_SEGMENT;
-      end
-
-      // point [A]: d = NORM(ao), also the first step of a query
+      // point X: d = NORM(xo), also the first step of a query
       ADDRESS_POINT: begin
-        word.op = OP_PASS;
-        word.source_a = SOURCE_ORIGIN;
-        word.source_b = SOURCE_MINUS_ONE;
-        word.destination = REG_WORK2;
+        word = operation(OP_PASS, SOURCE_MINUS_ONE, SOURCE_ORIGIN, REG_WORK2);
         word.ram = RAM_WRITE_HEAD;
         word.count = 2'd1;
       end
 
-      ADDRESS_POINT + 6'd1: begin
+      ADDRESS_POINT + 7'd1: begin
+        word = branch(word, CONDITION_ZERO, REG_WORK2, ADDRESS_HIT);
         word.control = CONTROL_FINISH;
-        word.condition = CONDITION_ZERO;
-        word.flag = REG_WORK2;
-        word.target = ADDRESS_HIT;
         word.direction = DIRECTION_WORK2;
+      end
+
+      // triangle X, Y, Z: n in normal1, cxy in normal2, cxz in normal3, cyz = NORM(CROSS(Y, Z)) in work1
+      ADDRESS_TRIANGLE: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_AC, REG_NONE);
+      end
+
+      ADDRESS_TRIANGLE + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_AC, REG_NORMAL1);
+      end
+
+      ADDRESS_TRIANGLE + 7'd2: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_ORIGIN, REG_NONE);
+        word = branch(word, CONDITION_TEST, REG_NONE, ADDRESS_FINAL_SEPARATED);
+      end
+
+      ADDRESS_TRIANGLE + 7'd3: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_ORIGIN, REG_NORMAL2);
+      end
+
+      ADDRESS_TRIANGLE + 7'd4: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_ORIGIN, REG_SIGN_AB);
+        word = branch(word, CONDITION_ZERO, REG_NORMAL1, ADDRESS_COLLINEAR);
+      end
+
+      ADDRESS_TRIANGLE + 7'd5: begin
+        word = operation(OP_DOT, SOURCE_AC, SOURCE_ORIGIN, REG_SIGN_AC);
+      end
+
+      ADDRESS_TRIANGLE + 7'd6: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_NORMAL1, REG_SIGN_CAB_N1);
+      end
+
+      ADDRESS_TRIANGLE + 7'd7: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_HEAD, REG_SIGN_FAR_B);
+        word = branch(word, CONDITION_POINT, REG_NONE, ADDRESS_POINT);
+      end
+
+      ADDRESS_TRIANGLE + 7'd8: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AC, SOURCE_ORIGIN, REG_NONE);
+      end
+
+      ADDRESS_TRIANGLE + 7'd9: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AC, SOURCE_ORIGIN, REG_NORMAL3);
+        word = branch(word, CONDITION_SEGMENT_AB, REG_NONE, ADDRESS_SEGMENT_AB);
+      end
+
+      // CROSS(yz, yo) is CROSS(Y, Z)
+      ADDRESS_TRIANGLE + 7'd10: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_HEAD, SOURCE_AD, REG_NONE);
+      end
+
+      ADDRESS_TRIANGLE + 7'd11: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_HEAD, SOURCE_AD, REG_WORK1);
+      end
+
+      ADDRESS_TRIANGLE + 7'd12: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_NORMAL1, REG_SIGN_CAC_N1);
+      end
+
+      ADDRESS_TRIANGLE + 7'd13: begin
+        word = operation(OP_DOT, SOURCE_AC, SOURCE_AD, REG_SIGN_FAR_C);
+      end
+
+      ADDRESS_TRIANGLE + 7'd14: begin
+        word = operation(OP_DOT, SOURCE_WORK1, SOURCE_NORMAL1, REG_SIGN_WORK);
+      end
+
+      ADDRESS_TRIANGLE + 7'd15: begin
+        word = operation(OP_DOT, SOURCE_NORMAL1, SOURCE_ORIGIN, REG_SIGN_NORMAL1);
+        word = branch(word, CONDITION_SEGMENT_AC, REG_NONE, ADDRESS_SEGMENT_AC);
+      end
+
+      // The head word of the face goes out before the face test. Only the outcomes of the line Y, Z can follow,
+      // and they read no RAM word and write their own head.
+      ADDRESS_TRIANGLE + 7'd16: begin
+        word = branch(word, CONDITION_FACE, REG_NONE, ADDRESS_FACE_ORDER);
+        word.ram = RAM_WRITE_HEAD;
+        word.count = 2'd3;
+      end
+
+      // line Y, Z: X moves to Y, and Z is read back as head and edge
+      ADDRESS_LINE_OTHER: begin
+        word = jump(word, ADDRESS_LINE);
+        word.ram = RAM_READ_HEAD_1;
+        word.move = MOVE_SHIFT;
+      end
+
+      // Segments X, Y and X, Z with c in normal2 or normal3. The region tests leave c nonzero, so neither can
+      // reach the origin.
+      ADDRESS_SEGMENT_AB: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_NORMAL2, SOURCE_AB, REG_NONE);
+      end
+
+      ADDRESS_SEGMENT_AB + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_NORMAL2, SOURCE_AB, REG_WORK2);
+        word = jump(word, ADDRESS_SEGMENT_WRITE);
+        word.ram = RAM_WRITE_HEAD;
+        word.count = 2'd2;
+      end
+
+      ADDRESS_SEGMENT_AC: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_NORMAL3, SOURCE_AC, REG_NONE);
+        word.move = MOVE_EDGE_AC;
+      end
+
+      ADDRESS_SEGMENT_AC + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_NORMAL3, SOURCE_AB, REG_WORK2);
+        word.ram = RAM_WRITE_HEAD;
+        word.count = 2'd2;
+      end
+
+      ADDRESS_SEGMENT_WRITE: begin
+        word = jump(word, ADDRESS_SEGMENT_TAIL + 7'd1);
+        word.ram = RAM_WRITE_SECOND;
+      end
+
+      // Collinear triangle. DOT(xy, Y - Z) needs the edge from Y to Z, so X is parked in the spare word while the
+      // reference moves to Y for one dot product, and X and the chosen end are then read back for the line.
+      ADDRESS_COLLINEAR: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_AC, REG_SIGN_WORK);
+      end
+
+      ADDRESS_COLLINEAR + 7'd1: begin
+        word = branch(word, CONDITION_NOT_POSITIVE, REG_SIGN_WORK, ADDRESS_LINE_OTHER);
+      end
+
+      ADDRESS_COLLINEAR + 7'd2: begin
+        word.ram = RAM_WRITE_ORIGIN;
+        word.move = MOVE_ORIGIN;
+      end
+
+      ADDRESS_COLLINEAR + 7'd3: begin
+        word.ram = RAM_READ_AC_1;
+      end
+
+      // DOT(Y - X, Z - Y) <= 0 is DOT(xy, Y - Z) >= 0, the line X, Y
+      ADDRESS_COLLINEAR + 7'd4: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_AC, REG_SIGN_WORK);
+        word.ram = RAM_READ_HEAD_3;
+      end
+
+      ADDRESS_COLLINEAR + 7'd5: begin
+        word.move = MOVE_ORIGIN;
+      end
+
+      ADDRESS_COLLINEAR + 7'd6: begin
+        word = jump(word, ADDRESS_LINE);
+        word.ram = RAM_READ_HEAD_END;
+      end
+
+      // Tetrahedron A, B, C, D: face normals n1, n2, n3 of ABC, ACD and ADB, then the edge normals cab, cac
+      // and cad in turn in work2, each against the two faces that hold its edge.
+      ADDRESS_TETRAHEDRON: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_AC, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_AC, REG_NORMAL1);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd2: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_ORIGIN, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd3: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_ORIGIN, REG_WORK2);
+        word = branch(word, CONDITION_TEST, REG_NONE, ADDRESS_FINAL_SEPARATED);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd4: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AC, SOURCE_AD, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd5: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AC, SOURCE_AD, REG_NORMAL2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd6: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AD, SOURCE_AB, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd7: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AD, SOURCE_AB, REG_NORMAL3);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd8: begin
+        word = operation(OP_DOT, SOURCE_NORMAL1, SOURCE_AD, REG_SIGN_BEYOND);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd9: begin
+        word = operation(OP_DOT, SOURCE_NORMAL1, SOURCE_ORIGIN, REG_SIGN_NORMAL1);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd10: begin
+        word = operation(OP_DOT, SOURCE_WORK2, SOURCE_NORMAL1, REG_SIGN_CAB_N1);
+        word = branch(word, CONDITION_ZERO, REG_SIGN_BEYOND, ADDRESS_FLAT);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd11: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_WORK2, REG_SIGN_CAB_N3);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd12: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AC, SOURCE_ORIGIN, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd13: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AC, SOURCE_ORIGIN, REG_WORK2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd14: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_ORIGIN, REG_SIGN_NORMAL2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd15: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_ORIGIN, REG_SIGN_NORMAL3);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd16: begin
+        word = operation(OP_DOT, SOURCE_WORK2, SOURCE_NORMAL1, REG_SIGN_CAC_N1);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd17: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_WORK2, REG_SIGN_CAC_N2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd18: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AD, SOURCE_ORIGIN, REG_NONE);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd19: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AD, SOURCE_ORIGIN, REG_WORK2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd20: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_ORIGIN, REG_SIGN_AB);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd21: begin
+        word = operation(OP_DOT, SOURCE_AC, SOURCE_ORIGIN, REG_SIGN_AC);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd22: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_WORK2, REG_SIGN_CAD_N2);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd23: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_WORK2, REG_SIGN_CAD_N3);
+      end
+
+      ADDRESS_TETRAHEDRON + 7'd24: begin
+        word = operation(OP_DOT, SOURCE_AD, SOURCE_ORIGIN, REG_SIGN_AD);
+      end
+
+      // faces in the order ABC, ACD, ADB, each with the first read of its test
+      ADDRESS_CHECK_ABC: begin
+        word = branch(word, CONDITION_FACE_ABC, REG_NONE, ADDRESS_TEST_ABC);
+        word.ram = RAM_READ_POINT_1;
+      end
+
+      ADDRESS_CHECK_ACD: begin
+        word = branch(word, CONDITION_FACE_ACD, REG_NONE, ADDRESS_TEST_ACD);
+        word.ram = RAM_READ_HEAD_1;
+      end
+
+      ADDRESS_CHECK_ADB: begin
+        word = branch(word, CONDITION_FACE_ADB, REG_NONE, ADDRESS_TEST_ADB);
+        word.ram = RAM_READ_HEAD_2;
+      end
+
+      // Edges AB, AC and AD: X is read back as head and edge, and DOT(ax, xo) < 0 is DOT(ax, X) > 0. Past that
+      // test the line A, X can only end as the segment.
+      ADDRESS_EDGE_AB: begin
+        word = branch(word, CONDITION_NOT_EDGE_AB, REG_NONE, ADDRESS_EDGE_AC);
+        word.ram = RAM_READ_HEAD_0;
+      end
+
+      ADDRESS_EDGE_AB + 7'd1: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_HEAD, REG_SIGN_FAR_B);
+      end
+
+      ADDRESS_EDGE_AB + 7'd2: begin
+        word = branch(word, CONDITION_POSITIVE, REG_SIGN_FAR_B, ADDRESS_LINE);
+      end
+
+      ADDRESS_EDGE_AC: begin
+        word = branch(word, CONDITION_NOT_EDGE_AC, REG_NONE, ADDRESS_EDGE_AD);
+        word.ram = RAM_READ_HEAD_1;
+      end
+
+      ADDRESS_EDGE_AC + 7'd1: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_HEAD, REG_SIGN_FAR_B);
+      end
+
+      ADDRESS_EDGE_AC + 7'd2: begin
+        word = branch(word, CONDITION_POSITIVE, REG_SIGN_FAR_B, ADDRESS_LINE);
+      end
+
+      ADDRESS_EDGE_AD: begin
+        word = branch(word, CONDITION_NOT_EDGE_AD, REG_NONE, ADDRESS_CHECK_VERTEX);
+        word.ram = RAM_READ_HEAD_2;
+      end
+
+      ADDRESS_EDGE_AD + 7'd1: begin
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_HEAD, REG_SIGN_FAR_B);
+      end
+
+      ADDRESS_EDGE_AD + 7'd2: begin
+        word = branch(word, CONDITION_POSITIVE, REG_SIGN_FAR_B, ADDRESS_LINE);
+      end
+
+      // the vertex A, with B read back for the triangle B, C, D
+      ADDRESS_CHECK_VERTEX: begin
+        word = branch(word, CONDITION_VERTEX, REG_NONE, ADDRESS_POINT);
+        word.ram = RAM_READ_HEAD_0;
+      end
+
+      // triangle B, C, D: X moves to B, C and D are read back, and n4 = NORM(CROSS(bd, bc)) decides between
+      // that triangle and the inside
+      ADDRESS_OPPOSITE: begin
+        word.move = MOVE_SHIFT;
+      end
+
+      ADDRESS_OPPOSITE + 7'd1: begin
+        word.ram = RAM_READ_HEAD_0;
+      end
+
+      ADDRESS_OPPOSITE + 7'd2: begin
+        word = branch(word, CONDITION_VISIBLE, REG_NONE, ADDRESS_TRIANGLE);
+        word.ram = RAM_READ_PAIR_1;
+      end
+
+      ADDRESS_OPPOSITE + 7'd3: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_AC, SOURCE_AB, REG_NONE);
+      end
+
+      ADDRESS_OPPOSITE + 7'd4: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_AC, SOURCE_AB, REG_NORMAL1);
+      end
+
+      ADDRESS_OPPOSITE + 7'd5: begin
+        word = operation(OP_DOT, SOURCE_NORMAL1, SOURCE_ORIGIN, REG_SIGN_WORK);
+      end
+
+      ADDRESS_OPPOSITE + 7'd6: begin
+        word = branch(word, CONDITION_BEYOND, REG_NONE, ADDRESS_TRIANGLE);
       end
 
       // origin reached
@@ -348,263 +737,135 @@ module gjk_johnson
         word.status = STATUS_COLLISION;
       end
 
-      // triangle [A, B, C]: n = NORM(CROSS(ab, ac))
-      ADDRESS_TRIANGLE: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_AC;
+      // face ABC: head is B, and C comes back raw in edge_ad
+      ADDRESS_TEST_ABC: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_HEAD, SOURCE_AD, REG_NONE);
       end
 
-      ADDRESS_TRIANGLE + 6'd1: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_AC;
-        word.destination = REG_NORMAL1;
+      ADDRESS_TEST_ABC + 7'd1: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_HEAD, SOURCE_AD, REG_WORK2);
       end
 
-      ADDRESS_TRIANGLE + 6'd2: begin
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_TEST;
-        word.target = ADDRESS_FINAL_SEPARATED;
+      ADDRESS_TEST_ABC + 7'd2: begin
+        word = operation(OP_DOT, SOURCE_WORK2, SOURCE_NORMAL1, REG_SIGN_WORK);
       end
 
-      // face A, B, C with normal n in normal1: edge normals, then the side of the origin
+      ADDRESS_TEST_ABC + 7'd3: begin
+        word = branch(word, CONDITION_NEGATIVE, REG_SIGN_WORK, ADDRESS_CHECK_ACD);
+      end
+
+      // face X, Y, Z with n in normal1: the side of the origin orders the points and signs d
       ADDRESS_FACE: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_NORMAL1;
-        word.source_b = SOURCE_AC;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_ZERO;
-        word.flag = REG_NORMAL1;
-        word.target = ADDRESS_DEGENERATE;
+        word.ram = RAM_WRITE_HEAD;
+        word.count = 2'd3;
       end
 
-      ADDRESS_FACE + 6'd1: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_NORMAL1;
-        word.source_b = SOURCE_AC;
-        word.destination = REG_WORK1;
-      end
-
-      ADDRESS_FACE + 6'd2: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_NORMAL1;
-      end
-
-      ADDRESS_FACE + 6'd3: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_NORMAL1;
-        word.destination = REG_WORK2;
-      end
-
-      ADDRESS_FACE + 6'd4: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_NORMAL1;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_NORMAL1;
-      end
-
-      ADDRESS_FACE + 6'd5: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_WORK1;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_WORK1;
-      end
-
-      ADDRESS_FACE + 6'd6: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_WORK2;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_WORK2;
+      ADDRESS_FACE_ORDER: begin
         word.ram = RAM_WRITE_SECOND_ORDERED;
       end
 
-      ADDRESS_FACE + 6'd7: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_AC;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_AC;
-        word.ram = RAM_WRITE_THIRD_ORDERED;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_POSITIVE;
-        word.flag = REG_SIGN_WORK1;
-        word.target = ADDRESS_SIDE_AC;
-      end
-
-      ADDRESS_FACE + 6'd8: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_AB;
-        word.ram = RAM_WRITE_HEAD;
-        word.count = 2'd3;
-        word.control = CONTROL_TRIANGLE;
-        word.target = ADDRESS_EDGE_AB;
+      ADDRESS_FACE_ORDER + 7'd1: begin
+        word = branch(word, CONDITION_ZERO, REG_SIGN_NORMAL1, ADDRESS_HIT);
+        word.control = CONTROL_FINISH;
         word.direction = DIRECTION_TRIANGLE;
+        word.ram = RAM_WRITE_THIRD_ORDERED;
       end
 
-      // degenerate triangle: REDUCE([A, B])
-      ADDRESS_DEGENERATE: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_AB;
-        word.control = CONTROL_GOTO;
-        word.target = ADDRESS_EDGE_AB;
+      // face ACD as the triangle A, C, D
+      ADDRESS_TEST_ACD: begin
+        word.ram = RAM_READ_PAIR_2;
       end
 
-      // tetrahedron [A, B, C, D]: three face normals, taken in the order ABC, ACD, ADB
-      ADDRESS_TETRAHEDRON: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_AC;
+      ADDRESS_TEST_ACD + 7'd1: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_HEAD, SOURCE_AD, REG_NONE);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd1: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AB;
-        word.source_b = SOURCE_AC;
-        word.destination = REG_NORMAL1;
+      ADDRESS_TEST_ACD + 7'd2: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_HEAD, SOURCE_AD, REG_WORK2);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd2: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AC;
-        word.source_b = SOURCE_AD;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_TEST;
-        word.target = ADDRESS_FINAL_SEPARATED;
+      ADDRESS_TEST_ACD + 7'd3: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_WORK2, REG_SIGN_WORK);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd3: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AC;
-        word.source_b = SOURCE_AD;
-        word.destination = REG_NORMAL2;
+      ADDRESS_TEST_ACD + 7'd4: begin
+        word = branch(word, CONDITION_NEGATIVE, REG_SIGN_WORK, ADDRESS_CHECK_ADB);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd4: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_NORMAL1;
-        word.source_b = SOURCE_AD;
-        word.destination = REG_SIGN_BEYOND;
+      ADDRESS_TEST_ACD + 7'd5: begin
+        word = operation(OP_DOT, SOURCE_NORMAL2, SOURCE_ORIGIN, REG_SIGN_NORMAL1);
+        word = jump(word, ADDRESS_FACE);
+        word.move = MOVE_NORMAL2;
       end
 
-      ADDRESS_TETRAHEDRON + 6'd5: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_NORMAL1;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_NORMAL1;
+      // face ADB as the triangle A, D, B
+      ADDRESS_TEST_ADB: begin
+        word.ram = RAM_READ_PAIR_0;
       end
 
-      ADDRESS_TETRAHEDRON + 6'd6: begin
-        word.op = OP_CROSS_FIRST;
-        word.source_a = SOURCE_AD;
-        word.source_b = SOURCE_AB;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_NOT_NEGATIVE;
-        word.flag = REG_SIGN_BEYOND;
-        word.target = ADDRESS_FACE;
+      ADDRESS_TEST_ADB + 7'd1: begin
+        word = operation(OP_CROSS_FIRST, SOURCE_HEAD, SOURCE_AD, REG_NONE);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd7: begin
-        word.op = OP_CROSS_SECOND;
-        word.source_a = SOURCE_AD;
-        word.source_b = SOURCE_AB;
-        word.destination = REG_NORMAL3;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_POSITIVE;
-        word.flag = REG_SIGN_NORMAL1;
-        word.target = ADDRESS_FACE;
+      ADDRESS_TEST_ADB + 7'd2: begin
+        word = operation(OP_CROSS_SECOND, SOURCE_HEAD, SOURCE_AD, REG_WORK2);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd8: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_NORMAL2;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_NORMAL2;
+      ADDRESS_TEST_ADB + 7'd3: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_WORK2, REG_SIGN_WORK);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd9: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_NORMAL3;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_SIGN_NORMAL3;
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_POSITIVE;
-        word.flag = REG_SIGN_NORMAL2;
-        word.target = ADDRESS_FACE_ACD;
+      ADDRESS_TEST_ADB + 7'd4: begin
+        word = branch(word, CONDITION_NEGATIVE, REG_SIGN_WORK, ADDRESS_EDGE_AB);
       end
 
-      ADDRESS_TETRAHEDRON + 6'd10: begin
-        word.control = CONTROL_BRANCH;
-        word.condition = CONDITION_NOT_POSITIVE;
-        word.flag = REG_SIGN_NORMAL3;
-        word.target = ADDRESS_HIT;
+      ADDRESS_TEST_ADB + 7'd5: begin
+        word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_ORIGIN, REG_SIGN_NORMAL1);
+        word = jump(word, ADDRESS_FACE);
+        word.move = MOVE_NORMAL3;
       end
 
-      ADDRESS_FACE_ADB: begin
-        word.move = MOVE_FACE_ADB;
-        word.control = CONTROL_GOTO;
-        word.target = ADDRESS_FACE;
-      end
-
-      ADDRESS_FACE_ACD: begin
-        word.move = MOVE_FACE_ACD;
-        word.control = CONTROL_GOTO;
-        word.target = ADDRESS_FACE;
+      // flat tetrahedron: the triangle A, B, C with C read back raw
+      ADDRESS_FLAT: begin
+        word = jump(word, ADDRESS_TRIANGLE);
+        word.ram = RAM_READ_POINT_1;
       end
 
       // FINAL for SEPARATED: t is the termination projection, DOT(d, d) is already there
       ADDRESS_FINAL_SEPARATED: begin
-        word.op = OP_SQUARE;
-        word.source_a = SOURCE_SQUARE_A;
-        word.source_b = SOURCE_SQUARE_B;
+        word = operation(OP_SQUARE, SOURCE_SQUARE_A, SOURCE_SQUARE_B, REG_NONE);
         word.ram = RAM_WRITE_DIVISOR;
       end
 
-      ADDRESS_FINAL_SEPARATED + 6'd1: begin
+      ADDRESS_FINAL_SEPARATED + 7'd1: begin
         word.ram = RAM_WRITE_HIGH;
       end
 
-      ADDRESS_FINAL_SEPARATED + 6'd2: begin
+      ADDRESS_FINAL_SEPARATED + 7'd2: begin
         word.ram = RAM_WRITE_LOW;
         word.control = CONTROL_DONE;
         word.status = STATUS_SEPARATED;
       end
 
-      // FINAL for CAP on the new direction; t = DOT(d, ao) = -DOT(d, A) gives the same square
+      // FINAL for CAP on the new direction; t = DOT(d, xo) = -DOT(d, X) gives the same square
       ADDRESS_FINAL_CAP: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_FINAL;
-        word.source_b = SOURCE_ORIGIN;
-        word.destination = REG_PROJECTION;
+        word = operation(OP_DOT, SOURCE_FINAL, SOURCE_ORIGIN, REG_PROJECTION);
       end
 
-      ADDRESS_FINAL_CAP + 6'd1: begin
-        word.op = OP_DOT;
-        word.source_a = SOURCE_FINAL;
-        word.source_b = SOURCE_FINAL;
-        word.destination = REG_DIVISOR;
+      ADDRESS_FINAL_CAP + 7'd1: begin
+        word = operation(OP_DOT, SOURCE_FINAL, SOURCE_FINAL, REG_DIVISOR);
       end
 
-      ADDRESS_FINAL_CAP + 6'd2: begin
-        word.op = OP_SQUARE;
-        word.source_a = SOURCE_SQUARE_A;
-        word.source_b = SOURCE_SQUARE_B;
-      end
-
-      ADDRESS_FINAL_CAP + 6'd3: begin
+      ADDRESS_FINAL_CAP + 7'd2: begin
+        word = operation(OP_SQUARE, SOURCE_SQUARE_A, SOURCE_SQUARE_B, REG_NONE);
         word.ram = RAM_WRITE_DIVISOR;
       end
 
-      ADDRESS_FINAL_CAP + 6'd4: begin
+      ADDRESS_FINAL_CAP + 7'd3: begin
         word.ram = RAM_WRITE_HIGH;
       end
 
-      ADDRESS_FINAL_CAP + 6'd5: begin
+      ADDRESS_FINAL_CAP + 7'd4: begin
         word.ram = RAM_WRITE_LOW;
         word.control = CONTROL_DONE;
         word.status = STATUS_CAP;
@@ -620,6 +881,9 @@ module gjk_johnson
         word.control = CONTROL_DONE;
         word.status = STATUS_BAD_QUERY;
       end
+
+      default: begin
+      end
     endcase
 
     return word;
@@ -631,17 +895,24 @@ module gjk_johnson
   logic accept_read;
   logic execute;
   logic stall;
-  logic [5:0] program_counter;
-  logic [5:0] next_counter;
-  logic [5:0] entry_address;
+  logic fetch;
+  logic [6:0] program_counter;
+  logic [6:0] next_counter;
+  logic [6:0] fetch_address;
+  logic [6:0] entry_address;
   micro_t fetched;
   micro_t instruction;
   logic [SOURCES-1:0] select_a;
   logic [SOURCES-1:0] select_b;
   logic [2:0] rotation;
+  logic [CONDITIONS-1:0] condition_select;
+  logic [REGISTERS-1:0] flag_select;
+  logic [CONDITIONS-1:0] condition_terms;
   logic condition_true;
+  logic finish_request;
   logic finish;
   logic finish_step;
+  logic done_request;
   logic done;
   logic final_select;
   logic final_next;
@@ -657,14 +928,19 @@ module gjk_johnson
   logic limit_adjust;
   logic [15:0] tolerance;
   vector_t direction;
-  edge_t origin;
 
   // termination test, one cycle behind the projection
   logic signed [44:0] test_difference;
   logic test_fresh;
   logic test_flag;
 
-  // simplex registers
+  // reference point and simplex registers
+  edge_t origin;
+  logic origin_move;
+  logic [16:0] reference_x;
+  logic [16:0] reference_y;
+  logic [16:0] reference_z;
+  logic [1:0] word_offset;
   logic [16:0] head_x;
   logic [16:0] head_y;
   logic [16:0] head_z;
@@ -673,6 +949,11 @@ module gjk_johnson
   edge_t edge_ac;
   edge_t edge_ad;
   edge_t loaded_edge;
+  edge_t loaded_point;
+  logic head_load;
+  logic ac_load;
+  logic ad_point_load;
+  logic ad_edge_load;
 
   // vector registers and flags
   vector_t normal1;
@@ -689,12 +970,20 @@ module gjk_johnson
   logic [47:0] divisor_value;
   logic [1:0] sign_ab;
   logic [1:0] sign_ac;
+  logic [1:0] sign_ad;
+  logic [1:0] sign_far_b;
+  logic [1:0] sign_far_c;
   logic [1:0] sign_beyond;
   logic [1:0] sign_normal1;
   logic [1:0] sign_normal2;
   logic [1:0] sign_normal3;
-  logic [1:0] sign_work1;
-  logic [1:0] sign_work2;
+  logic [1:0] sign_cab_n1;
+  logic [1:0] sign_cac_n1;
+  logic [1:0] sign_cac_n2;
+  logic [1:0] sign_cad_n2;
+  logic [1:0] sign_cad_n3;
+  logic [1:0] sign_cab_n3;
+  logic [1:0] sign_work;
   logic flag_negative;
   logic flag_zero;
 
@@ -738,16 +1027,30 @@ module gjk_johnson
   logic [83:0] numerator;
   logic [63:0] write_word;
   logic [3:0] write_address;
+  logic read_valid;
+  logic [1:0] read_word;
+  logic [2:0] read_destination;
+  logic read_check;
+  logic write_valid;
   logic sequencer_access;
   logic sequencer_read;
+  logic sequencer_write;
   logic request_enable;
   logic request_write;
   logic [6:0] request_address;
   logic read_stage_valid;
-  logic [1:0] read_stage_word;
+  logic [2:0] read_stage_destination;
+  logic read_stage_check;
   logic return_valid;
-  logic [1:0] return_word;
+  logic [2:0] return_destination;
+  logic return_check;
+  logic check_valid;
+  logic [2:0] check_destination;
+  logic repeated;
+
+  // step outcome
   vector_t next_direction;
+  logic step_counted;
 
   // divider
   logic push_valid;
@@ -782,9 +1085,6 @@ module gjk_johnson
       direction.x <= job_dx;
       direction.y <= job_dy;
       direction.z <= job_dz;
-      origin.x <= -18'(job_wx);
-      origin.y <= -18'(job_wy);
-      origin.z <= -18'(job_wz);
     end
   end
 
@@ -814,6 +1114,14 @@ module gjk_johnson
   end
 
   // registers still in flight
+  function automatic logic fills_ac(input logic [2:0] destination);
+    return destination == DEST_PAIR || destination == DEST_AC;
+  endfunction
+
+  function automatic logic fills_ad(input logic [2:0] destination);
+    return destination == DEST_PAIR || destination == DEST_AD || destination == DEST_POINT;
+  endfunction
+
   always_comb begin
     pending = '0;
 
@@ -827,11 +1135,15 @@ module gjk_johnson
 
     pending[REG_NONE] = 1'b0;
     pending[REG_HOLD] = multiply_valid && (multiply_op == OP_CROSS_FIRST || multiply_op == OP_SQUARE);
-    pending[REG_TEST] = pending[REG_PROJECTION] || test_fresh;
-    pending[REG_HEAD] = (read_stage_valid && read_stage_word == 2'd0) || (return_valid && return_word == 2'd0);
+    pending[REG_TEST] = pending[REG_PROJECTION] || test_fresh || (read_stage_valid && read_stage_check)
+        || (return_valid && return_check) || check_valid;
+    pending[REG_HEAD] = (read_stage_valid && read_stage_destination == DEST_HEAD)
+        || (return_valid && return_destination == DEST_HEAD);
     pending[REG_AB] = pending[REG_HEAD];
-    pending[REG_AC] = (read_stage_valid && read_stage_word == 2'd1) || (return_valid && return_word == 2'd1);
-    pending[REG_AD] = (read_stage_valid && read_stage_word == 2'd2) || (return_valid && return_word == 2'd2);
+    pending[REG_AC] = (read_stage_valid && fills_ac(read_stage_destination))
+        || (return_valid && fills_ac(return_destination));
+    pending[REG_AD] = (read_stage_valid && fills_ad(read_stage_destination))
+        || (return_valid && fills_ad(return_destination));
   end
 
   // registers the current instruction reads
@@ -853,6 +1165,99 @@ module gjk_johnson
     endcase
   endfunction
 
+  // flags that a combined condition reads
+  function automatic logic [REGISTERS-1:0] condition_flags(input logic [4:0] condition);
+    logic [REGISTERS-1:0] flags;
+    flags = '0;
+
+    case (condition)
+      CONDITION_POINT: begin
+        flags[REG_SIGN_AB] = 1'b1;
+        flags[REG_SIGN_AC] = 1'b1;
+      end
+
+      CONDITION_SEGMENT_AB: begin
+        flags[REG_SIGN_CAB_N1] = 1'b1;
+        flags[REG_SIGN_AB] = 1'b1;
+        flags[REG_SIGN_FAR_B] = 1'b1;
+      end
+
+      CONDITION_SEGMENT_AC: begin
+        flags[REG_SIGN_CAC_N1] = 1'b1;
+        flags[REG_SIGN_AC] = 1'b1;
+        flags[REG_SIGN_FAR_C] = 1'b1;
+      end
+
+      CONDITION_FACE: begin
+        flags[REG_SIGN_CAB_N1] = 1'b1;
+        flags[REG_SIGN_CAC_N1] = 1'b1;
+        flags[REG_SIGN_WORK] = 1'b1;
+      end
+
+      CONDITION_FACE_ABC: begin
+        flags[REG_SIGN_NORMAL1] = 1'b1;
+        flags[REG_SIGN_BEYOND] = 1'b1;
+        flags[REG_SIGN_CAB_N1] = 1'b1;
+        flags[REG_SIGN_CAC_N1] = 1'b1;
+      end
+
+      CONDITION_FACE_ACD: begin
+        flags[REG_SIGN_NORMAL2] = 1'b1;
+        flags[REG_SIGN_BEYOND] = 1'b1;
+        flags[REG_SIGN_CAC_N2] = 1'b1;
+        flags[REG_SIGN_CAD_N2] = 1'b1;
+      end
+
+      CONDITION_FACE_ADB: begin
+        flags[REG_SIGN_NORMAL3] = 1'b1;
+        flags[REG_SIGN_BEYOND] = 1'b1;
+        flags[REG_SIGN_CAD_N3] = 1'b1;
+        flags[REG_SIGN_CAB_N3] = 1'b1;
+      end
+
+      CONDITION_NOT_EDGE_AB: begin
+        flags[REG_SIGN_CAB_N1] = 1'b1;
+        flags[REG_SIGN_CAB_N3] = 1'b1;
+        flags[REG_SIGN_AB] = 1'b1;
+      end
+
+      CONDITION_NOT_EDGE_AC: begin
+        flags[REG_SIGN_CAC_N2] = 1'b1;
+        flags[REG_SIGN_CAC_N1] = 1'b1;
+        flags[REG_SIGN_AC] = 1'b1;
+      end
+
+      CONDITION_NOT_EDGE_AD: begin
+        flags[REG_SIGN_CAD_N3] = 1'b1;
+        flags[REG_SIGN_CAD_N2] = 1'b1;
+        flags[REG_SIGN_AD] = 1'b1;
+      end
+
+      CONDITION_VERTEX: begin
+        flags[REG_SIGN_AB] = 1'b1;
+        flags[REG_SIGN_AC] = 1'b1;
+        flags[REG_SIGN_AD] = 1'b1;
+      end
+
+      CONDITION_VISIBLE: begin
+        flags[REG_SIGN_BEYOND] = 1'b1;
+        flags[REG_SIGN_NORMAL1] = 1'b1;
+        flags[REG_SIGN_NORMAL2] = 1'b1;
+        flags[REG_SIGN_NORMAL3] = 1'b1;
+      end
+
+      CONDITION_BEYOND: begin
+        flags[REG_SIGN_BEYOND] = 1'b1;
+        flags[REG_SIGN_WORK] = 1'b1;
+      end
+
+      default: begin
+      end
+    endcase
+
+    return flags;
+  endfunction
+
   always_comb begin
     required = '0;
 
@@ -861,21 +1266,16 @@ module gjk_johnson
       required[source_register(instruction.source_b, final_select)] = 1'b1;
     end
 
-    if ((instruction.control == CONTROL_BRANCH || instruction.control == CONTROL_FINISH)
-        && instruction.condition != CONDITION_NEVER) begin
-      if (instruction.condition == CONDITION_TEST) begin
-        required[REG_TEST] = 1'b1;
-      end else begin
-        required[instruction.flag] = 1'b1;
+    required = required | (flag_select & TESTED_FLAGS);
+    required[REG_TEST] = condition_select[CONDITION_TEST];
+
+    for (int condition = int'(CONDITION_POINT); condition < CONDITIONS; condition++) begin
+      if (condition_select[condition]) begin
+        required = required | condition_flags(5'(condition));
       end
     end
 
-    if (instruction.control == CONTROL_TRIANGLE) begin
-      required[REG_SIGN_WORK2] = 1'b1;
-      required[REG_SIGN_NORMAL1] = 1'b1;
-    end
-
-    if (instruction.control == CONTROL_FINISH || instruction.control == CONTROL_TRIANGLE) begin
+    if (instruction.control == CONTROL_FINISH) begin
       if (instruction.direction == DIRECTION_TRIANGLE) begin
         required[REG_NORMAL1] = 1'b1;
         required[REG_SIGN_NORMAL1] = 1'b1;
@@ -904,6 +1304,10 @@ module gjk_johnson
         required[REG_DIVISOR] = 1'b1;
       end
 
+      RAM_READ_HEAD_END: begin
+        required[REG_SIGN_WORK] = 1'b1;
+      end
+
       RAM_WRITE_HIGH,
       RAM_WRITE_LOW: begin
         required[REG_HOLD] = 1'b1;
@@ -913,17 +1317,30 @@ module gjk_johnson
       end
     endcase
 
-    if (instruction.move != MOVE_NONE) begin
-      required[REG_AB] = 1'b1;
-      required[REG_AC] = 1'b1;
-    end
+    case (instruction.move)
+      MOVE_EDGE_AC: begin
+        required[REG_AB] = 1'b1;
+        required[REG_AC] = 1'b1;
+      end
 
-    if (instruction.move == MOVE_FACE_ACD || instruction.move == MOVE_FACE_ADB) begin
-      required[REG_AD] = 1'b1;
-      required[REG_NORMAL1] = 1'b1;
-      required[REG_NORMAL2] = 1'b1;
-      required[REG_NORMAL3] = 1'b1;
-    end
+      MOVE_NORMAL2: begin
+        required[REG_NORMAL1] = 1'b1;
+        required[REG_NORMAL2] = 1'b1;
+      end
+
+      MOVE_NORMAL3: begin
+        required[REG_NORMAL1] = 1'b1;
+        required[REG_NORMAL3] = 1'b1;
+      end
+
+      MOVE_ORIGIN,
+      MOVE_SHIFT: begin
+        required[REG_HEAD] = 1'b1;
+      end
+
+      default: begin
+      end
+    endcase
 
     required[REG_NONE] = 1'b0;
   end
@@ -932,93 +1349,110 @@ module gjk_johnson
   assign execute = running && !stall;
 
   // branch conditions
-  always_comb begin
-    case (instruction.flag)
-      REG_NORMAL1: {flag_negative, flag_zero} = {1'b0, normal1_zero};
-      REG_WORK1: {flag_negative, flag_zero} = {1'b0, work1_zero};
-      REG_WORK2: {flag_negative, flag_zero} = {1'b0, work2_zero};
-      REG_SIGN_AB: {flag_negative, flag_zero} = sign_ab;
-      REG_SIGN_AC: {flag_negative, flag_zero} = sign_ac;
-      REG_SIGN_BEYOND: {flag_negative, flag_zero} = sign_beyond;
-      REG_SIGN_NORMAL1: {flag_negative, flag_zero} = sign_normal1;
-      REG_SIGN_NORMAL2: {flag_negative, flag_zero} = sign_normal2;
-      REG_SIGN_NORMAL3: {flag_negative, flag_zero} = sign_normal3;
-      REG_SIGN_WORK1: {flag_negative, flag_zero} = sign_work1;
-      default: {flag_negative, flag_zero} = 2'b00;
-    endcase
+  function automatic logic positive(input logic [1:0] sign);
+    return !sign[1] && !sign[0];
+  endfunction
 
-    case (instruction.condition)
-      CONDITION_POSITIVE: condition_true = !flag_negative && !flag_zero;
-      CONDITION_NOT_POSITIVE: condition_true = flag_negative || flag_zero;
-      CONDITION_ZERO: condition_true = flag_zero;
-      CONDITION_NOT_NEGATIVE: condition_true = !flag_negative;
-      CONDITION_TEST: condition_true = test_flag;
-      default: condition_true = 1'b0;
-    endcase
+  function automatic logic not_positive(input logic [1:0] sign);
+    return sign[1] || sign[0];
+  endfunction
+
+  // g DOT(n, ao) > 0, with g = 1 when DOT(n1, ad) < 0 and g = -1 when it is positive
+  function automatic logic visible(input logic [1:0] sign, input logic [1:0] beyond);
+    return !sign[0] && sign[1] != beyond[1];
+  endfunction
+
+  // The branch decision is an AND-OR of registered flags in front of the program ROM.
+  always_comb begin
+    flag_negative = (flag_select[REG_SIGN_AB] && sign_ab[1]) || (flag_select[REG_SIGN_FAR_B] && sign_far_b[1])
+        || (flag_select[REG_SIGN_BEYOND] && sign_beyond[1]) || (flag_select[REG_SIGN_NORMAL1] && sign_normal1[1])
+        || (flag_select[REG_SIGN_WORK] && sign_work[1]);
+    flag_zero = (flag_select[REG_NORMAL1] && normal1_zero) || (flag_select[REG_WORK1] && work1_zero)
+        || (flag_select[REG_WORK2] && work2_zero) || (flag_select[REG_SIGN_AB] && sign_ab[0])
+        || (flag_select[REG_SIGN_FAR_B] && sign_far_b[0]) || (flag_select[REG_SIGN_BEYOND] && sign_beyond[0])
+        || (flag_select[REG_SIGN_NORMAL1] && sign_normal1[0]) || (flag_select[REG_SIGN_WORK] && sign_work[0]);
+
+    condition_terms = '0;
+    condition_terms[CONDITION_POSITIVE] = !flag_negative && !flag_zero;
+    condition_terms[CONDITION_NOT_POSITIVE] = flag_negative || flag_zero;
+    condition_terms[CONDITION_ZERO] = flag_zero;
+    condition_terms[CONDITION_NEGATIVE] = flag_negative;
+    condition_terms[CONDITION_TEST] = test_flag || repeated;
+    condition_terms[CONDITION_POINT] = not_positive(sign_ab) && not_positive(sign_ac);
+    condition_terms[CONDITION_SEGMENT_AB] = sign_cab_n1[1] && positive(sign_ab) && positive(sign_far_b);
+    condition_terms[CONDITION_SEGMENT_AC] = positive(sign_cac_n1) && positive(sign_ac) && positive(sign_far_c);
+    condition_terms[CONDITION_FACE] = !sign_cab_n1[1] && not_positive(sign_cac_n1) && !sign_work[1];
+    condition_terms[CONDITION_FACE_ABC] = visible(sign_normal1, sign_beyond) && !sign_cab_n1[1]
+        && not_positive(sign_cac_n1);
+    condition_terms[CONDITION_FACE_ACD] = visible(sign_normal2, sign_beyond) && !sign_cac_n2[1]
+        && not_positive(sign_cad_n2);
+    condition_terms[CONDITION_FACE_ADB] = visible(sign_normal3, sign_beyond) && !sign_cad_n3[1]
+        && not_positive(sign_cab_n3);
+    condition_terms[CONDITION_NOT_EDGE_AB] = !(sign_cab_n1[1] && positive(sign_cab_n3) && positive(sign_ab));
+    condition_terms[CONDITION_NOT_EDGE_AC] = !(sign_cac_n2[1] && positive(sign_cac_n1) && positive(sign_ac));
+    condition_terms[CONDITION_NOT_EDGE_AD] = !(sign_cad_n3[1] && positive(sign_cad_n2) && positive(sign_ad));
+    condition_terms[CONDITION_VERTEX] = not_positive(sign_ab) && not_positive(sign_ac) && not_positive(sign_ad);
+    condition_terms[CONDITION_VISIBLE] = visible(sign_normal1, sign_beyond) || visible(sign_normal2, sign_beyond)
+        || visible(sign_normal3, sign_beyond);
+    condition_terms[CONDITION_BEYOND] = visible(sign_work, sign_beyond);
+
+    condition_true = (condition_select & condition_terms) != '0;
   end
 
-  // next instruction
+  // Next instruction, for the case that the current one executes. A stall holds the fetched word and its
+  // decoded selects instead, so that the stall decision stays out of the program ROM's address.
   always_comb begin
-    next_counter = program_counter;
-    finish = 1'b0;
-    done = 1'b0;
+    next_counter = program_counter + 7'd1;
+    finish_request = 1'b0;
+    done_request = 1'b0;
 
-    if (accept) begin
-      next_counter = entry_address;
-    end else if (execute) begin
-      case (instruction.control)
-        CONTROL_GOTO: begin
+    case (instruction.control)
+      CONTROL_GOTO: begin
+        next_counter = instruction.target;
+      end
+
+      CONTROL_BRANCH: begin
+        if (condition_true) begin
           next_counter = instruction.target;
         end
-
-        CONTROL_BRANCH: begin
-          next_counter = condition_true ? instruction.target : program_counter + 6'd1;
-        end
-
-        CONTROL_FINISH: begin
-          if (condition_true) begin
-            next_counter = instruction.target;
-          end else begin
-            finish = 1'b1;
-          end
-        end
-
-        CONTROL_TRIANGLE: begin
-          if (sign_work2 == 2'b00) begin
-            next_counter = instruction.target;
-          end else if (sign_normal1[0]) begin
-            next_counter = ADDRESS_HIT;
-          end else begin
-            finish = 1'b1;
-          end
-        end
-
-        CONTROL_DISPATCH: begin
-          case (count)
-            2'd2: next_counter = ADDRESS_TRIANGLE;
-            2'd3: next_counter = ADDRESS_TETRAHEDRON;
-            default: next_counter = ADDRESS_LINE;
-          endcase
-        end
-
-        CONTROL_DONE: begin
-          done = 1'b1;
-        end
-
-        default: begin
-          next_counter = program_counter + 6'd1;
-        end
-      endcase
-
-      if (finish && at_cap) begin
-        next_counter = ADDRESS_FINAL_CAP;
       end
+
+      CONTROL_FINISH: begin
+        if (condition_true) begin
+          next_counter = instruction.target;
+        end else begin
+          finish_request = 1'b1;
+        end
+      end
+
+      CONTROL_DISPATCH: begin
+        case (count)
+          2'd2: next_counter = ADDRESS_TRIANGLE;
+          2'd3: next_counter = ADDRESS_TETRAHEDRON;
+          default: next_counter = ADDRESS_LINE;
+        endcase
+      end
+
+      CONTROL_DONE: begin
+        done_request = 1'b1;
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (finish_request && at_cap) begin
+      next_counter = ADDRESS_FINAL_CAP;
     end
   end
 
+  assign finish = execute && finish_request;
+  assign done = execute && done_request;
   assign finish_step = finish && !at_cap;
-  assign fetched = micro_rom(next_counter);
-  assign final_next = execute && finish ? instruction.direction : final_select;
+  assign fetch = accept || execute;
+  assign fetch_address = accept ? entry_address : next_counter;
+  assign fetched = micro_rom(fetch_address);
+  assign final_next = finish ? instruction.direction : final_select;
 
   // operand select of the fetched instruction, with the final direction resolved
   function automatic logic [SOURCES-1:0] source_select(input logic [3:0] source, input logic select);
@@ -1030,8 +1464,8 @@ module gjk_johnson
     return SOURCES'(1) << resolved;
   endfunction
 
-  // The operand selects and the cross rotation are decoded one cycle early, so that the issue cycle
-  // has only the operand multiplexers in front of the multipliers.
+  // The operand selects, the cross rotation and the branch condition are decoded one cycle early, so that the
+  // issue cycle has only the operand multiplexers in front of the multipliers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -1040,18 +1474,25 @@ module gjk_johnson
       select_a <= '0;
       select_b <= '0;
       rotation <= 3'b001;
+      condition_select <= '0;
+      flag_select <= '0;
     end else begin
       running <= accept || (running && !finish_step && !done);
-      program_counter <= next_counter;
-      instruction <= fetched;
-      select_a <= source_select(fetched.source_a, final_next);
-      select_b <= source_select(fetched.source_b, final_next);
 
-      case (fetched.op)
-        OP_CROSS_FIRST: rotation <= 3'b010;
-        OP_CROSS_SECOND: rotation <= 3'b100;
-        default: rotation <= 3'b001;
-      endcase
+      if (fetch) begin
+        program_counter <= fetch_address;
+        instruction <= fetched;
+        select_a <= source_select(fetched.source_a, final_next);
+        select_b <= source_select(fetched.source_b, final_next);
+        condition_select <= CONDITIONS'(1) << fetched.condition;
+        flag_select <= REGISTERS'(1) << fetched.flag;
+
+        case (fetched.op)
+          OP_CROSS_FIRST: rotation <= 3'b010;
+          OP_CROSS_SECOND: rotation <= 3'b100;
+          default: rotation <= 3'b001;
+        endcase
+      end
     end
   end
 
@@ -1105,8 +1546,13 @@ module gjk_johnson
     operand_b = '0;
 
     for (int index = 0; index < SOURCES; index++) begin
-      operand_a = operand_a | (sources[index] & {72{select_a[index]}});
-      operand_b = operand_b | (sources[index] & {72{select_b[index]}});
+      if (SOURCES_A[index]) begin
+        operand_a = operand_a | (sources[index] & {72{select_a[index]}});
+      end
+
+      if (SOURCES_B[index]) begin
+        operand_b = operand_b | (sources[index] & {72{select_b[index]}});
+      end
     end
   end
 
@@ -1183,12 +1629,20 @@ module gjk_johnson
         REG_DIVISOR: divisor_value <= dot[47:0];
         REG_SIGN_AB: sign_ab <= {dot[49], dot_zero};
         REG_SIGN_AC: sign_ac <= {dot[49], dot_zero};
+        REG_SIGN_AD: sign_ad <= {dot[49], dot_zero};
+        REG_SIGN_FAR_B: sign_far_b <= {dot[49], dot_zero};
+        REG_SIGN_FAR_C: sign_far_c <= {dot[49], dot_zero};
         REG_SIGN_BEYOND: sign_beyond <= {dot[49], dot_zero};
         REG_SIGN_NORMAL1: sign_normal1 <= {dot[49], dot_zero};
         REG_SIGN_NORMAL2: sign_normal2 <= {dot[49], dot_zero};
         REG_SIGN_NORMAL3: sign_normal3 <= {dot[49], dot_zero};
-        REG_SIGN_WORK1: sign_work1 <= {dot[49], dot_zero};
-        REG_SIGN_WORK2: sign_work2 <= {dot[49], dot_zero};
+        REG_SIGN_CAB_N1: sign_cab_n1 <= {dot[49], dot_zero};
+        REG_SIGN_CAC_N1: sign_cac_n1 <= {dot[49], dot_zero};
+        REG_SIGN_CAC_N2: sign_cac_n2 <= {dot[49], dot_zero};
+        REG_SIGN_CAD_N2: sign_cad_n2 <= {dot[49], dot_zero};
+        REG_SIGN_CAD_N3: sign_cad_n3 <= {dot[49], dot_zero};
+        REG_SIGN_CAB_N3: sign_cab_n3 <= {dot[49], dot_zero};
+        REG_SIGN_WORK: sign_work <= {dot[49], dot_zero};
       endcase
     end
   end
@@ -1221,7 +1675,7 @@ module gjk_johnson
     .zero(norm_zero)
   );
 
-  // vector registers: NORM results and face moves
+  // vector registers: NORM results and the face normal moves
   always_ff @(posedge clk) begin
     if (norm_valid) begin
       case (norm_destination)
@@ -1250,22 +1704,53 @@ module gjk_johnson
           work2_zero <= norm_zero;
         end
       endcase
-    end else if (execute && instruction.move == MOVE_FACE_ACD) begin
+    end else if (execute && instruction.move == MOVE_NORMAL2) begin
       normal1 <= normal2;
       normal1_zero <= normal2_zero;
-    end else if (execute && instruction.move == MOVE_FACE_ADB) begin
+    end else if (execute && instruction.move == MOVE_NORMAL3) begin
       normal1 <= normal3;
       normal1_zero <= normal3_zero;
     end
   end
 
-  // simplex registers: points read back as edges from the new point A
-  assign loaded_edge.x = 18'($signed(simplex_rdata[16:0])) + origin.x;
-  assign loaded_edge.y = 18'($signed(simplex_rdata[33:17])) + origin.y;
-  assign loaded_edge.z = 18'($signed(simplex_rdata[50:34])) + origin.z;
+  // reference point: -w of the job, or -head when the reference moves to head
+  assign origin_move = execute && (instruction.move == MOVE_ORIGIN || instruction.move == MOVE_SHIFT);
+  assign reference_x = accept ? job_wx : head_x;
+  assign reference_y = accept ? job_wy : head_y;
+  assign reference_z = accept ? job_wz : head_z;
 
   always_ff @(posedge clk) begin
-    if (return_valid && return_word == 2'd0) begin
+    if (accept || origin_move) begin
+      origin.x <= -18'($signed(reference_x));
+      origin.y <= -18'($signed(reference_y));
+      origin.z <= -18'($signed(reference_z));
+    end
+  end
+
+  // RAM word of the reference point's successor, for the reads of the program
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      word_offset <= 2'd0;
+    end else if (execute && instruction.move == MOVE_SHIFT) begin
+      word_offset <= word_offset + 2'd1;
+    end
+  end
+
+  // simplex registers: points read back raw or as edges from the reference point
+  assign loaded_point.x = 18'($signed(simplex_rdata[16:0]));
+  assign loaded_point.y = 18'($signed(simplex_rdata[33:17]));
+  assign loaded_point.z = 18'($signed(simplex_rdata[50:34]));
+  assign loaded_edge.x = loaded_point.x + origin.x;
+  assign loaded_edge.y = loaded_point.y + origin.y;
+  assign loaded_edge.z = loaded_point.z + origin.z;
+
+  assign head_load = return_valid && return_destination == DEST_HEAD;
+  assign ac_load = return_valid && fills_ac(return_destination);
+  assign ad_point_load = return_valid && (return_destination == DEST_PAIR || return_destination == DEST_POINT);
+  assign ad_edge_load = return_valid && return_destination == DEST_AD;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
       head_x <= simplex_rdata[16:0];
       head_y <= simplex_rdata[33:17];
       head_z <= simplex_rdata[50:34];
@@ -1274,31 +1759,24 @@ module gjk_johnson
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid) begin
-      case (return_word)
-        2'd0: edge_ab <= loaded_edge;
-        2'd1: edge_ac <= loaded_edge;
-        default: edge_ad <= loaded_edge;
-      endcase
-    end else if (execute) begin
-      case (instruction.move)
-        MOVE_FACE_ACD: begin
-          edge_ab <= edge_ac;
-          edge_ac <= edge_ad;
-        end
+    if (head_load) begin
+      edge_ab <= loaded_edge;
+    end else if (execute && instruction.move == MOVE_EDGE_AC) begin
+      edge_ab <= edge_ac;
+    end
+  end
 
-        MOVE_FACE_ADB: begin
-          edge_ab <= edge_ad;
-          edge_ac <= edge_ab;
-        end
+  always_ff @(posedge clk) begin
+    if (ac_load) begin
+      edge_ac <= loaded_edge;
+    end
+  end
 
-        MOVE_EDGE_AC: begin
-          edge_ab <= edge_ac;
-        end
-
-        default: begin
-        end
-      endcase
+  always_ff @(posedge clk) begin
+    if (ad_point_load) begin
+      edge_ad <= loaded_point;
+    end else if (ad_edge_load) begin
+      edge_ad <= loaded_edge;
     end
   end
 
@@ -1315,19 +1793,85 @@ module gjk_johnson
     return {edge_point(edge_value.z, start.z), edge_point(edge_value.y, start.y), edge_point(edge_value.x, start.x)};
   endfunction
 
+  // reads of the program
   always_comb begin
+    read_valid = 1'b1;
+    read_word = 2'd0;
+    read_destination = DEST_HEAD;
+    read_check = 1'b0;
+
+    case (instruction.ram)
+      RAM_READ_HEAD_0: begin
+        read_word = 2'd0;
+      end
+
+      RAM_READ_HEAD_1: begin
+        read_word = 2'd1;
+      end
+
+      RAM_READ_HEAD_2: begin
+        read_word = 2'd2;
+      end
+
+      RAM_READ_HEAD_3: begin
+        read_word = 2'd3;
+      end
+
+      RAM_READ_HEAD_END: begin
+        read_word = {1'b0, !not_positive(sign_work)};
+      end
+
+      RAM_READ_PAIR_0: begin
+        read_word = 2'd0;
+        read_destination = DEST_PAIR;
+      end
+
+      RAM_READ_PAIR_1: begin
+        read_word = 2'd1;
+        read_destination = DEST_PAIR;
+      end
+
+      RAM_READ_PAIR_2: begin
+        read_word = 2'd2;
+        read_destination = DEST_PAIR;
+      end
+
+      RAM_READ_AC_1: begin
+        read_word = 2'd1;
+        read_destination = DEST_AC;
+      end
+
+      RAM_READ_SECOND: begin
+        read_word = 2'd1;
+        read_destination = DEST_PAIR;
+        read_check = 1'b1;
+      end
+
+      RAM_READ_THIRD: begin
+        read_valid = count == 2'd3;
+        read_word = 2'd2;
+        read_destination = DEST_AD;
+        read_check = 1'b1;
+      end
+
+      RAM_READ_POINT_1: begin
+        read_word = 2'd1;
+        read_destination = DEST_POINT;
+      end
+
+      default: begin
+        read_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // writes of the program, and the read address
+  always_comb begin
+    write_valid = 1'b1;
     write_word = '0;
     write_address = WORD_HEAD;
 
     case (instruction.ram)
-      RAM_READ_SECOND: begin
-        write_address = WORD_SECOND;
-      end
-
-      RAM_READ_THIRD: begin
-        write_address = WORD_THIRD;
-      end
-
       RAM_WRITE_HEAD: begin
         write_word[50:0] = point_word('0, origin);
         write_word[52:51] = instruction.count;
@@ -1363,17 +1907,26 @@ module gjk_johnson
         write_word[33:0] = numerator[33:0];
       end
 
+      // the reference point, parked in the word before the successor's
+      RAM_WRITE_ORIGIN: begin
+        write_address = {2'b00, word_offset + 2'd3};
+        write_word[50:0] = point_word('0, origin);
+      end
+
       default: begin
+        write_valid = 1'b0;
+        write_address = {2'b00, word_offset + read_word};
       end
     endcase
   end
 
   // simplex RAM port, registered at the macro pins: the sequencer first, the divider in free cycles
-  assign sequencer_access = execute && instruction.ram != RAM_NONE;
-  assign sequencer_read = execute && (instruction.ram == RAM_READ_SECOND || instruction.ram == RAM_READ_THIRD);
+  assign sequencer_read = execute && read_valid;
+  assign sequencer_write = execute && write_valid;
+  assign sequencer_access = sequencer_read || sequencer_write;
   assign divider_grant = divider_request && !accept_read && !sequencer_access;
   assign request_enable = accept_read || sequencer_access || divider_grant;
-  assign request_write = sequencer_access && !sequencer_read;
+  assign request_write = sequencer_write;
 
   always_comb begin
     if (accept_read) begin
@@ -1391,6 +1944,7 @@ module gjk_johnson
       simplex_we <= 1'b0;
       read_stage_valid <= 1'b0;
       return_valid <= 1'b0;
+      check_valid <= 1'b0;
       divider_stage <= 1'b0;
       divider_return <= 1'b0;
     end else begin
@@ -1398,6 +1952,7 @@ module gjk_johnson
       simplex_we <= request_write;
       read_stage_valid <= accept_read || sequencer_read;
       return_valid <= read_stage_valid;
+      check_valid <= return_valid && return_check;
       divider_stage <= divider_grant;
       divider_return <= divider_stage;
     end
@@ -1406,8 +1961,25 @@ module gjk_johnson
   always_ff @(posedge clk) begin
     simplex_addr <= request_address;
     simplex_wdata <= write_word;
-    read_stage_word <= accept_read ? 2'd0 : write_address[1:0];
-    return_word <= read_stage_word;
+    read_stage_destination <= accept_read ? DEST_HEAD : read_destination;
+    read_stage_check <= accept_read || read_check;
+    return_destination <= read_stage_destination;
+    return_check <= read_stage_check;
+    check_destination <= return_destination;
+  end
+
+  // Repeated point check. An edge from -origin = w is zero exactly where w equals that stored point, so the
+  // edges of the entry reads are tested in the cycle after their load, S[1] only when the simplex holds it.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      repeated <= 1'b0;
+    end else if (check_valid) begin
+      case (check_destination)
+        DEST_HEAD: repeated <= repeated || edge_ab == '0;
+        DEST_PAIR: repeated <= repeated || (count != 2'd1 && edge_ac == '0);
+        default: repeated <= repeated || edge_ad == '0;
+      endcase
+    end
   end
 
   // step outcome
@@ -1433,6 +2005,7 @@ module gjk_johnson
     end
   end
 
+  // A tag error or a bad query ends its query without a step, so JOHNSON_STEPS leaves it out.
   always_ff @(posedge clk) begin
     if (finish_step || done) begin
       step_thread <= thread;
@@ -1440,10 +2013,11 @@ module gjk_johnson
       step_dx <= next_direction.x;
       step_dy <= next_direction.y;
       step_dz <= next_direction.z;
+      step_counted <= !done || (instruction.status != STATUS_TAG_ERROR && instruction.status != STATUS_BAD_QUERY);
     end
   end
 
-  assign perf_step = step_valid;
+  assign perf_step = step_valid && step_counted;
   assign perf_busy = running || accept;
 
   // finished queries

@@ -25,8 +25,8 @@ switch -- $case {
     set replacement {.clock_enable(simplex_we)}
   }
   edge_move {
-    set pattern {\n\s*\|\| instruction\.move == MOVE_EDGE_AC\)}
-    set replacement {)}
+    set pattern {head_load \|\| \(execute && instruction\.move == MOVE_EDGE_AC\)}
+    set replacement {head_load}
   }
   default {
     puts stderr "gate_enable_cut: unknown case $case"

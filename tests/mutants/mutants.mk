@@ -16,10 +16,8 @@ define unit_bench
 endef
 
 UNIT_SCHED_TARGETS := $(addprefix unit-thread-sched-lanes,$(UNIT_LANES))
-PROOF_TASKS := prove cover step
 
-.PHONY: unit unit-johnson unit-lane unit-ring unit-thread-sched $(UNIT_SCHED_TARGETS) unit-mutants unit-proof \
-  $(addprefix unit-proof-,$(PROOF_TASKS))
+.PHONY: unit unit-johnson unit-lane unit-ring unit-thread-sched $(UNIT_SCHED_TARGETS) unit-mutants
 
 unit: unit-johnson unit-lane unit-ring unit-thread-sched
 
@@ -29,8 +27,21 @@ unit-johnson:
 unit-lane:
 	$(call unit_bench,gjk_lane_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_lane_tb.log)
 
+# The ring testbench is kept as the specification gives it, and it expects release 1.1's ID and ITER_CAP
+# reset value, which release 1.6 changes. It runs on the design as it is and stays a listed miss: the
+# target passes only when those two reads are all that fail. unit-ring-bad shows the rule failing on
+# the same log with one more error.
+.PHONY: unit-ring-bad
+
 unit-ring:
-	$(call unit_bench,gjk_ring_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_ring_tb.log)
+	@mkdir -p $(UNIT_DIR)
+	$(SIM_CHECK_RUN) --top gjk_ring_tb --timescale 1ns/1ps $(UNIT_SOURCES) tb/unit/gjk_ring_tb.sv \
+	  > $(UNIT_DIR)/gjk_ring_tb.log 2>&1 || true
+	scripts/ring_listed_miss.sh $(UNIT_DIR)/gjk_ring_tb.log
+
+unit-ring-bad: unit-ring
+	sed '0,/^ERROR index 00/s//ERROR index 03/' $(UNIT_DIR)/gjk_ring_tb.log > $(UNIT_DIR)/gjk_ring_tb.bad.log
+	status=0; scripts/ring_listed_miss.sh $(UNIT_DIR)/gjk_ring_tb.bad.log || status=$$?; test $$status -eq 1
 
 # The scheduler is built with a copy of the package for each number of lanes, as for trial sizes.
 unit-thread-sched: $(UNIT_SCHED_TARGETS)
@@ -50,20 +61,21 @@ $(UNIT_SCHED_TARGETS): unit-thread-sched-lanes%: $(UNIT_DIR)/lanes%/gjk_pkg.sv
 #   sched_done_a           done_a of thread 4 set at query intake: seen only when hull B returns before A,
 #                          which takes two lanes
 #   sched_johnson_pointer  bit 0 of the Johnson round-robin pointer inverted in every cycle out of reset
-#   johnson_head_y         bit 9 of the simplex head flips in each cycle that the register holds; no input can
-#                          show it, and unit-proof shows that the held value is never read and that the copy
-#                          with this patch stays equal to the unit
-MUTANTS_CAUGHT := sched_done_a sched_johnson_pointer
+#   johnson_head_y         bit 9 of the simplex head flips in each cycle that the register holds; the Johnson
+#                          unit reads the head as its reference point through the step, so its bench sees it
+MUTANTS_CAUGHT := sched_done_a sched_johnson_pointer johnson_head_y
 MUTANT_BENCH_sched_done_a := gjk_thread_sched_tb
 MUTANT_LANES_sched_done_a := 2
 MUTANT_BENCH_sched_johnson_pointer := gjk_thread_sched_tb
 MUTANT_LANES_sched_johnson_pointer := 1
+MUTANT_BENCH_johnson_head_y := gjk_johnson_tb
+MUTANT_LANES_johnson_head_y := 1
 
 MUTANT_TARGETS := $(addprefix unit-mutant-,$(MUTANTS_CAUGHT))
 
 .PHONY: $(MUTANT_TARGETS)
 
-unit-mutants: $(MUTANT_TARGETS) unit-proof
+unit-mutants: $(MUTANT_TARGETS) unit-ring-bad
 
 .PRECIOUS: $(UNIT_DIR)/lanes%/gjk_pkg.sv $(MUTANT_DIR)/%/rtl
 
@@ -81,22 +93,3 @@ $(MUTANT_TARGETS): unit-mutant-%: $(MUTANT_DIR)/%/rtl $(UNIT_DIR)/lanes1/gjk_pkg
 	  grep -m 3 '^ERROR' $(MUTANT_DIR)/$*.log || true; \
 	  if grep -q 'BENCH FAIL' $(MUTANT_DIR)/$*.log; then echo "unit-mutants: $* caught (exit $$status)"; \
 	  else echo "unit-mutants: $* NOT caught, see $(MUTANT_DIR)/$*.log"; exit 1; fi
-
-# Formal runs of the simplex head (tests/mutants/johnson_head.sby): the proof that an issued Johnson operation
-# reads the head only in the cycle after its load, a cover run that shows such a read, and one step of the unit
-# beside its mutated copy, renamed gjk_johnson_mutant, which shows that the two stay equal. The property
-# checkers are bound into the copy that the formal tool reads, so rtl/ is read as it is. ABC needs a short
-# TMPDIR.
-HEAD_MUTANT := $(MUTANT_DIR)/johnson_head_y/gjk_johnson_mutant.sv
-
-$(HEAD_MUTANT): $(MUTANT_DIR)/johnson_head_y/rtl
-	sed 's/^module gjk_johnson$$/module gjk_johnson_mutant/' $</gjk_johnson.sv > $@
-	grep -q '^module gjk_johnson_mutant$$' $@
-
-unit-proof: $(addprefix unit-proof-,$(PROOF_TASKS))
-
-$(addprefix unit-proof-,$(PROOF_TASKS)): unit-proof-%: $(HEAD_MUTANT)
-	@mkdir -p $(UNIT_DIR)
-	TMPDIR=/tmp sby -f -d $(UNIT_DIR)/johnson_head_$* tests/mutants/johnson_head.sby $* 2>&1 \
-	  | tee $(UNIT_DIR)/johnson_head_$*.log | grep -E 'summary|DONE'
-	grep -q 'DONE (PASS' $(UNIT_DIR)/johnson_head_$*.log
