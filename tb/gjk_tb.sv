@@ -2148,27 +2148,82 @@ module gjk_tb;
   endtask
 
   // test: register values of the release
-  // A segment against a point at zero tolerance. The rounded direction is never exactly normal to the segment,
-  // so every support point is an end of the segment with a gain of a few thousand units of p, and the query
-  // never converges.
-  task automatic place_endless_pair();
+  // Two paraboloid caps face each other 4 units apart. Their points lie on rings whose radii shrink by 0.7 from
+  // one ring to the next, so the surfaces have detail at every scale down to the contact and each Johnson step
+  // gains little. The model needs 21 steps or more on each of the first 64 turns of the pair, at zero and at the
+  // reset tolerance.
+  int slow_pair_steps = 0;
+
+  // one cap of 128 points, bulging away from the other
+  function automatic word_queue_t make_cap(input int per_ring, input real spin, input real side, input int turn,
+      input logic [15:0] tag);
+    word_queue_t words;
+    real alpha;
+    real beta;
+    real rho;
+    real angle;
+    real x;
+    real y;
+    real z;
+    real tilted_y;
+    real tilted_z;
+    alpha = 0.3 + 0.37 * turn;
+    beta = 0.2 + 0.81 * turn;
+    for (int i = 0; i < 128; i++) begin
+      rho = 15000.0 * 0.7 ** (i / per_ring);
+      angle = 6.283185307 * (i % per_ring) / per_ring + spin * (i / per_ring);
+      x = rho * $cos(angle);
+      y = rho * $sin(angle);
+      z = side * (2.0 + rho * rho / 45000.0);
+
+      // turn about x by alpha, then about z by beta
+      tilted_y = y * $cos(alpha) - z * $sin(alpha);
+      tilted_z = y * $sin(alpha) + z * $cos(alpha);
+      words.push_back(model_vertex_word(longint'($floor(x * $cos(beta) - tilted_y * $sin(beta) + 0.5)),
+          longint'($floor(x * $sin(beta) + tilted_y * $cos(beta) + 0.5)), longint'($floor(tilted_z + 0.5)), tag));
+    end
+    return words;
+  endfunction
+
+  // Takes the first turn of the pair that the model runs past the largest cap of the test, and writes it to
+  // addresses 0 to 255.
+  task automatic place_slow_pair(input int largest_cap);
+    logic [63:0] memory [1024];
     logic [63:0] result;
+    word_queue_t words;
+    word_queue_t b_words;
     logic [15:0] a_tag;
     logic [15:0] b_tag;
     a_tag = new_hull_tag();
     b_tag = new_hull_tag();
-    write_words('{0, 1, 2}, '{model_vertex_word(-10129, 17380, -8024, a_tag), model_vertex_word(21836, 25933, -16205,
-        a_tag), model_vertex_word(0, 0, 0, b_tag)});
-    result = model_query(shadow, model_query_word(0, 2, 2, 1, 0), 255, effective_tolerance());
-    if (int'(result[46:44]) != STATUS_CAP || int'(result[43:36]) != 255)
-      fail($sformatf("revision: the segment and point give status %0d after %0d steps at cap 255 in the model",
-          result[46:44], result[43:36]));
+    memory = shadow;
+    slow_pair_steps = 0;
+    for (int turn = 0; turn < 8 && slow_pair_steps == 0; turn++) begin
+      words = make_cap(7, 0.5, -1.0, turn, a_tag);
+      b_words = make_cap(8, 1.1, 1.0, turn, b_tag);
+      foreach (b_words[i])
+        words.push_back(b_words[i]);
+      foreach (words[i])
+        memory[i] = words[i];
+      result = model_query(memory, model_query_word(0, 128, 128, 128, 0), 255, effective_tolerance());
+      if (int'(result[46:44]) != STATUS_CAP && int'(result[43:36]) > largest_cap)
+        slow_pair_steps = int'(result[43:36]);
+      $display("revision: turn %0d of the caps ends with status %0d after %0d steps in the model", turn,
+          result[46:44], result[43:36]);
+    end
+    if (slow_pair_steps == 0) begin
+      fail($sformatf("revision: the model ends every turn of the caps within %0d steps", largest_cap));
+      return;
+    end
+    write_hull(0, words);
   endtask
 
   // One query on that pair, which must stop with status CAP after exactly cap steps.
   task automatic check_cap_stop(input string name, input int cap);
     logic [63:0] result;
-    run_query(new_query(0, 2, 2, 1), result);
+    if (slow_pair_steps <= cap)
+      fail($sformatf("%s: the model ends the pair after %0d steps, not beyond the cap", name, slow_pair_steps));
+    run_query(new_query(0, 128, 128, 128), result);
     if (int'(result[46:44]) != STATUS_CAP || int'(result[43:36]) != cap)
       fail($sformatf("%s: status %0d after %0d steps (result %h), expected status %0d after %0d", name,
           result[46:44], result[43:36], result, STATUS_CAP, cap));
@@ -2178,6 +2233,9 @@ module gjk_tb;
 
   // After another test in the same run, a core reset comes first.
   task automatic test_revision(input bit after_power_up);
+    int written_caps [2];
+    written_caps = '{7, 20};
+
     if (!after_power_up) begin
       wait_idle(200000);
       core_reset_pulse(50.0);
@@ -2189,24 +2247,21 @@ module gjk_tb;
     ring_read_check(REG_ITER_CAP, ITER_CAP_RESET);
     ring_read_check(REG_TOLERANCE, TOLERANCE_RESET);
 
-    // Only TOLERANCE is written before the first query, so that the query runs at the reset cap.
-    set_register(REG_TOLERANCE, 0);
-    place_endless_pair();
+    // No register is written before the first query, so that it runs at the reset cap and tolerance.
+    place_slow_pair(written_caps[1]);
     check_cap_stop("reset cap", int'(ITER_CAP_RESET));
 
-    // written caps
-    set_register(REG_ITER_CAP, 40);
-    ring_read_check(REG_ITER_CAP, 32'd40);
-    check_cap_stop("cap 40", 40);
-    set_register(REG_ITER_CAP, 8);
-    ring_read_check(REG_ITER_CAP, 32'd8);
-    check_cap_stop("cap 8", 8);
+    // written caps, an odd one below the reset cap and an even one above it
+    foreach (written_caps[i]) begin
+      set_register(REG_ITER_CAP, written_caps[i]);
+      ring_read_check(REG_ITER_CAP, written_caps[i]);
+      check_cap_stop($sformatf("cap %0d", written_caps[i]), written_caps[i]);
+    end
 
-    // A core reset also restores TOLERANCE, so it is written to 0 again; the hull memory keeps the pair.
+    // The hull memory keeps the pair through a core reset.
     core_reset_pulse(50.0);
     wait_core_up();
     check_registers();
-    set_register(REG_TOLERANCE, 0);
     check_cap_stop("reset cap after a core reset", int'(ITER_CAP_RESET));
     check_counters();
   endtask
