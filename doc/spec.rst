@@ -308,7 +308,11 @@ already in the simplex can still show a gain, of up to ``d . (B - A)`` for
 two points of the feature. That is at most about
 2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far above zero but within
 the error bound below. Such a step brings nothing new, so step 1 ends the
-query on it whatever the tolerance.
+query on it whatever the tolerance. The rounding can also make REDUCE drop
+``w`` and keep the previous feature and direction after a gain of a few
+units of ``p``. At a tolerance of 0 such a query then runs to the cap (2 of
+1,600 random separated hull pairs in the model), so the tolerance must stay
+above 0; the reset value ends it.
 
 REDUCE returns the feature of the simplex ``[w] + S`` that is closest to the
 origin (a vertex, an edge, a face, or the inside of a tetrahedron), the
@@ -429,7 +433,8 @@ the iteration stops once the gain is within the tolerance.
 Because REDUCE keeps the closest feature, the distance of the simplex does
 not grow from one iteration to the next beyond this rounding, and the
 iteration ends on polytopes in a few steps. CAP is left for a cap set below
-what a pair needs.
+what a pair needs, and for the rare step at a tolerance of 0 described under
+`Johnson step`_.
 
 The thin triangle with vertices (-59000, -7, 5), (1000, -7, 5) and
 (1000, 7, 5) in the Minkowski difference returns 25, the exact value,
