@@ -118,8 +118,9 @@ module gjk_johnson
   // Registers that an instruction can wait for. Each sign flag holds {negative, zero} of one dot product:
   // sign_ab, sign_ac and sign_ad of the edges with ao, sign_far_b of DOT(ab, B) and sign_far_c of DOT(ac, C),
   // sign_beyond of DOT(n1, ad), sign_normalN of the face normals with ao, sign_cXY_nN of an edge normal with a
-  // face normal, and sign_work of the last single test.
-  localparam int REGISTERS = 30;
+  // face normal, and sign_work of the last single test. REG_TEST is the projection test and REG_CHECK the
+  // repeated point check of the entry's reads.
+  localparam int REGISTERS = 31;
   localparam logic [4:0] REG_NONE = 5'd0;
   localparam logic [4:0] REG_NORMAL1 = 5'd1;
   localparam logic [4:0] REG_NORMAL2 = 5'd2;
@@ -150,6 +151,7 @@ module gjk_johnson
   localparam logic [4:0] REG_AD = 5'd27;
   localparam logic [4:0] REG_HEAD = 5'd28;
   localparam logic [4:0] REG_TEST = 5'd29;
+  localparam logic [4:0] REG_CHECK = 5'd30;
 
   // Simplex RAM operations. A read names a word relative to word_offset and the registers that it fills, and
   // READ_HEAD_END picks word 0 or 1 by sign_work. READ_SECOND and READ_THIRD are the entry reads of S[1] and
@@ -227,7 +229,8 @@ module gjk_johnson
   localparam logic [4:0] CONDITION_VERTEX = 5'd16;
   localparam logic [4:0] CONDITION_VISIBLE = 5'd17;
   localparam logic [4:0] CONDITION_BEYOND = 5'd18;
-  localparam int CONDITIONS = 19;
+  localparam logic [4:0] CONDITION_PROJECTION = 5'd19;
+  localparam int CONDITIONS = 20;
 
   // flags that a condition of the first kind can name
   localparam logic [REGISTERS-1:0] TESTED_FLAGS = REGISTERS'(1) << REG_NORMAL1 | REGISTERS'(1) << REG_WORK1
@@ -543,8 +546,11 @@ module gjk_johnson
         word = operation(OP_CROSS_SECOND, SOURCE_AB, SOURCE_AC, REG_NORMAL1);
       end
 
+      // The check of S[2] ends a cycle after the projection test, so a query that ends on the projection
+      // leaves one instruction earlier.
       ADDRESS_TETRAHEDRON + 7'd2: begin
         word = operation(OP_CROSS_FIRST, SOURCE_AB, SOURCE_ORIGIN, REG_NONE);
+        word = branch(word, CONDITION_PROJECTION, REG_NONE, ADDRESS_FINAL_SEPARATED);
       end
 
       ADDRESS_TETRAHEDRON + 7'd3: begin
@@ -617,12 +623,15 @@ module gjk_johnson
         word = operation(OP_CROSS_SECOND, SOURCE_AD, SOURCE_ORIGIN, REG_WORK2);
       end
 
+      // The last use of ad reads C back raw into edge_ad for the test of face ABC, which then starts without
+      // a wait. Every other path refills edge_ad before it reads it.
       ADDRESS_TETRAHEDRON + 7'd20: begin
-        word = operation(OP_DOT, SOURCE_AB, SOURCE_ORIGIN, REG_SIGN_AB);
+        word = operation(OP_DOT, SOURCE_AD, SOURCE_ORIGIN, REG_SIGN_AD);
+        word.ram = RAM_READ_POINT_1;
       end
 
       ADDRESS_TETRAHEDRON + 7'd21: begin
-        word = operation(OP_DOT, SOURCE_AC, SOURCE_ORIGIN, REG_SIGN_AC);
+        word = operation(OP_DOT, SOURCE_AB, SOURCE_ORIGIN, REG_SIGN_AB);
       end
 
       ADDRESS_TETRAHEDRON + 7'd22: begin
@@ -634,13 +643,12 @@ module gjk_johnson
       end
 
       ADDRESS_TETRAHEDRON + 7'd24: begin
-        word = operation(OP_DOT, SOURCE_AD, SOURCE_ORIGIN, REG_SIGN_AD);
+        word = operation(OP_DOT, SOURCE_AC, SOURCE_ORIGIN, REG_SIGN_AC);
       end
 
-      // faces in the order ABC, ACD, ADB, each with the first read of its test
+      // faces in the order ABC, ACD, ADB, the last two with the first read of their tests
       ADDRESS_CHECK_ABC: begin
         word = branch(word, CONDITION_FACE_ABC, REG_NONE, ADDRESS_TEST_ABC);
-        word.ram = RAM_READ_POINT_1;
       end
 
       ADDRESS_CHECK_ACD: begin
@@ -839,6 +847,7 @@ module gjk_johnson
 
       ADDRESS_FINAL_SEPARATED + 7'd1: begin
         word.ram = RAM_WRITE_HIGH;
+        word.status = STATUS_SEPARATED;
       end
 
       ADDRESS_FINAL_SEPARATED + 7'd2: begin
@@ -863,6 +872,7 @@ module gjk_johnson
 
       ADDRESS_FINAL_CAP + 7'd3: begin
         word.ram = RAM_WRITE_HIGH;
+        word.status = STATUS_CAP;
       end
 
       ADDRESS_FINAL_CAP + 7'd4: begin
@@ -1135,8 +1145,8 @@ module gjk_johnson
 
     pending[REG_NONE] = 1'b0;
     pending[REG_HOLD] = multiply_valid && (multiply_op == OP_CROSS_FIRST || multiply_op == OP_SQUARE);
-    pending[REG_TEST] = pending[REG_PROJECTION] || test_fresh || (read_stage_valid && read_stage_check)
-        || (return_valid && return_check) || check_valid;
+    pending[REG_TEST] = pending[REG_PROJECTION] || test_fresh;
+    pending[REG_CHECK] = (read_stage_valid && read_stage_check) || (return_valid && return_check) || check_valid;
     pending[REG_HEAD] = (read_stage_valid && read_stage_destination == DEST_HEAD)
         || (return_valid && return_destination == DEST_HEAD);
     pending[REG_AB] = pending[REG_HEAD];
@@ -1267,7 +1277,8 @@ module gjk_johnson
     end
 
     required = required | (flag_select & TESTED_FLAGS);
-    required[REG_TEST] = condition_select[CONDITION_TEST];
+    required[REG_TEST] = condition_select[CONDITION_TEST] || condition_select[CONDITION_PROJECTION];
+    required[REG_CHECK] = condition_select[CONDITION_TEST];
 
     for (int condition = int'(CONDITION_POINT); condition < CONDITIONS; condition++) begin
       if (condition_select[condition]) begin
@@ -1395,6 +1406,7 @@ module gjk_johnson
     condition_terms[CONDITION_VISIBLE] = visible(sign_normal1, sign_beyond) || visible(sign_normal2, sign_beyond)
         || visible(sign_normal3, sign_beyond);
     condition_terms[CONDITION_BEYOND] = visible(sign_work, sign_beyond);
+    condition_terms[CONDITION_PROJECTION] = test_flag;
 
     condition_true = (condition_select & condition_terms) != '0;
   end
@@ -2020,8 +2032,11 @@ module gjk_johnson
   assign perf_step = step_valid && step_counted;
   assign perf_busy = running || accept;
 
-  // finished queries
-  assign push_valid = done;
+  // A query goes to the divider as it ends, or with the high half of its numerator if it has a distance, one
+  // cycle before the last write. The divider reads two cycles after the push at the earliest and the sequencer's
+  // accesses go first, so the low half is written before it is read.
+  assign push_valid = execute && (instruction.ram == RAM_WRITE_HIGH
+      || (instruction.control == CONTROL_DONE && instruction.ram != RAM_WRITE_LOW));
   assign push_iter = instruction.status == STATUS_BAD_QUERY ? 8'd0 : iteration;
 
   gjk_divider u_divider (
