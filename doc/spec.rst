@@ -459,9 +459,11 @@ Per lane, the target leaves 800 MHz x 8 / 17.5 million = 366 cycles per
 query, so every lane must be busy 320 / 366 = 87% of the time. With two
 lanes a cluster must finish a query every 183 cycles on average, and with
 three every 122. At the chosen ``LANES`` = 1 the cluster must finish a query
-every 366 cycles, and the sustained workload measures 320 cycles per query
-per cluster (20.33 million queries per second), because the single lane
-scans on every cycle.
+every 366 cycles. The single lane scans in nearly every cycle, and the
+testbench's workload run measures 20.33 million queries per second (run 92),
+which is 314.8 cycles per query per cluster. That figure is taken over a
+window between two results, and the whole run of 720 queries in 28,887
+cycles gives 321 cycles per query per cluster.
 
 The Johnson sequencer is shared by the eight threads of a cluster. Its
 budget is 20 cycles per step on average, simplex RAM traffic included,
