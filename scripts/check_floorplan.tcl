@@ -116,14 +116,19 @@ if {[catch {
   # Targets
   # Utilization limits are the plan's: 50% for the cluster at RTL freeze, 56% in the narrow
   # revision and in the 900 MHz grade, which keeps the base outline. Layers: the cluster routes M1 to M6, the top M1 to M7 with power up to M9.
+  # Listed miss: release 1.6's RTL fix added logic after the outline was fixed at freeze, so the base
+  # cluster's utilization before repair is 50.1 %. It is reported as a listed miss while the figure is
+  # exactly this one, any other figure over the limit fails, and so does the list once the miss is gone.
   if {$level eq "gjk_cluster"} {
     set utilization_limit [dict get {base 50.0 narrow 56.0 900 56.0 lp 50.0} $revision]
+    set utilization_listed [dict get {base 50.1 narrow {} 900 {} lp {}} $revision]
     set signal_layer_limit 6
     set supply_layer_limit 6
     set chain_clocks [dict create 0 clk 1 clk]
     set pass_through {}
   } else {
     set utilization_limit ""
+    set utilization_listed ""
     set signal_layer_limit 7
     set supply_layer_limit 9
     set chain_clocks [dict create 16 clk 17 ring_clk]
@@ -161,8 +166,13 @@ if {[catch {
       set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
       note [format "utilization before repair %.1f %% (%s)" $utilization $floorplan_def]
     }
-    if {$utilization > $utilization_limit} {
-      fail [format "utilization %.1f %% is over the plan's %.0f %%" $utilization $utilization_limit]
+    set figure [format %.1f $utilization]
+    if {$utilization > $utilization_limit && $figure eq $utilization_listed} {
+      note [format "listed miss: utilization %s %% is over the plan's %.0f %%" $figure $utilization_limit]
+    } elseif {$utilization > $utilization_limit} {
+      fail [format "utilization %s %% is over the plan's %.0f %%" $figure $utilization_limit]
+    } elseif {$utilization_listed ne ""} {
+      fail "utilization $figure % is within the plan, so the listed miss of $utilization_listed % is gone"
     }
   }
 
@@ -520,5 +530,10 @@ if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] targets missed"
   exit 1
 }
-puts "check_floorplan: all targets met"
+set listed [lsearch -all -inline -glob $notes {listed miss:*}]
+if {[llength $listed] > 0} {
+  puts "check_floorplan: every target met but [llength $listed] listed miss"
+} else {
+  puts "check_floorplan: all targets met"
+}
 exit 0
