@@ -9,9 +9,42 @@ release is one ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
 its commit with an empty build folder. It must give SIGNOFF PASS at every
 configuration and pass every own check of every revision and the pin
 comparisons. The configurations are the four levels of the base and narrow
-revisions, from release 1.2 on the two ECO tops as well, from release 1.3
-the grade's two levels and from release 1.4 the low-power revision's two
+revisions, from release 1.2 to 1.5 the two ECO tops as well, from release
+1.3 the grade's two levels and from release 1.4 the low-power revision's two
 levels.
+
+Release 1.5
+-----------
+
+Release 1.5, commit ``3fcb8a7``, takes hold repair's area out of the 900 MHz
+grade and the low-power revision. Hold repair may take the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), the scan chains are stitched again along the
+clock tree right after it is built, hold is repaired once before setup
+repair at the tree stage, and the clusters' outputs are repaired for hold
+with 20 ps in hand. The base, the narrow revision and both ECO tops keep
+their flow and rebuild as in release 1.4. The locked limits plan 26,000
+cells per cluster and 14,000 at the top again, so the size bars are 39,000
+and 21,000 logic cells.
+
+The grade's and the low-power layouts were signed off with ``--record`` in
+runs 83 to 86. The release command gave SIGNOFF PASS with the release bars
+in runs 91 to 97, repeating the recorded figures, and was cut off by the
+machine's shut-down during run 98, so release 1.5 is not made. Release 1.6
+replaces it. The figures below are the record runs'.
+
+======================================== =============== ================ ================
+figure                                   goal            release 1.4      release 1.5
+======================================== =============== ================ ================
+low-power cluster standard-cell area     at most 5,587.0 5,693.7 um2      5,372.2 um2
+grade hold cells kept (cluster, top)                     334.3, 303.8 um2 66.5, 98.2 um2
+low-power hold cells kept (cluster, top)                 389.6, 234.0 um2 68.9, 101.4 um2
+low-power power at TT (cluster, top)     23.0, 195.0 mW  18.31, 155.73 mW 18.23, 154.96 mW
+grade flat hold at FF                    met             +8.1 ps          +5.8 ps
+grade skew over every flop               at most 100 ps  53.7 ps          80.8 ps
+======================================== =============== ================ ================
+
+*Runs 76 to 100: hold cells and scan order for release 1.5* gives the
+causes, the changes and the figures per level.
 
 Release 1.4
 -----------

@@ -1,5 +1,5 @@
-Runs 76 to 90: hold cells and scan order for release 1.5
-========================================================
+Runs 76 to 100: hold cells and scan order for release 1.5
+=========================================================
 
 Release 1.5 takes area out of the hold repair of the 900 MHz grade and the
 low-power revision, at both levels. Hold repair was the largest part of
@@ -355,12 +355,46 @@ that pace the ten sign-off runs take about three and a half hours after the
 base's four minutes of layout, against 5 h 5 min for release 1.4's serial
 command.
 
+Release run
+-----------
+
+Runs 91 to 100 are release 1.5's ``make signoff SIGNOFF_ARGS=--release``
+from a fresh clone of commit ``3fcb8a7`` with an empty build folder. That
+commit is ``93fad93`` with the locked limits' planned cells of 26,000 per
+cluster and 14,000 at the top, whose size bars of 39,000 and 21,000 logic
+cells the netlists pass with 29,283, 30,255 and 29,593 in the base, grade
+and low-power clusters and 12,859 at the top.
+
+===== ================= ============================================================
+run   configuration     result
+===== ================= ============================================================
+91    gjk_cluster       SIGNOFF PASS, 29 checks, 5,586.8 um2, +51.6 / +6.3 ps
+92    gjk_top           SIGNOFF PASS, 30 checks, 3,454.0 um2, +178.8 / +12.4 ps
+93    narrow cluster    SIGNOFF PASS, 30 checks, 5,635.8 um2, +41.9 / +7.3 ps
+94    narrow top        SIGNOFF PASS, 31 checks, 3,430.3 um2, +166.7 / +9.9 ps
+95    ECO top           SIGNOFF PASS, 31 checks, 3,454.0 um2, +178.8 / +12.4 ps
+96    narrow ECO top    SIGNOFF PASS, 31 checks, 3,430.3 um2, +166.6 / +9.9 ps
+97    900 cluster       SIGNOFF PASS, 30 checks, 5,510.8 um2, +38.9 / +8.0 ps
+98    900 top           stopped: the machine was shut down during the run
+99    lp cluster        not run
+100   lp top            not run
+===== ================= ============================================================
+
+Runs 91 to 97 gave SIGNOFF PASS with the release bars, and each repeated its
+recorded figures within the record check's 2%. Base, narrow and both ECO
+tops rebuilt byte-identical to release 1.4, and ``make handoff`` passed for
+the base and narrow revisions in the clone. The machine was shut down during
+run 98, and the build folder, the logs and the hand-off summaries went with
+it. The own checks of the grade and the low-power revision in the layout
+strand, runs 98 to 100 and the hand-off of those two revisions have no
+result. Release 1.5 is therefore not made. It is not run again, because
+release 1.6 changes the RTL of every revision, and the grade's and the
+low-power tops of release 1.5 read release 1.1's ``ID`` and ``ITER_CAP``
+reset value.
+
 Open
 ----
 
-* Release 1.5's release run, one ``make signoff SIGNOFF_ARGS=--release``
-  from a fresh clone, has not been made (runs 87 to 90 were a rehearsal),
-  nor the hand-off from it.
 * The cluster output guard is a flow setting: the cluster's timing views
   still read about 50 ps more hold slack than flat timing at the top's
   result registers, and the base and narrow revisions, which keep their

@@ -101,6 +101,24 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 88   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    19_release_1_5
 89   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    19_release_1_5
 90   narrow top   stopped                                                            19_release_1_5
+91   gjk_cluster  release PASS   0 (+52)   0        +6.3     0        0     5,587    19_release_1_5
+92   gjk_top      release PASS   0 (+179)  0        +12.4    0        0     3,454    19_release_1_5
+93   narrow clu.  release PASS   0 (+42)   0        +7.3     0        0     5,636    19_release_1_5
+94   narrow top   release PASS   0 (+167)  0        +9.9     0        0     3,430    19_release_1_5
+95   base ECO top release PASS   0 (+179)  0        +12.4    0        0     3,454    19_release_1_5
+96   narrow ECO   release PASS   0 (+167)  0        +9.9     0        0     3,430    19_release_1_5
+97   900 cluster  release PASS   0 (+39)   0        +8.0     0        0     5,511    19_release_1_5
+98   900 top      stopped                                                            19_release_1_5
+99   lp cluster   not run                                                            19_release_1_5
+100  lp top       not run                                                            19_release_1_5
+101  gjk_cluster  final (flow)   0 (+60)   0        +8.2              0     5,691    20_release_1_6
+101  gjk_top      final (flow)   0 (+196)  0        +10.8             0     3,559    20_release_1_6
+102  narrow clu.  final (flow)   0 (+50)   0        +8.1              0     5,706    20_release_1_6
+102  narrow top   final (flow)   0 (+229)  0        +12.5             0     3,533    20_release_1_6
+103  900 cluster  final (flow)   0 (+38)   0        +7.4              0     5,496    20_release_1_6
+103  900 top      final (flow)   0 (+46)   0        +12.2             0     3,294    20_release_1_6
+104  lp cluster   final (flow)   0 (+51)   0        +8.0              0     5,348    20_release_1_6
+104  lp top       final (flow)   0 (+111)  0        +12.1             0     3,319    20_release_1_6
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -142,6 +160,10 @@ flat hold by 0.5 ps, and runs 83 to 86, on layouts built by the flow of
 commit ``ed70ff4``, are signed off with ``--record``. Runs 87 to 90 are a
 rehearsal of the two-strand ``make signoff SIGNOFF_ARGS=--release`` from a
 fresh clone of commit ``c398cbc``, stopped during run 90 at the end of the
-session; it is no release.
+session; it is no release. Runs 91 to 100 are release 1.5's release run, from
+a fresh clone of commit ``3fcb8a7``, cut off by the machine's shut-down during
+run 98. Runs 101 to 104 are the flow's layouts
+of the base, narrow, grade and low-power revisions from release 1.6's RTL at
+commit ``5e34d1e``, with the flow's own timing and no sign-off run.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

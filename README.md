@@ -24,9 +24,10 @@ clusters under the supply mesh), drawn by `make picture` from its final layout.
 
 The targets are the specification's, from the locked limits in `signoff/`
 and the own checks. The base and narrow columns name the runs of release
-1.4's release command. The grade and low-power columns name the record runs
-of their release 1.5 layouts (delay cells in hold repair, scan chains along
-the clock tree), whose release command is still to be made.
+1.4's release command, which release 1.5's cut-off release command repeated
+(runs 91 to 96). The grade and low-power columns name the record runs of
+their release 1.5 layouts. The RTL on this branch has changed since, for
+release 1.6, which is not signed off yet (see Status).
 Slacks are at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. Flat
 timing, insertion, skew, channels, Vt share, spares and scan come from the
@@ -66,7 +67,7 @@ kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release and of the ECO tops are in
 [*Tetbury-GJK releases*](doc/releases.rst), and the grade's and low-power
 revision's release 1.4 against 1.5 in
-[*Runs 76 to 90*](runs/19_release_1_5.rst).
+[*Runs 76 to 100*](runs/19_release_1_5.rst).
 
 ## Releases
 
@@ -77,6 +78,7 @@ revision's release 1.4 against 1.5 in
 | 1.2 | `3b2b49d` | 42 to 47 (recorded as 40 and 41) | metal-only change of `ID` and the `ITER_CAP` reset value on the release 1.1 tops of both revisions, with six spare cells each and new wires on M1 to M3 |
 | 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
+| 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
@@ -89,32 +91,67 @@ with every own check, the three pin comparisons, the gate proof, the lockstep
 and the enable counts passing. The base and narrow revisions and both ECO
 tops are **signed off** with it, and their figures above come from it.
 
-The low-power cluster's limits have since gained a goal on the standard-cell
-area (at most 5,587.0 um2, the base cluster's), which the release 1.4 layout
-missed with 5,693.7 um2. Release 1.5 takes hold repair's area out of the grade
-and the low-power revision: the kit's delay cells in hold repair, the scan
-chains stitched again along the clock tree, and hold at the clusters' outputs
-repaired with 20 ps in hand. Their layouts, built by commit `ed70ff4`, are
-signed off with `--record` in runs 83 to 86 (SIGNOFF PASS, the cell-area goal
-met with 5,372.2 um2), and every own check, both pin comparisons, the gate
-proof and the lockstep passed on them. Their hold-cell area fell by 80% and
-82% in the clusters and by 68% and 57% at the tops. Release 1.5's release
-command, one `make signoff SIGNOFF_ARGS=--release` from a fresh clone, has
-not been made, so the grade and the low-power revision are **not released**
-at their current limits. A rehearsal of that command from a fresh clone
-(runs 87 to 90, stopped in the narrow top) rebuilt every layout
-byte-identical and passed the base cluster, base top and narrow cluster.
+Release 1.5, commit `3fcb8a7`, took the hold-cell area of the grade's and
+the low-power clusters down by 80% and 82% and of their tops by 68% and 57%,
+and the low-power cluster met its area goal with 5,372.2 um2 (record runs
+83 to 86, SIGNOFF PASS). Its release command gave SIGNOFF PASS with the
+release bars in runs 91 to 97 (base, narrow, both ECO tops and the grade
+cluster, each repeating its recorded figures), and the hand-off of the base
+and narrow revisions passed in its clone; the machine was then shut down
+during run 98, the grade top. Runs 98 to 100 and the own checks of that
+command have no result, so **release 1.5 is not made**, and its grade and
+low-power tops also carry release 1.1's register values (below). Release
+1.6 replaces it.
 
-The RTL is frozen at `a9403c5`. CI, which aims at about 20 minutes, passed in
-516 s at low priority in a clean clone of `2804747` with an empty HOME. The
+Since release 1.5 the RTL of every revision has changed, for release 1.6,
+for three failing tests (*Tetbury-GJK specification*, section *RTL
+freeze*, and design review D1):
+
+- The Johnson step returns the closest feature of the simplex. Its
+  shortcut ran the pair of review D1 to the cap (CAP, dist2 44030, where the
+  exact value is 13859.3) and 11 of 400 random separated pairs of the model
+  to cap 255. A support point already in the simplex now also ends the
+  query.
+- `JOHNSON_STEPS` counts only finished Johnson steps (0 for a BAD_QUERY,
+  k - 1 for a TAG_ERROR at iteration k).
+- Every revision reads `ID` `0x474A4B03` and resets `ITER_CAP` to `0x10`.
+  The grade and the low-power tops of releases 1.3 to 1.5 read release
+  1.1's values, `0x474A4B01` and `0x20`. The metal-only change of release
+  1.2 no longer builds on this RTL and runs at commit `3fcb8a7`.
+
+The benches, the low-power lockstep and gate proof, and the layouts of all
+four revisions pass at commit `5e34d1e` (runs 101 to 104, the flow's own
+figures, in [*Runs 101 to 104*](runs/20_release_1_6.rst)): every level
+meets setup and hold in the flow, and the workload takes 28,886 cycles at
+12.58 Johnson cycles per step and 20.33 million queries per second. The
+low-power goals are the base's release 1.4 figures. The base cluster now has
+5,690.8 um2 of standard cells against 5,586.8 before, the low-power cluster
+5,347.7 um2 against its goal of 5,587.0, and both take 28,886 cycles against
+the goal of 28,887. Release 1.6's sign-off runs, own checks and release
+command have not been made, so **release 1.6 is not signed off**.
+
+The RTL freeze is at `a9403c5`, with the low-power variant and release
+1.6's changes after it, each for a recorded reason. CI passed in 1,325 s in
+a clean clone of `43f6616` with an empty HOME, beside the release run. The
 details are in the run records, above all
-[*Runs 76 to 90*](runs/19_release_1_5.rst) and
+[*Runs 101 to 104*](runs/20_release_1_6.rst),
+[*Runs 76 to 100*](runs/19_release_1_5.rst) and
 [*Runs 60 to 75: release 1.4*](runs/18_release_1_4.rst).
 
 Open items and known weaknesses:
 
-- Release 1.5's release run and the hand-off of the grade and the low-power
-  revision with their new layouts are still to be made.
+- Release 1.6: the sign-off runs with `--record`, the own checks and pin
+  comparisons of its layouts, its release command and hand-off.
+- The base cluster's utilization before repair is 50.1% with release 1.6's
+  RTL, over the plan's 50% for the outline set at freeze (49.9% then). The
+  outline is the slot's and stays, and the floorplan check lists the
+  figure as a miss.
+- The ring unit testbench is kept as given and expects release 1.1's `ID`
+  and `ITER_CAP` reset value, so it fails on exactly those reads. `make
+  unit-ring` runs it as a listed miss and fails on any other error.
+- At a tolerance of 0 the rounding can keep a feature after a tiny gain, so
+  2 of 1,600 random separated pairs of the model run to the cap. The reset
+  tolerance ends them.
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates. The kit has no antenna rules and no LVS deck: LVS traces metal
   and vias to every pin without extracting devices, and DRC runs on a sample
@@ -122,9 +159,8 @@ Open items and known weaknesses:
 - Sign-off's extractor reads the wide clock trunk at minimum width, and the
   flow agrees within 1 ps, so trunk figures are pessimistic by about 30 ps.
 - Sign-off lists surviving mutants within its bars, since its draw runs only
-  the top testbench. Of release 1.1's three, the scheduler's unit testbench
-  catches two, and the third is proved equivalent in parts (*Runs 27 to 35:
-  release 1.1*, section *Surviving mutants*).
+  the top testbench. The unit testbenches catch the three survivors of
+  release 1.1 on the release 1.6 RTL.
 - The base cluster's hold at FF is +6.3 ps, against +8.0 ps in release 1.0,
   because its 6 ps repair margin is now read in sign-off's extraction.
 - The clusters' timing views read about 50 ps more hold slack than flat
@@ -163,9 +199,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 the top's sign-off bench, coverage and mutants; the cluster's bench and
 coverage with the lock, design and bench checks of the other revisions and
 the gate proof; and the unit testbenches, the cluster flow through placement
-with its floorplan check, early sign-off of both levels, the equivalence
-proof of the placed cluster and the patched bench of release 1.2. The
-floorplan check and the gate proof are also seen failing on bad inputs.
+with its floorplan check, early sign-off of both levels and the equivalence
+proof of the placed cluster. The floorplan check, the gate proof and the
+ring bench's listed miss are also seen failing on bad inputs.
 Results go to `build/`, which may be a link to a scratch folder.
 
     bash .ci/run                        # the test command: make ci
@@ -175,7 +211,6 @@ Results go to `build/`, which may be a link to a scratch folder.
     make unit unit-mutants              # unit testbenches and the surviving mutants
     make signoff SIGNOFF_ARGS=--release # every revision to GDS, sign-off, own checks, pins
     make check-own REVISION=lp check-pins-lp      # one revision's own checks and pins
-    make eco eco-check-own              # release 1.2 change on both release 1.1 tops
     make lp-gate-proof lp-lockstep      # gate-enable proof, lockstep with the base
     make hold-cells scan-hold-links     # reports of the run records
     make picture                        # layout pictures
