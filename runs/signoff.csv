@@ -1,116 +1,116 @@
 name,figure,value
-gjk_cluster,bench_cycles,28887
-gjk_cluster,bench_johnson_cycles_per_step,13.52
+gjk_cluster,bench_cycles,28886
+gjk_cluster,bench_johnson_cycles_per_step,12.68
 gjk_cluster,bench_lanes,1
 gjk_cluster,bench_mqps,20.33
-gjk_cluster,bench_steady_end_ns,36500
-gjk_cluster,bench_steady_start_ns,10817.5
-gjk_cluster,cell_area_um2,5586.76
+gjk_cluster,bench_steady_end_ns,36498.8
+gjk_cluster,bench_steady_start_ns,10816.3
+gjk_cluster,cell_area_um2,5690.84
 gjk_cluster,core_area_um2,16497.6
 gjk_cluster,die_area_um2,17210.5
 gjk_cluster,excepted_endpoints,0
 gjk_cluster,exceptions,3
-gjk_cluster,hold_slack_ns,0.006321
+gjk_cluster,hold_slack_ns,0.004502
 gjk_cluster,period_ns,1.25
-gjk_cluster,power_mw,27.9713
-gjk_cluster,setup_slack_ns,0.051639
-gjk_cluster,synth_cells,29287
-gjk_cluster,timed_endpoints,27741
-gjk_cluster,wire_length_um,230536
-gjk_cluster-900,bench_cycles,28887
-gjk_cluster-900,bench_johnson_cycles_per_step,13.46
+gjk_cluster,power_mw,27.9831
+gjk_cluster,setup_slack_ns,0.064271
+gjk_cluster,synth_cells,29909
+gjk_cluster,timed_endpoints,27923
+gjk_cluster,wire_length_um,228348
+gjk_cluster-900,bench_cycles,28886
+gjk_cluster-900,bench_johnson_cycles_per_step,12.72
 gjk_cluster-900,bench_lanes,1
 gjk_cluster-900,bench_mqps,22.85
-gjk_cluster-900,bench_steady_end_ns,32510.4
-gjk_cluster-900,bench_steady_start_ns,9663.3
-gjk_cluster-900,cell_area_um2,5510.79
+gjk_cluster-900,bench_steady_end_ns,32509.3
+gjk_cluster-900,bench_steady_start_ns,9662.2
+gjk_cluster-900,cell_area_um2,5495.67
 gjk_cluster-900,core_area_um2,16497.6
 gjk_cluster-900,die_area_um2,17210.5
 gjk_cluster-900,excepted_endpoints,0
 gjk_cluster-900,exceptions,3
-gjk_cluster-900,hold_slack_ns,0.007992
+gjk_cluster-900,hold_slack_ns,0.007355
 gjk_cluster-900,period_ns,1.111
-gjk_cluster-900,power_mw,30.197
-gjk_cluster-900,setup_slack_ns,0.038892
-gjk_cluster-900,synth_cells,30259
-gjk_cluster-900,timed_endpoints,27741
-gjk_cluster-900,wire_length_um,240113
-gjk_cluster-lp,bench_cycles,28887
-gjk_cluster-lp,bench_johnson_cycles_per_step,13.52
+gjk_cluster-900,power_mw,30.2149
+gjk_cluster-900,setup_slack_ns,0.038803
+gjk_cluster-900,synth_cells,30613
+gjk_cluster-900,timed_endpoints,27923
+gjk_cluster-900,wire_length_um,237988
+gjk_cluster-lp,bench_cycles,28886
+gjk_cluster-lp,bench_johnson_cycles_per_step,12.68
 gjk_cluster-lp,bench_lanes,1
 gjk_cluster-lp,bench_mqps,20.33
-gjk_cluster-lp,bench_steady_end_ns,36500
-gjk_cluster-lp,bench_steady_start_ns,10817.5
-gjk_cluster-lp,cell_area_um2,5372.21
+gjk_cluster-lp,bench_steady_end_ns,36498.8
+gjk_cluster-lp,bench_steady_start_ns,10816.3
+gjk_cluster-lp,cell_area_um2,5347.74
 gjk_cluster-lp,core_area_um2,16497.6
 gjk_cluster-lp,die_area_um2,17210.5
 gjk_cluster-lp,excepted_endpoints,0
 gjk_cluster-lp,exceptions,3
-gjk_cluster-lp,hold_slack_ns,0.008295
+gjk_cluster-lp,hold_slack_ns,0.007964
 gjk_cluster-lp,period_ns,1.25
-gjk_cluster-lp,power_mw,18.2252
-gjk_cluster-lp,setup_slack_ns,0.054773
-gjk_cluster-lp,synth_cells,29597
-gjk_cluster-lp,timed_endpoints,27775
-gjk_cluster-lp,wire_length_um,235695
-gjk_cluster-narrow,bench_cycles,28887
-gjk_cluster-narrow,bench_johnson_cycles_per_step,13.52
+gjk_cluster-lp,power_mw,18.2444
+gjk_cluster-lp,setup_slack_ns,0.05576
+gjk_cluster-lp,synth_cells,29496
+gjk_cluster-lp,timed_endpoints,27959
+gjk_cluster-lp,wire_length_um,226431
+gjk_cluster-narrow,bench_cycles,28886
+gjk_cluster-narrow,bench_johnson_cycles_per_step,12.68
 gjk_cluster-narrow,bench_lanes,1
 gjk_cluster-narrow,bench_mqps,20.33
-gjk_cluster-narrow,bench_steady_end_ns,36500
-gjk_cluster-narrow,bench_steady_start_ns,10817.5
-gjk_cluster-narrow,cell_area_um2,5635.84
+gjk_cluster-narrow,bench_steady_end_ns,36498.8
+gjk_cluster-narrow,bench_steady_start_ns,10816.3
+gjk_cluster-narrow,cell_area_um2,5705.52
 gjk_cluster-narrow,core_area_um2,15466.5
 gjk_cluster-narrow,die_area_um2,16155.1
 gjk_cluster-narrow,excepted_endpoints,0
 gjk_cluster-narrow,exceptions,3
-gjk_cluster-narrow,hold_slack_ns,0.007306
+gjk_cluster-narrow,hold_slack_ns,0.004762
 gjk_cluster-narrow,period_ns,1.25
-gjk_cluster-narrow,power_mw,27.9881
-gjk_cluster-narrow,setup_slack_ns,0.041876
-gjk_cluster-narrow,synth_cells,29287
-gjk_cluster-narrow,timed_endpoints,27741
-gjk_cluster-narrow,wire_length_um,230989
-gjk_top,bench_cycles,28887
-gjk_top,bench_johnson_cycles_per_step,13.52
+gjk_cluster-narrow,power_mw,27.9886
+gjk_cluster-narrow,setup_slack_ns,0.054758
+gjk_cluster-narrow,synth_cells,29909
+gjk_cluster-narrow,timed_endpoints,27923
+gjk_cluster-narrow,wire_length_um,227083
+gjk_top,bench_cycles,28886
+gjk_top,bench_johnson_cycles_per_step,12.68
 gjk_top,bench_lanes,1
 gjk_top,bench_mqps,20.33
-gjk_top,bench_steady_end_ns,36500
-gjk_top,bench_steady_start_ns,10817.5
-gjk_top,cell_area_um2,3453.96
+gjk_top,bench_steady_end_ns,36498.8
+gjk_top,bench_steady_start_ns,10816.3
+gjk_top,cell_area_um2,3558.98
 gjk_top,core_area_um2,183562
 gjk_top,die_area_um2,183562
 gjk_top,excepted_endpoints,252
 gjk_top,exceptions,12
-gjk_top,hold_slack_ns,0.012377
+gjk_top,hold_slack_ns,0.010791
 gjk_top,max_delays_ns,1.25
 gjk_top,mqps_per_lane,20.33
 gjk_top,period_ns,1.25
-gjk_top,power_mw,233.136
-gjk_top,setup_slack_ns,0.178823
-gjk_top,synth_cells,12864
+gjk_top,power_mw,233.318
+gjk_top,setup_slack_ns,0.196528
+gjk_top,synth_cells,12865
 gjk_top,timed_endpoints,23932
-gjk_top,wire_length_um,263754
-gjk_top-900,bench_cycles,28887
-gjk_top-900,bench_johnson_cycles_per_step,13.46
+gjk_top,wire_length_um,266920
+gjk_top-900,bench_cycles,28886
+gjk_top-900,bench_johnson_cycles_per_step,12.72
 gjk_top-900,bench_lanes,1
 gjk_top-900,bench_mqps,22.85
-gjk_top-900,bench_steady_end_ns,32510.4
-gjk_top-900,bench_steady_start_ns,9663.3
-gjk_top-900,cell_area_um2,3261.65
+gjk_top-900,bench_steady_end_ns,32509.3
+gjk_top-900,bench_steady_start_ns,9662.2
+gjk_top-900,cell_area_um2,3294.15
 gjk_top-900,core_area_um2,183562
 gjk_top-900,die_area_um2,183562
 gjk_top-900,excepted_endpoints,252
 gjk_top-900,exceptions,12
-gjk_top-900,hold_slack_ns,0.011998
+gjk_top-900,hold_slack_ns,0.012179
 gjk_top-900,max_delays_ns,1.111
 gjk_top-900,mqps_per_lane,22.85
 gjk_top-900,period_ns,1.111
-gjk_top-900,power_mw,251.968
-gjk_top-900,setup_slack_ns,0.040125
-gjk_top-900,synth_cells,12853
+gjk_top-900,power_mw,252.279
+gjk_top-900,setup_slack_ns,0.046372
+gjk_top-900,synth_cells,12855
 gjk_top-900,timed_endpoints,23932
-gjk_top-900,wire_length_um,267183
+gjk_top-900,wire_length_um,277091
 gjk_top-eco,bench_cycles,28887
 gjk_top-eco,bench_johnson_cycles_per_step,13.52
 gjk_top-eco,bench_lanes,1
@@ -131,46 +131,46 @@ gjk_top-eco,setup_slack_ns,0.17881
 gjk_top-eco,synth_cells,12929
 gjk_top-eco,timed_endpoints,23932
 gjk_top-eco,wire_length_um,263943
-gjk_top-lp,bench_cycles,28887
-gjk_top-lp,bench_johnson_cycles_per_step,13.52
+gjk_top-lp,bench_cycles,28886
+gjk_top-lp,bench_johnson_cycles_per_step,12.68
 gjk_top-lp,bench_lanes,1
 gjk_top-lp,bench_mqps,20.33
-gjk_top-lp,bench_steady_end_ns,36500
-gjk_top-lp,bench_steady_start_ns,10817.5
-gjk_top-lp,cell_area_um2,3236.05
+gjk_top-lp,bench_steady_end_ns,36498.8
+gjk_top-lp,bench_steady_start_ns,10816.3
+gjk_top-lp,cell_area_um2,3318.63
 gjk_top-lp,core_area_um2,183562
 gjk_top-lp,die_area_um2,183562
 gjk_top-lp,excepted_endpoints,252
 gjk_top-lp,exceptions,12
-gjk_top-lp,hold_slack_ns,0.012259
+gjk_top-lp,hold_slack_ns,0.012083
 gjk_top-lp,max_delays_ns,1.25
 gjk_top-lp,mqps_per_lane,20.33
 gjk_top-lp,period_ns,1.25
-gjk_top-lp,power_mw,154.96
-gjk_top-lp,setup_slack_ns,0.086043
-gjk_top-lp,synth_cells,12864
+gjk_top-lp,power_mw,155.372
+gjk_top-lp,setup_slack_ns,0.11177
+gjk_top-lp,synth_cells,12865
 gjk_top-lp,timed_endpoints,23932
-gjk_top-lp,wire_length_um,250156
-gjk_top-narrow,bench_cycles,28887
-gjk_top-narrow,bench_johnson_cycles_per_step,13.52
+gjk_top-lp,wire_length_um,274182
+gjk_top-narrow,bench_cycles,28886
+gjk_top-narrow,bench_johnson_cycles_per_step,12.68
 gjk_top-narrow,bench_lanes,1
 gjk_top-narrow,bench_mqps,20.33
-gjk_top-narrow,bench_steady_end_ns,36500
-gjk_top-narrow,bench_steady_start_ns,10817.5
-gjk_top-narrow,cell_area_um2,3430.28
+gjk_top-narrow,bench_steady_end_ns,36498.8
+gjk_top-narrow,bench_steady_start_ns,10816.3
+gjk_top-narrow,cell_area_um2,3532.73
 gjk_top-narrow,core_area_um2,174331
 gjk_top-narrow,die_area_um2,174331
 gjk_top-narrow,excepted_endpoints,252
 gjk_top-narrow,exceptions,12
-gjk_top-narrow,hold_slack_ns,0.009884
+gjk_top-narrow,hold_slack_ns,0.010593
 gjk_top-narrow,max_delays_ns,1.25
 gjk_top-narrow,mqps_per_lane,20.33
 gjk_top-narrow,period_ns,1.25
-gjk_top-narrow,power_mw,233.354
-gjk_top-narrow,setup_slack_ns,0.166741
-gjk_top-narrow,synth_cells,12864
+gjk_top-narrow,power_mw,233.254
+gjk_top-narrow,setup_slack_ns,0.229411
+gjk_top-narrow,synth_cells,12865
 gjk_top-narrow,timed_endpoints,23932
-gjk_top-narrow,wire_length_um,263095
+gjk_top-narrow,wire_length_um,261610
 gjk_top-narrow-eco,bench_cycles,28887
 gjk_top-narrow-eco,bench_johnson_cycles_per_step,13.52
 gjk_top-narrow-eco,bench_lanes,1
