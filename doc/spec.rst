@@ -460,9 +460,9 @@ query, so every lane must be busy 320 / 366 = 87% of the time. With two
 lanes a cluster must finish a query every 183 cycles on average, and with
 three every 122. At the chosen ``LANES`` = 1 the cluster must finish a query
 every 366 cycles. The single lane scans in nearly every cycle, and the
-testbench's workload run measures 20.33 million queries per second (run 92),
-which is 314.8 cycles per query per cluster. That figure is taken over a
-window between two results, and the whole run of 720 queries in 28,887
+testbench's workload run measures 20.33 million queries per second (run
+106), which is 314.8 cycles per query per cluster. That figure is taken over
+a window between two results, and the whole run of 720 queries in 28,886
 cycles gives 321 cycles per query per cluster.
 
 The Johnson sequencer is shared by the eight threads of a cluster. Its
@@ -983,7 +983,8 @@ The revision is built by ``make ... REVISION=lp`` in ``build/lp`` and
 signed off by ``signoff/gjk_cluster-lp.toml`` and
 ``signoff/gjk_top-lp.toml``, whose locked limits add goals on power
 (23.0 mW for the cluster, 195.0 mW for the top, at TT on the workload) and
-on the workload's cycle count (at most the base's 28,887). From release 1.5
+on the workload's cycle count (at most 28,887, the base's at release 1.4).
+From release 1.5
 the cluster also has a goal on its standard-cell area, ``cell_area_um2`` at
 most 5,587.0 um2, the base cluster's area (run 28).
 
@@ -1038,18 +1039,17 @@ clock network.
 with the kit's delay cells and stitches its scan chains again after the
 tree (see `Hold cells and scan order`_).
 
-**Power.** On the workload at TT the cluster draws 18.31 mW against the
-base's 27.97 mW, and the top 155.73 mW against 233.14 mW (runs 61 and 62);
-with release 1.5's hold cells and scan order 18.23 and 154.96 mW (runs 83
-and 85).
+**Power.** On the workload at TT the cluster draws 18.24 mW against the
+base's 27.98 mW, and the top 155.37 mW against 233.32 mW, with release
+1.6's RTL (runs 112 and 113 against 105 and 106).
 The banks are clocked in 23.5% of the workload's cycles and the simplex RAM
-in 7.3%, which saves 126,518 macro clock cycles of 2.69 pJ in each cluster,
-8.58 mW; that is the fall of the macro power that sign-off measures. The
-register gates and the leakage stage take the cluster's logic from 7.52 to
-6.44 mW. The static drop falls with the macros' clock current, from 0.261%
-to 0.198% in the cluster and from 0.984% to 0.720% at the top, while the
-stated macro figure of the IR analysis stays fixed. The workload takes the
-base's 28,887 cycles.
+in 5.8%, which saves 126,974 macro clock cycles of 2.69 pJ in each cluster,
+8.61 mW; that is the fall of the macro power that sign-off measures (20.45
+to 11.84 mW). The register gates and the leakage stage take the cluster's
+logic from 7.54 to 6.41 mW. The static drop falls with the macros' clock
+current, from 0.242% to 0.204% in the cluster and from 0.973% to 0.706% at
+the top, while the stated macro figure of the IR analysis stays fixed. The
+workload takes as many cycles as the base's, 28,886 with release 1.6's RTL.
 
 **Other targets.** The base's: setup at SS and hold at SS and FF in both
 modes, static drop within 0.5% and 2.5%, the channels, spare groups and

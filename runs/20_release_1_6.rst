@@ -1,12 +1,12 @@
-Runs 101 to 104: the closest-feature Johnson step
+Runs 101 to 113: the closest-feature Johnson step
 =================================================
 
 Release 1.6 changes the RTL of every revision after the freeze, for three
 failing tests. The changes are in *Tetbury-GJK specification*, sections
 *Johnson step*, *Accuracy* and *RTL freeze*, and in the design review as
-D1. This record covers the RTL, its tests and the first layouts of every
-revision from it (runs 101 to 104). The sign-off runs of these layouts and
-the release command have not been made.
+D1. This record covers the RTL, its tests, the first layouts of every
+revision from it (runs 101 to 104) and their sign-off runs with
+``--record`` (runs 105 to 113). The release command has not been made.
 
 Faults
 ------
@@ -136,11 +136,88 @@ insertion 513.7 ps and skew 60.4 ps over 59,607 flops, the top trunk 317.6
 ps with a spread of 31.2 ps, the scan shift through 2 and 18 chains, no
 unknown control output after reset, channels, Vt share and spares.
 
+Record runs
+-----------
+
+Runs 105 to 113 are ``signoff run --record`` on every configuration, in
+one build folder on this machine from a clean start at commit ``2d777d3``
+(empty build folder, layouts by the layout strand of ``make signoff``, 8
+threads). That commit's RTL and flow are those of runs 101 to 104, whose
+area figures these layouts repeat to the last digit shown. The first command was ``make signoff
+SIGNOFF_ARGS="--record --release"``, which sign-off refuses ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so its sign-off strand was stopped after the layouts and the runs below
+were started by hand, one at a time: runs 105 to 108 at 10 cores beside the
+layout strand, the rest at 14.
+
+===== ================= ====================================================================
+run   configuration     result
+===== ================= ====================================================================
+105   gjk_cluster       SIGNOFF PASS, 28 checks, 5,690.8 um2, +64.3 / +4.5 ps, 27.98 mW
+106   gjk_top           SIGNOFF PASS, 29 checks, 3,559.0 um2, +196.5 / +10.8 ps, 233.32 mW
+107   narrow cluster    SIGNOFF PASS, 29 checks, 5,705.5 um2, +54.8 / +4.8 ps, 27.99 mW
+108   narrow top        stopped for the trunk trial below, no result
+109   900 cluster       SIGNOFF PASS, 29 checks, 5,495.7 um2, +38.8 / +7.4 ps, 30.21 mW
+110   900 top           SIGNOFF PASS, 30 checks, 3,294.1 um2, +46.4 / +12.2 ps, 252.28 mW
+111   narrow top        SIGNOFF PASS, 30 checks, 3,532.7 um2, +229.4 / +10.6 ps, 233.25 mW
+112   lp cluster        SIGNOFF PASS, 29 checks, 5,347.7 um2, +55.8 / +8.0 ps, 18.24 mW
+113   lp top            SIGNOFF PASS, 30 checks, 3,318.6 um2, +111.8 / +12.1 ps, 155.37 mW
+===== ================= ====================================================================
+
+Slacks are setup at SS and the worst hold over the corners, power at TT on
+the workload. Every run wrote its figures to ``runs/signoff.csv``; the ECO
+tops' rows there are release 1.5's and stay, since those tops are out of
+the build. The base and narrow clusters' hold at FF, +4.5 and +4.8 ps, is
+positive but 1.8 and 2.5 ps below release 1.5's, where the flow itself read
++8.2 and +8.1 ps; their flow repairs hold with a 6 ps margin in its own
+extraction. The paths behind the difference were not examined.
+
+**Narrow trunk.** The own clock check of the narrow revision reads the top
+trunk at 376.0 ps with a spread of 36.9 ps, against the design target of
+340 ps (release 1.5: 308.4 ps). Insertion over every flop is 573.2 ps and
+skew 61.0 ps, within the limits of 595 and 100 ps, so the check passes and
+prints the target as missed. In the final layout the trunk's north run,
+``clock_trunk_north_net``, lies mostly on M2 to M5 (71 M2 and 84 M3
+segments, against 8 and 8 in the base), so the global router sent it down
+under the spine's straps as it did in the grade before release 1.4. A trial
+gave the narrow top the grade's trunk-first route (runs on M6 and M7, drops
+on M5 to M7). Its global route passed, but the detailed router did not
+converge: after 22 minutes it still left 26 to 58 spacing markers on M4 and
+M6 around ``clock_trunk_root_net``, with one of its six parts unjoined, so it
+was stopped, the route stage went back to the released script, and run 111
+signed off the layout of run 102. The cause of the non-convergence was not
+found in this session.
+
+**Own checks.** ``make check-own`` of every revision, run on these
+layouts beside the sign-off runs with one or two flat timing sessions at a
+time, passed: flat timing, clock insertion, channels, Vt share, spares,
+scan shift through 2 and 18 chains and the four-state reset check. The pin
+comparisons passed (narrow against the base in order on the east edge,
+grade and low-power identical on every edge), and so did the low-power gate
+proof (at one and three lanes, with its cover), the lockstep of all 12
+bench tests with 8 clusters equal to a base copy, the enable counts and
+the figures. ``make handoff`` passed for every revision.
+
+======================================== ============== ============== ============== ==============
+own check                                base           narrow         900            low-power
+======================================== ============== ============== ============== ==============
+flat setup at SS                         +64.3          +54.8          +38.9          +55.8
+flat hold at FF (func, shift)            +8.1, +8.3     +5.8, +4.9     +7.4, +8.4     +8.0, +8.9
+insertion, skew over every flop          513.7, 60.4    573.2, 61.0    521.4, 43.7    517.3, 58.2
+top trunk, spread (target 340, 40)       317.6, 31.2    376.0, 36.9    319.5, 20.7    313.4, 14.7
+hold cells kept, cluster (um2)           348.4          369.6          40.3           55.9
+hold cells kept, top (um2)               398.8          417.7          130.2          170.7
+======================================== ============== ============== ============== ==============
+
+In the grade the skew over every flop is back to 43.7 ps (release 1.5:
+80.8 ps). The low-power revision's banks are clocked in 23.5% of the
+workload's cycles and its simplex RAM in 5.8% (release 1.4: 7.3%), which
+saves 126,974 macro clock cycles per cluster, 8.61 mW, the fall of the macro
+power between runs 105 and 112 (20.45 to 11.84 mW).
+
 Not run
 -------
 
-The sign-off command, the pin comparisons, the low-power proofs on the
-layouts and the hand-off have not been run on runs 101 to 104, nor the own
-checks of runs 102 to 104 (those of run 104 were stopped to give the
-release run's checks their timing slot), so none of these revisions is
-signed off at this commit.
+The release command, one ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone with an empty build folder, has not been made, so no revision is
+released at this commit.

@@ -119,6 +119,15 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 103  900 top      final (flow)   0 (+46)   0        +12.2             0     3,294    20_release_1_6
 104  lp cluster   final (flow)   0 (+51)   0        +8.0              0     5,348    20_release_1_6
 104  lp top       final (flow)   0 (+111)  0        +12.1             0     3,319    20_release_1_6
+105  gjk_cluster  record PASS    0 (+64)   0        +4.5     0        0     5,691    20_release_1_6
+106  gjk_top      record PASS    0 (+197)  0        +10.8    0        0     3,559    20_release_1_6
+107  narrow clu.  record PASS    0 (+55)   0        +4.8     0        0     5,706    20_release_1_6
+108  narrow top   stopped                                                            20_release_1_6
+109  900 cluster  record PASS    0 (+39)   0        +7.4     0        0     5,496    20_release_1_6
+110  900 top      record PASS    0 (+46)   0        +12.2    0        0     3,294    20_release_1_6
+111  narrow top   record PASS    0 (+229)  0        +10.6    0        0     3,533    20_release_1_6
+112  lp cluster   record PASS    0 (+56)   0        +8.0     0        0     5,348    20_release_1_6
+113  lp top       record PASS    0 (+112)  0        +12.1    0        0     3,319    20_release_1_6
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -164,6 +173,9 @@ session; it is no release. Runs 91 to 100 are release 1.5's release run, from
 a fresh clone of commit ``3fcb8a7``, cut off by the machine's shut-down during
 run 98. Runs 101 to 104 are the flow's layouts
 of the base, narrow, grade and low-power revisions from release 1.6's RTL at
-commit ``5e34d1e``, with the flow's own timing and no sign-off run.
+commit ``5e34d1e``, with the flow's own timing and no sign-off run. Runs 105
+to 113 are the sign-off runs with ``--record`` of those layouts, rebuilt
+from an empty build folder at commit ``2d777d3``; run 108 was stopped for a
+trial route of the narrow top, and run 111 signed off the narrow top.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.
