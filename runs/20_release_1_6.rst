@@ -139,16 +139,20 @@ unknown control output after reset, channels, Vt share and spares.
 Record runs
 -----------
 
-Runs 105 to 113 are ``signoff run --record`` on every configuration, in
-one build folder on this machine from a clean start at commit ``2d777d3``
-(empty build folder, layouts by the layout strand of ``make signoff``, 8
-threads). That commit's RTL and flow are those of runs 101 to 104, whose
-area figures these layouts repeat to the last digit shown. The first command was ``make signoff
-SIGNOFF_ARGS="--record --release"``, which sign-off refuses ("CI and
+Runs 105 to 113 are ``signoff run --record`` on every configuration, in one
+build folder on this machine from a clean start at commit ``2d777d3`` (empty
+build folder, layouts by the layout strand of ``make signoff``, 8 threads).
+That commit's RTL and flow are those of runs 101 to 104, whose area figures
+these layouts repeat to the last digit shown. The first command was ``make
+signoff SIGNOFF_ARGS="--record --release"``, which sign-off refuses ("CI and
 releases compare figures with the record; write it in a run of your own"),
-so its sign-off strand was stopped after the layouts and the runs below
-were started by hand, one at a time: runs 105 to 108 at 10 cores beside the
-layout strand, the rest at 14.
+so its sign-off strand was stopped and the runs below were started by hand,
+one at a time: runs 105 to 108 at 10 cores beside the layout strand, the
+rest at 14. The layout strand laid out all four revisions in 25 minutes and
+ran the base's own checks; it was stopped during the narrow revision's for
+the trunk trial below, and the own checks of the narrow, grade and low-power
+revisions, the three pin comparisons and the low-power checks were then run
+by hand with the same make targets.
 
 ===== ================= ====================================================================
 run   configuration     result

@@ -78,6 +78,7 @@ layouts with their causes in
 | 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 | 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
+| 1.6 | not made | recorded as 105 to 113 | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
@@ -113,16 +114,15 @@ Release 1.6 changes the RTL of every revision for three failing tests
 
 Every revision was synthesized and laid out again from this RTL, and each
 of the eight configurations gave SIGNOFF PASS with `--record` (runs 105 to
-113, figures above). Every own check of every revision, the three pin comparisons, the
-low-power gate proof, the lockstep of all 12 bench tests and the enable
-counts passed on these layouts. The hand-off of every revision passed on
-these layouts. The low-power goals are the base's release 1.4 figures; the
-base cluster now has 5,690.8 um2 of standard cells (5,586.8 before) and
-takes 28,886 workload cycles, and the low-power cluster meets its goals
-with 5,347.7 um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW.
-Release 1.6's release command, one
-`make signoff SIGNOFF_ARGS=--release` in a fresh clone, has not been made,
-so **release 1.6 is not released**.
+113, figures above). Every own check of every revision, the three pin
+comparisons, the low-power gate proof, the lockstep of all 12 bench tests,
+the enable counts and the hand-off of every revision passed on these
+layouts. The low-power goals are the base's release 1.4 figures. The base
+cluster now has 5,690.8 um2 of standard cells (5,586.8 before) and takes
+28,886 workload cycles; the low-power cluster meets its goals with 5,347.7
+um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW. Release 1.6's
+release command, one `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone, has not been made, so **release 1.6 is not released**.
 
 The RTL freeze is at `a9403c5`, with the low-power variant and release
 1.6's changes after it, each for a recorded reason. CI passed in 1,441 s
