@@ -125,8 +125,8 @@ release command, one `make signoff SIGNOFF_ARGS=--release` in a fresh
 clone, has not been made, so **release 1.6 is not released**.
 
 The RTL freeze is at `a9403c5`, with the low-power variant and release
-1.6's changes after it, each for a recorded reason. CI passed in 1,441 s
-in a clean clone of `2d777d3` with an empty HOME, beside the record runs.
+1.6's changes after it, each for a recorded reason. CI passed in 878 s in
+a clean clone of `d5eff8b` with an empty HOME.
 The details are in the run records, above all
 [*Runs 101 to 113*](runs/20_release_1_6.rst),
 [*Runs 76 to 100*](runs/19_release_1_5.rst) and
