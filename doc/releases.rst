@@ -13,6 +13,48 @@ revisions, from release 1.2 to 1.5 the two ECO tops as well, from release
 1.3 the grade's two levels and from release 1.4 the low-power revision's two
 levels.
 
+Release 1.6
+-----------
+
+Release 1.6, commit ``b836f3a``, changes the RTL of every revision for three
+failing tests (*Tetbury-GJK specification*, sections *Johnson step* and
+*RTL freeze*, and design review D1). The Johnson step returns the closest
+feature of the simplex, where its shortcut ran the pair of review D1 to the
+cap, and a support point already in the simplex ends the query.
+``JOHNSON_STEPS`` counts only finished Johnson steps. Every revision reads
+``ID`` ``0x474A4B03`` and resets ``ITER_CAP`` to ``0x10``, where the grade's
+and the low-power tops of releases 1.3 to 1.5 read release 1.1's values.
+Every revision was synthesized and laid out again. The metal-only ECO tops
+of releases 1.2 to 1.5 no longer build on this RTL and run at commit
+``3fcb8a7``, so the release command signs off eight configurations.
+
+Every configuration was signed off with ``--record`` in runs 105 to 113.
+The release command gave SIGNOFF PASS with the release bars at all eight
+configurations in runs 114 to 121, rebuilt the eight layouts byte-identical
+to the record runs' and repeated their figures. Every own check of every
+revision, the three pin comparisons, the low-power gate proof, the lockstep
+of all twelve bench tests and the enable counts passed in the same command,
+which exited 0 after 3 h 23 min from an empty build folder, and the hand-off of
+every revision passed in its clone.
+
+======================================== =============== ================ ================
+figure                                   goal            release 1.4      release 1.6
+======================================== =============== ================ ================
+base cluster standard-cell area                          5,586.8 um2      5,690.8 um2
+low-power cluster standard-cell area     at most 5,587.0 5,693.7 um2      5,347.7 um2
+low-power power at TT (cluster, top)     23.0, 195.0 mW  18.31, 155.73 mW 18.24, 155.37 mW
+workload cycles (base, low-power)        at most 28,887  28,887, 28,887   28,886, 28,886
+base setup at SS (cluster, top)          met             +51.6, +178.8 ps +64.3, +196.5 ps
+base hold (cluster, top)                 met             +6.3, +12.4 ps   +4.5, +10.8 ps
+narrow top trunk (design target 340 ps)                  308.4 ps         376.0 ps
+======================================== =============== ================ ================
+
+The narrow top's trunk misses its design target of 340 ps, with insertion
+and skew within their limits, and the base cluster's utilization before
+repair is 50.1%, over the plan's 50%; both are listed open in the README.
+*Runs 101 to 121: the closest-feature Johnson step* gives the faults, the
+changes, the tests and the figures per level.
+
 Release 1.5
 -----------
 

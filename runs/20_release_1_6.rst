@@ -1,4 +1,4 @@
-Runs 101 to 113: the closest-feature Johnson step
+Runs 101 to 121: the closest-feature Johnson step
 =================================================
 
 Release 1.6 changes the RTL of every revision after the freeze, for three
@@ -6,7 +6,8 @@ failing tests. The changes are in *Tetbury-GJK specification*, sections
 *Johnson step*, *Accuracy* and *RTL freeze*, and in the design review as
 D1. This record covers the RTL, its tests, the first layouts of every
 revision from it (runs 101 to 104) and their sign-off runs with
-``--record`` (runs 105 to 113). The release command has not been made.
+``--record`` (runs 105 to 113) and release 1.6's release run (runs 114 to
+121).
 
 Faults
 ------
@@ -87,13 +88,13 @@ release 1.1's ``ID`` and ``ITER_CAP`` reset value: it fails on exactly
 those 62 reads, and ``make unit-ring`` passes it as a listed miss only
 while nothing else fails.
 
-==================================== ============ ============
-workload (``test=workload``, seed 10) old RTL      new RTL
-==================================== ============ ============
-cycles                               28,887       28,886
-Johnson cycles per step              13.52        12.58
-million queries per second           20.33        20.33
-==================================== ============ ============
+======================================= ============ ============
+workload (``test=workload``, seed 10)   old RTL      new RTL
+======================================= ============ ============
+cycles                                  28,887       28,886
+Johnson cycles per step                 13.52        12.58
+million queries per second              20.33        20.33
+======================================= ============ ============
 
 Seeds 1, 2 and 3 also give 28,886 cycles. A tetrahedron step takes 39
 cycles when it ends on face ABC, 44 and 45 on faces ACD and ADB, and up to
@@ -219,9 +220,45 @@ workload's cycles and its simplex RAM in 5.8% (release 1.4: 7.3%), which
 saves 126,974 macro clock cycles per cluster, 8.61 mW, the fall of the macro
 power between runs 105 and 112 (20.45 to 11.84 mW).
 
-Not run
--------
+Release run
+-----------
 
-The release command, one ``make signoff SIGNOFF_ARGS=--release`` in a fresh
-clone with an empty build folder, has not been made, so no revision is
-released at this commit.
+Runs 114 to 121 are one ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=14`` in a fresh clone of commit ``b836f3a`` with an empty build
+folder. Its commits after ``2d777d3`` change only the
+README and the run records. It gave SIGNOFF PASS with the release bars at
+all eight configurations, each with its record check passing against
+``runs/signoff.csv`` and no check left unrun:
+
+=== ==================== ====== ========= ======== ======= ========= =========
+run configuration        checks setup SS  hold     drop    power TT  cell area
+=== ==================== ====== ========= ======== ======= ========= =========
+114 gjk_cluster          29     +64.3 ps  +4.5 ps  0.242%  27.98 mW  5,691 um2
+115 gjk_top              30     +196.5    +10.8    0.973%  233.32    3,559
+116 gjk_cluster-narrow   30     +54.8     +4.8     0.249%  27.99     5,706
+117 gjk_top-narrow       31     +229.4    +10.6    1.042%  233.25    3,533
+118 gjk_cluster-900      30     +38.8     +7.4     0.262%  30.21     5,496
+119 gjk_top-900          31     +46.4     +12.2    1.051%  252.28    3,294
+120 gjk_cluster-lp       30     +55.8     +8.0     0.204%  18.24     5,348
+121 gjk_top-lp           31     +111.8    +12.1    0.706%  155.37    3,319
+=== ==================== ====== ========= ======== ======= ========= =========
+
+Setup is the worst at SS and hold the worst over all corners and both
+modes, as sign-off's report gives them. Each run counts one check more than
+its record run, the record check. All eight final DEFs are byte-identical
+to those of the record runs' build at commit ``2d777d3``, so every figure
+above and in the README repeats runs 105 to 113. The own checks of every
+revision (flat timing, clock insertion, channels, Vt share, spares, scan
+shift and the four-state reset check), the three pin comparisons, the
+low-power gate proof, the lockstep of all twelve bench tests and the
+enable counts passed in the same command, with the figures of the table in
+`Record runs`_, the narrow trunk again at 376.0 ps. The layout strand ended
+with "every step passed", and the command exited 0 after 3 h 23 min.
+
+``make handoff`` for the base, the narrow revision, the grade and the
+low-power revision then ran in the release clone, each after its top's
+sign-off run and beside the later runs, and passed, the grade's and the
+low-power top's abstracts and pin tables compared with the base's. The
+hand-off summaries in ``runs/summary`` are now those of the release run;
+they differ from the record runs' only in the reports' times and the GDS
+hashes, since each GDS carries its write time.

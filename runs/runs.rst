@@ -128,6 +128,14 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 111  narrow top   record PASS    0 (+229)  0        +10.6    0        0     3,533    20_release_1_6
 112  lp cluster   record PASS    0 (+56)   0        +8.0     0        0     5,348    20_release_1_6
 113  lp top       record PASS    0 (+112)  0        +12.1    0        0     3,319    20_release_1_6
+114  gjk_cluster  release PASS   0 (+64)   0        +4.5     0        0     5,691    20_release_1_6
+115  gjk_top      release PASS   0 (+197)  0        +10.8    0        0     3,559    20_release_1_6
+116  narrow clu.  release PASS   0 (+55)   0        +4.8     0        0     5,706    20_release_1_6
+117  narrow top   release PASS   0 (+229)  0        +10.6    0        0     3,533    20_release_1_6
+118  900 cluster  release PASS   0 (+39)   0        +7.4     0        0     5,496    20_release_1_6
+119  900 top      release PASS   0 (+46)   0        +12.2    0        0     3,294    20_release_1_6
+120  lp cluster   release PASS   0 (+56)   0        +8.0     0        0     5,348    20_release_1_6
+121  lp top       release PASS   0 (+112)  0        +12.1    0        0     3,319    20_release_1_6
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -177,5 +185,7 @@ commit ``5e34d1e``, with the flow's own timing and no sign-off run. Runs 105
 to 113 are the sign-off runs with ``--record`` of those layouts, rebuilt
 from an empty build folder at commit ``2d777d3``; run 108 was stopped for a
 trial route of the narrow top, and run 111 signed off the narrow top.
+Runs 114 to 121 are release 1.6's release run, from a fresh clone of commit
+``b836f3a``, all eight configurations.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -23,10 +23,11 @@ clusters under the supply mesh), drawn by `make picture` from its final layout.
 ## Targets and results
 
 The targets are the specification's, from the locked limits in `signoff/`
-and the own checks. The figures are release 1.6's layouts, built from an
-empty build folder at commit `2d777d3` and signed off with `--record` in
-runs 105 to 113 (SIGNOFF PASS at every configuration). Release 1.6's
-release command has not been made (see Status).
+and the own checks. The figures are release 1.6's, commit `b836f3a`. Its
+layouts were built from an empty build folder and signed off with
+`--record` in runs 105 to 113, and its release run (runs 114 to 121, SIGNOFF
+PASS with the release bars at every configuration) rebuilt them
+byte-identical from a fresh clone and repeated every figure.
 Slacks are at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. Flat
 timing, insertion, skew, channels, Vt share, spares and scan come from the
@@ -66,7 +67,7 @@ kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release are in
 [*Tetbury-GJK releases*](doc/releases.rst), and those of release 1.6's
 layouts with their causes in
-[*Runs 101 to 113*](runs/20_release_1_6.rst).
+[*Runs 101 to 121*](runs/20_release_1_6.rst).
 
 ## Releases
 
@@ -78,17 +79,20 @@ layouts with their causes in
 | 1.3 | `327a8fb` | 52 to 59 (recorded as 50 and 51) | 900 MHz speed grade of the base revision (`gjk_cluster-900`, `gjk_top-900`): own synthesis at 1.111 ns, base outline and pins, LVT only |
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 | 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
-| 1.6 | not made | recorded as 105 to 113 | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
+| 1.6 | `b836f3a` | 114 to 121 (recorded as 105 to 113) | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
 
 ## Status
 
-Release 1.4, commit `6474c73`, is the last release made. Its release run
-gave SIGNOFF PASS with the release bars at all ten configurations (runs 66
-to 75), with every own check, the three pin comparisons, the gate proof,
-the lockstep and the enable counts passing.
+Release 1.6, commit `b836f3a`, is the last release made. Its release run
+gave SIGNOFF PASS with the release bars at all eight configurations (runs
+114 to 121), with every own check of every revision, the three pin
+comparisons, the low-power gate proof, the lockstep and the enable counts
+passing, and the hand-off of every revision passed in its clone. The
+command exited 0 after 3 h 23 min from an empty build folder. The release
+before it is 1.4, commit `6474c73` (runs 66 to 75).
 
 Release 1.5, commit `3fcb8a7`, took the hold-cell area of the grade's and
 the low-power clusters down by 80% and 82% and of their tops by 68% and 57%,
@@ -120,21 +124,19 @@ the enable counts and the hand-off of every revision passed on these
 layouts. The low-power goals are the base's release 1.4 figures. The base
 cluster now has 5,690.8 um2 of standard cells (5,586.8 before) and takes
 28,886 workload cycles; the low-power cluster meets its goals with 5,347.7
-um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW. Release 1.6's
-release command, one `make signoff SIGNOFF_ARGS=--release` in a fresh
-clone, has not been made, so **release 1.6 is not released**.
+um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW. The release
+run rebuilt all eight layouts byte-identical and repeated these figures.
 
 The RTL freeze is at `a9403c5`, with the low-power variant and release
 1.6's changes after it, each for a recorded reason. CI passed in 878 s in
 a clean clone of `d5eff8b` with an empty HOME.
 The details are in the run records, above all
-[*Runs 101 to 113*](runs/20_release_1_6.rst),
+[*Runs 101 to 121*](runs/20_release_1_6.rst),
 [*Runs 76 to 100*](runs/19_release_1_5.rst) and
 [*Runs 60 to 75: release 1.4*](runs/18_release_1_4.rst).
 
 Open items and known weaknesses:
 
-- Release 1.6's release command and the hand-off from its clone.
 - The narrow top's clock trunk reads 376.0 ps against the design target
   of 340 ps: its global route takes the trunk's north run down to M2 and M3
   under the spine's straps. The grade's trunk-first route did not converge
