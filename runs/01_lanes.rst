@@ -6,13 +6,13 @@ number of support lanes, from the same RTL, with registers kept as the
 equivalence check needs them. The plan asks for the value whose cluster
 comes nearest 26,000 cells.
 
-===== =========== ====== ============= ============================
+===== ============ ====== ============= ============================
 LANES logic cells  flops  cell area um2 worst slack, ideal clocks
-===== =========== ====== ============= ============================
+===== ============ ====== ============= ============================
 1     29,309       6,709  4,505         -38 ps
 2     34,324       7,771  5,322         -37 ps
 3     39,156       8,831  6,174         -63 ps
-===== =========== ====== ============= ============================
+===== ============ ====== ============= ============================
 
 Each lane costs about 5,000 cells and 1,060 flops. The Johnson unit alone
 is about 15,000 cells (three 24 x 24 multipliers in two stages, NORM, the
