@@ -35,7 +35,9 @@ to the record runs' and repeated their figures. Every own check of every
 revision, the three pin comparisons, the low-power gate proof, the lockstep
 of all twelve bench tests and the enable counts passed in the same command,
 which exited 0 after 3 h 23 min from an empty build folder, and the hand-off of
-every revision passed in its clone.
+every revision passed in its clone. CI passed in 1,005 s in a clean clone
+of ``a50c29b``, which adds only the records of this run, with an empty
+HOME, run alone.
 
 ======================================== =============== ================ ================
 figure                                   goal            release 1.4      release 1.6

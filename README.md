@@ -128,8 +128,8 @@ um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW. The release
 run rebuilt all eight layouts byte-identical and repeated these figures.
 
 The RTL freeze is at `a9403c5`, with the low-power variant and release
-1.6's changes after it, each for a recorded reason. CI passed in 878 s in
-a clean clone of `d5eff8b` with an empty HOME.
+1.6's changes after it, each for a recorded reason. CI passed in 1,005 s
+in a clean clone of `a50c29b` with an empty HOME, run alone.
 The details are in the run records, above all
 [*Runs 101 to 121*](runs/20_release_1_6.rst),
 [*Runs 76 to 100*](runs/19_release_1_5.rst) and
