@@ -295,8 +295,10 @@ newest first. After a support step with result ``(w, p)`` for direction
 2. ``S := [w] + S``.
 3. ``(S, d, hit) := REDUCE(S)``. If ``hit`` is set, the query ends with
    status COLLISION.
-4. If ``it = cap``, the query ends with FINAL(S, d) and status CAP.
-5. Otherwise ``S`` and ``d`` are kept and the next iteration scans with
+4. If ``S`` no longer holds ``w``, the step has brought no progress, and
+   the query ends with FINAL(S, d) and status SEPARATED.
+5. If ``it = cap``, the query ends with FINAL(S, d) and status CAP.
+6. Otherwise ``S`` and ``d`` are kept and the next iteration scans with
    ``d``.
 
 Note that ``d`` is not a unit vector, so ``p - q`` is the gain in LSB of
@@ -308,11 +310,17 @@ already in the simplex can still show a gain, of up to ``d . (B - A)`` for
 two points of the feature. That is at most about
 2^18.6 x 2^-21 x 2^23.8 = 2^21.4 units of ``p``, far above zero but within
 the error bound below. Such a step brings nothing new, so step 1 ends the
-query on it whatever the tolerance. The rounding can also make REDUCE drop
-``w`` and keep the previous feature and direction after a gain of a few
-units of ``p``. At a tolerance of 0 such a query then runs to the cap (2 of
-1,600 random separated hull pairs in the model), so the tolerance must stay
-above 0; the reset value ends it.
+query on it whatever the tolerance.
+
+The rounding can also make REDUCE leave ``w`` out of the feature that it
+returns. The feature then lies in the previous simplex, so the distance
+does not fall and the next iteration would find the same ``w`` again. The
+gain can still be far above the tolerance when the simplex is large
+against its distance. For example, a triangle about 20,000 units across at
+a distance of 201 units gave a new point a gain of 13,302 units of ``p``
+with a rounded direction, and REDUCE returned the same triangle. Step 4
+ends such a query whatever the tolerance, with the distance of the
+returned feature.
 
 REDUCE returns the feature of the simplex ``[w] + S`` that is closest to the
 origin (a vertex, an edge, a face, or the inside of a tetrahedron), the
@@ -370,7 +378,10 @@ lists its points in the order of its arguments unless it says otherwise.
 
 ``REDUCE([A, B, C, D])``
   ``n1 = NORM(CROSS(ab, ac))`` and ``o = DOT(n1, ad)``. If ``o = 0`` the
-  tetrahedron is flat, and the result is ``TRI(A, B, C)``. Otherwise
+  tetrahedron is flat, and the result is ``TRI(B, C, D)``. The stored
+  triangle BCD was returned as a face by the previous step, so it holds the
+  projection of the origin on the common plane, and the closest feature of
+  the four points is that of BCD. Otherwise
   ``g = 1`` if ``o < 0`` and ``g = -1`` if ``o > 0``,
   ``n2 = NORM(CROSS(ac, ad))`` and ``n3 = NORM(CROSS(ad, ab))``; ``g n1``,
   ``g n2`` and ``g n3`` are the outward normals of the faces ABC, ACD and
@@ -430,11 +441,11 @@ true distance ``r``, the error of the returned dist2 is at most
 exceed the exact value by up to ``2^-13 x tol x r + 2^-28 x tol^2``, because
 the iteration stops once the gain is within the tolerance.
 
-Because REDUCE keeps the closest feature, the distance of the simplex does
-not grow from one iteration to the next beyond this rounding, and the
-iteration ends on polytopes in a few steps. CAP is left for a cap set below
-what a pair needs, and for the rare step at a tolerance of 0 described under
-`Johnson step`_.
+Because REDUCE keeps the closest feature and a step that leaves ``w`` out
+ends the query, the distance of the simplex does not grow from one
+iteration to the next beyond this rounding, and the iteration ends on
+polytopes in a few steps at any tolerance. CAP is left for a cap set below
+what a pair needs.
 
 The thin triangle with vertices (-59000, -7, 5), (1000, -7, 5) and
 (1000, 7, 5) in the Minkowski difference returns 25, the exact value,

@@ -246,8 +246,10 @@ package gjk_model_pkg;
       // faces (A, p[k], p[k+1], n[k]): ABC, ACD, ADB
       n[0] = model_norm(vec_cross(ap[0], ap[1]));
       orientation = vec_dot(n[0], ap[2]);
+      // Flat: the triangle BCD, which the previous step kept as the closest face, holds the projection of the
+      // origin on the common plane, so the closest feature is the closest feature of BCD.
       if (orientation == 0) begin
-        reduce_triangle(a, b, c, s, d, hit);
+        reduce_triangle(b, c, e, s, d, hit);
         return;
       end
       g = orientation < 0 ? 1 : -1;
@@ -352,6 +354,13 @@ package gjk_model_pkg;
       if (hit) begin
         done = 1;
         status = STATUS_COLLISION;
+        return;
+      end
+
+      // no progress: the closest feature no longer holds w (w is not in S, so a feature that holds it has it first)
+      if (!vec_equal(s.p[0], w)) begin
+        done = 1;
+        dist2 = model_final(s, d);
         return;
       end
 

@@ -193,13 +193,15 @@ module gjk_johnson
   localparam logic [3:0] WORD_THIRD = 4'd2;
   localparam logic [3:0] WORD_DIVISOR = 4'd4;
 
-  // register moves
+  // Register moves. MOVE_ORIGIN and MOVE_SHIFT move the reference point to head, which leaves the newest point
+  // w out of the feature that the step returns; MOVE_PARK moves it for the collinear triangle's test and back.
   localparam logic [2:0] MOVE_NONE = 3'd0;
   localparam logic [2:0] MOVE_EDGE_AC = 3'd1;
   localparam logic [2:0] MOVE_NORMAL2 = 3'd2;
   localparam logic [2:0] MOVE_NORMAL3 = 3'd3;
   localparam logic [2:0] MOVE_ORIGIN = 3'd4;
   localparam logic [2:0] MOVE_SHIFT = 3'd5;
+  localparam logic [2:0] MOVE_PARK = 3'd6;
 
   // sequencing
   localparam logic [2:0] CONTROL_NEXT = 3'd0;
@@ -267,8 +269,7 @@ module gjk_johnson
   localparam logic [6:0] ADDRESS_FACE_ORDER = ADDRESS_FACE + 7'd1;
   localparam logic [6:0] ADDRESS_TEST_ACD = ADDRESS_FACE_ORDER + 7'd2;
   localparam logic [6:0] ADDRESS_TEST_ADB = ADDRESS_TEST_ACD + 7'd6;
-  localparam logic [6:0] ADDRESS_FLAT = ADDRESS_TEST_ADB + 7'd6;
-  localparam logic [6:0] ADDRESS_FINAL_SEPARATED = ADDRESS_FLAT + 7'd1;
+  localparam logic [6:0] ADDRESS_FINAL_SEPARATED = ADDRESS_TEST_ADB + 7'd6;
   localparam logic [6:0] ADDRESS_FINAL_CAP = ADDRESS_FINAL_SEPARATED + 7'd3;
   localparam logic [6:0] ADDRESS_TAG_ERROR = ADDRESS_FINAL_CAP + 7'd5;
   localparam logic [6:0] ADDRESS_BAD_QUERY = ADDRESS_TAG_ERROR + 7'd1;
@@ -514,7 +515,7 @@ module gjk_johnson
 
       ADDRESS_COLLINEAR + 7'd2: begin
         word.ram = RAM_WRITE_ORIGIN;
-        word.move = MOVE_ORIGIN;
+        word.move = MOVE_PARK;
       end
 
       ADDRESS_COLLINEAR + 7'd3: begin
@@ -528,7 +529,7 @@ module gjk_johnson
       end
 
       ADDRESS_COLLINEAR + 7'd5: begin
-        word.move = MOVE_ORIGIN;
+        word.move = MOVE_PARK;
       end
 
       ADDRESS_COLLINEAR + 7'd6: begin
@@ -584,7 +585,7 @@ module gjk_johnson
 
       ADDRESS_TETRAHEDRON + 7'd10: begin
         word = operation(OP_DOT, SOURCE_WORK2, SOURCE_NORMAL1, REG_SIGN_CAB_N1);
-        word = branch(word, CONDITION_ZERO, REG_SIGN_BEYOND, ADDRESS_FLAT);
+        word = branch(word, CONDITION_ZERO, REG_SIGN_BEYOND, ADDRESS_OPPOSITE);
       end
 
       ADDRESS_TETRAHEDRON + 7'd11: begin
@@ -709,7 +710,8 @@ module gjk_johnson
       end
 
       // triangle B, C, D: X moves to B, C and D are read back, and n4 = NORM(CROSS(bd, bc)) decides between
-      // that triangle and the inside
+      // that triangle and the inside. A flat tetrahedron comes here from its orientation test with head still
+      // B, and goes to the triangle B, C, D as if a face were visible.
       ADDRESS_OPPOSITE: begin
         word.move = MOVE_SHIFT;
       end
@@ -833,12 +835,6 @@ module gjk_johnson
         word.move = MOVE_NORMAL3;
       end
 
-      // flat tetrahedron: the triangle A, B, C with C read back raw
-      ADDRESS_FLAT: begin
-        word = jump(word, ADDRESS_TRIANGLE);
-        word.ram = RAM_READ_POINT_1;
-      end
-
       // FINAL for SEPARATED: t is the termination projection, DOT(d, d) is already there
       ADDRESS_FINAL_SEPARATED: begin
         word = operation(OP_SQUARE, SOURCE_SQUARE_A, SOURCE_SQUARE_B, REG_NONE);
@@ -856,7 +852,8 @@ module gjk_johnson
         word.status = STATUS_SEPARATED;
       end
 
-      // FINAL for CAP on the new direction; t = DOT(d, xo) = -DOT(d, X) gives the same square
+      // FINAL on the new direction, for CAP and for a step that left w out (status SEPARATED, set at the push);
+      // t = DOT(d, xo) = -DOT(d, X) gives the same square
       ADDRESS_FINAL_CAP: begin
         word = operation(OP_DOT, SOURCE_FINAL, SOURCE_ORIGIN, REG_PROJECTION);
       end
@@ -947,6 +944,7 @@ module gjk_johnson
   // reference point and simplex registers
   edge_t origin;
   logic origin_move;
+  logic kept;
   logic [16:0] reference_x;
   logic [16:0] reference_y;
   logic [16:0] reference_z;
@@ -1065,6 +1063,7 @@ module gjk_johnson
   // divider
   logic push_valid;
   logic [7:0] push_iter;
+  logic [2:0] push_status;
   logic divider_request;
   logic [2:0] divider_thread;
   logic [1:0] divider_index;
@@ -1345,7 +1344,8 @@ module gjk_johnson
       end
 
       MOVE_ORIGIN,
-      MOVE_SHIFT: begin
+      MOVE_SHIFT,
+      MOVE_PARK: begin
         required[REG_HEAD] = 1'b1;
       end
 
@@ -1404,7 +1404,7 @@ module gjk_johnson
     condition_terms[CONDITION_NOT_EDGE_AD] = !(sign_cad_n3[1] && positive(sign_cad_n2) && positive(sign_ad));
     condition_terms[CONDITION_VERTEX] = not_positive(sign_ab) && not_positive(sign_ac) && not_positive(sign_ad);
     condition_terms[CONDITION_VISIBLE] = visible(sign_normal1, sign_beyond) || visible(sign_normal2, sign_beyond)
-        || visible(sign_normal3, sign_beyond);
+        || visible(sign_normal3, sign_beyond) || sign_beyond[0];
     condition_terms[CONDITION_BEYOND] = visible(sign_work, sign_beyond);
     condition_terms[CONDITION_PROJECTION] = test_flag;
 
@@ -1453,14 +1453,16 @@ module gjk_johnson
       end
     endcase
 
-    if (finish_request && at_cap) begin
+    // A step that left w out of its feature brought no progress, and its query ends with FINAL on the new
+    // direction as at the cap.
+    if (finish_request && (at_cap || !kept)) begin
       next_counter = ADDRESS_FINAL_CAP;
     end
   end
 
   assign finish = execute && finish_request;
   assign done = execute && done_request;
-  assign finish_step = finish && !at_cap;
+  assign finish_step = finish && !at_cap && kept;
   assign fetch = accept || execute;
   assign fetch_address = accept ? entry_address : next_counter;
   assign fetched = micro_rom(fetch_address);
@@ -1726,7 +1728,8 @@ module gjk_johnson
   end
 
   // reference point: -w of the job, or -head when the reference moves to head
-  assign origin_move = execute && (instruction.move == MOVE_ORIGIN || instruction.move == MOVE_SHIFT);
+  assign origin_move = execute && (instruction.move == MOVE_ORIGIN || instruction.move == MOVE_SHIFT
+      || instruction.move == MOVE_PARK);
   assign reference_x = accept ? job_wx : head_x;
   assign reference_y = accept ? job_wy : head_y;
   assign reference_z = accept ? job_wz : head_z;
@@ -1736,6 +1739,13 @@ module gjk_johnson
       origin.x <= -18'($signed(reference_x));
       origin.y <= -18'($signed(reference_y));
       origin.z <= -18'($signed(reference_z));
+    end
+  end
+
+  // kept: the reference point is still w, so the feature that the step returns holds it
+  always_ff @(posedge clk) begin
+    if (accept || origin_move) begin
+      kept <= accept || (kept && instruction.move == MOVE_PARK);
     end
   end
 
@@ -2038,13 +2048,14 @@ module gjk_johnson
   assign push_valid = execute && (instruction.ram == RAM_WRITE_HIGH
       || (instruction.control == CONTROL_DONE && instruction.ram != RAM_WRITE_LOW));
   assign push_iter = instruction.status == STATUS_BAD_QUERY ? 8'd0 : iteration;
+  assign push_status = instruction.status == STATUS_CAP && !kept ? STATUS_SEPARATED : instruction.status;
 
   gjk_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
     .push_valid(push_valid),
     .push_thread(thread),
-    .push_status(instruction.status),
+    .push_status(push_status),
     .push_iter(push_iter),
     .read_request(divider_request),
     .read_thread(divider_thread),
