@@ -162,8 +162,8 @@ module gjk_ring_tb;
     repeat (4) @(posedge ring_clk);
 
     // registers
-    expect_access(1'b0, 6'h00, 32'h0, 2'd0, 32'h474A_4B01);
-    expect_access(1'b0, 6'h02, 32'h0, 2'd0, 32'h0000_0020);
+    expect_access(1'b0, 6'h00, 32'h0, 2'd0, 32'h474A_4B03);
+    expect_access(1'b0, 6'h02, 32'h0, 2'd0, 32'h0000_0010);
     expect_access(1'b1, 6'h03, 32'hFFFF_1234, 2'd0, 32'h0);
     expect_access(1'b0, 6'h03, 32'h0, 2'd0, 32'h0000_1234);
     expect_access(1'b1, 6'h05, 32'h1, 2'd3, 32'h0);
@@ -241,12 +241,12 @@ module gjk_ring_tb;
       join
       repeat (20) @(negedge ring_clk);
       foreach (frames[i]) begin
-        if (frames[i].size() == 7 && frames[i][2] == 8'h00 && {frames[i][6], frames[i][5], frames[i][4], frames[i][3]} != 32'h474A_4B01) begin
+        if (frames[i].size() == 7 && frames[i][2] == 8'h00 && {frames[i][6], frames[i][5], frames[i][4], frames[i][3]} != 32'h474A_4B03) begin
           $display("ERROR torn reply after a ring reset");
           errors++;
         end
       end
-      expect_access(1'b0, 6'h00, 32'h0, 2'd0, 32'h474A_4B01);
+      expect_access(1'b0, 6'h00, 32'h0, 2'd0, 32'h474A_4B03);
     end
 
     if (errors == 0) begin

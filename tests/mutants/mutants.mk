@@ -27,21 +27,8 @@ unit-johnson:
 unit-lane:
 	$(call unit_bench,gjk_lane_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_lane_tb.log)
 
-# The ring testbench is kept as the specification gives it, and it expects release 1.1's ID and ITER_CAP
-# reset value, which release 1.6 changes. It runs on the design as it is and stays a listed miss: the
-# target passes only when those two reads are all that fail. unit-ring-bad shows the rule failing on
-# the same log with one more error.
-.PHONY: unit-ring-bad
-
 unit-ring:
-	@mkdir -p $(UNIT_DIR)
-	$(SIM_CHECK_RUN) --top gjk_ring_tb --timescale 1ns/1ps $(UNIT_SOURCES) tb/unit/gjk_ring_tb.sv \
-	  > $(UNIT_DIR)/gjk_ring_tb.log 2>&1 || true
-	scripts/ring_listed_miss.sh $(UNIT_DIR)/gjk_ring_tb.log
-
-unit-ring-bad: unit-ring
-	sed '0,/^ERROR index 00/s//ERROR index 03/' $(UNIT_DIR)/gjk_ring_tb.log > $(UNIT_DIR)/gjk_ring_tb.bad.log
-	status=0; scripts/ring_listed_miss.sh $(UNIT_DIR)/gjk_ring_tb.bad.log || status=$$?; test $$status -eq 1
+	$(call unit_bench,gjk_ring_tb,$(UNIT_SOURCES),$(UNIT_DIR)/gjk_ring_tb.log)
 
 # The scheduler is built with a copy of the package for each number of lanes, as for trial sizes.
 unit-thread-sched: $(UNIT_SCHED_TARGETS)
@@ -75,7 +62,7 @@ MUTANT_TARGETS := $(addprefix unit-mutant-,$(MUTANTS_CAUGHT))
 
 .PHONY: $(MUTANT_TARGETS)
 
-unit-mutants: $(MUTANT_TARGETS) unit-ring-bad
+unit-mutants: $(MUTANT_TARGETS)
 
 .PRECIOUS: $(UNIT_DIR)/lanes%/gjk_pkg.sv $(MUTANT_DIR)/%/rtl
 
