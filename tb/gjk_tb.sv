@@ -850,6 +850,65 @@ module gjk_tb;
         $urandom_range(1) ? 30000 : -30000, 2700, tag);
   endfunction
 
+  // Degenerate hulls for traffic: segments with ends anywhere, and rings or lines in planes spanned by u and v.
+  // Rings give the flat Minkowski difference of a pair many vertices close together, and the small triangles
+  // between them meet the rounded normal of a large face in flat tetrahedra.
+  localparam int FLAT_COPLANAR = 0;
+  localparam int FLAT_PARALLEL = 1;
+  localparam int FLAT_MIXED = 2;
+
+  vec_t plane_u;
+  vec_t plane_v;
+  int flat_kind;
+
+  function automatic word_queue_t make_flat_shape(input int count, input logic [15:0] tag);
+    word_queue_t words;
+    vec_t base;
+    vec_t direction;
+    vec_t point;
+    longint reach;
+    longint shift;
+    real angle;
+    if (count <= 2) begin
+      for (int i = 0; i < count; i++) begin
+        point = random_vector(32767);
+        words.push_back(model_vertex_word(point.x, point.y, point.z, tag));
+      end
+      return words;
+    end
+
+    case (flat_kind == FLAT_MIXED ? $urandom_range(3) : 0)
+      0,
+      1: direction = model_core::vec_zero();
+      2: direction = plane_u;
+      default: direction = plane_v;
+    endcase
+    if (model_core::vec_is_zero(direction))
+      reach = random_magnitude(12, 14) / (vec_extent(plane_u) + vec_extent(plane_v));
+    else
+      reach = random_magnitude(12, 14) / vec_extent(direction);
+
+    // planes up to 4096 units apart, within one unit, or the same
+    case (flat_kind == FLAT_COPLANAR ? 0 : flat_kind == FLAT_PARALLEL ? 1 + $urandom_range(1) : $urandom_range(2))
+      0: base = model_core::vec_zero();
+      1: base = random_vector(1);
+      default: base = random_vector(random_magnitude(0, 12));
+    endcase
+    shift = 8000 / (vec_extent(plane_u) + vec_extent(plane_v));
+    base = vec_add_scaled(base, plane_u, random_range(-shift, shift));
+    base = vec_add_scaled(base, plane_v, random_range(-shift, shift));
+    for (int i = 0; i < count; i++) begin
+      angle = 6.283185307 * real'($urandom_range(99999)) / 100000.0;
+      if (model_core::vec_is_zero(direction))
+        point = vec_add_scaled(vec_add_scaled(base, plane_u, longint'($floor(real'(reach) * $cos(angle) + 0.5))),
+            plane_v, longint'($floor(real'(reach) * $sin(angle) + 0.5)));
+      else
+        point = vec_add_scaled(base, direction, random_range(-reach, reach));
+      words.push_back(model_vertex_word(point.x, point.y, point.z, tag));
+    end
+    return words;
+  endfunction
+
   function automatic word_queue_t make_box(input int x0, input int y0, input int z0, input int x1, input int y1,
       input int z1, input logic [15:0] tag);
     word_queue_t words;
@@ -868,7 +927,7 @@ module gjk_tb;
   // Loads a random hull set over the whole memory, some hulls wrapping past address 1023.
   hull_t hulls [$];
 
-  task automatic load_random_hulls(input int max_count, input int big_percent);
+  task automatic load_random_hulls(input int max_count, input int big_percent, input bit flat = 0);
     int addr;
     int count;
     int start;
@@ -879,13 +938,16 @@ module gjk_tb;
     start = $urandom_range(1023);
     addr = 0;
     while (addr < 1024) begin
-      count = ($urandom_range(99) < big_percent) ? 64 + $urandom_range(64) : 1 + $urandom_range(max_count - 1);
+      if (flat)
+        count = flat_kind == FLAT_MIXED && $urandom_range(1) ? 2 : 8 + $urandom_range(max_count - 8);
+      else
+        count = ($urandom_range(99) < big_percent) ? 64 + $urandom_range(64) : 1 + $urandom_range(max_count - 1);
       if (addr + count > 1024)
         count = 1024 - addr;
       h.addr = (start + addr) % 1024;
       h.count = count;
       h.tag = new_hull_tag();
-      words = make_shape(count, h.tag);
+      words = flat ? make_flat_shape(count, h.tag) : make_shape(count, h.tag);
       foreach (words[i])
         all.push_back(words[i]);
       hulls.push_back(h);
@@ -1130,6 +1192,7 @@ module gjk_tb;
     check_registers();
     check_counters();
     case_closest_feature();
+    case_flat_pairs();
     case_step_counts();
   endtask
 
@@ -1203,6 +1266,80 @@ module gjk_tb;
     check_counters();
   endtask
 
+  // A SEPARATED result within the accuracy bound of the real-valued distance between two hulls. The bound takes the
+  // diameter of the whole Minkowski difference for that of the final feature.
+  task automatic check_separated(input string name, input logic [63:0] result, input word_queue_t a_words,
+      input word_queue_t b_words);
+    rhull_t a;
+    rhull_t b;
+    rvec_t closest;
+    rvec_t span;
+    real exact;
+    real lower;
+    real r;
+    real diameter;
+    real tolerance;
+    real bound;
+    real error;
+    a.count = a_words.size();
+    foreach (a_words[i])
+      a.p[i] = rvec(model_core::model_vertex(a_words[i]));
+    b.count = b_words.size();
+    foreach (b_words[i])
+      b.p[i] = rvec(model_core::model_vertex(b_words[i]));
+    hull_distance2(a, b, exact, lower, closest);
+    diameter = 0.0;
+    for (int i = 0; i < a.count; i++)
+      for (int j = 0; j < b.count; j++)
+        for (int k = 0; k < a.count; k++)
+          for (int l = 0; l < b.count; l++) begin
+            span = rsub(rsub(a.p[i], b.p[j]), rsub(a.p[k], b.p[l]));
+            if ($sqrt(rdot(span, span)) > diameter)
+              diameter = $sqrt(rdot(span, span));
+          end
+
+    r = $sqrt(exact);
+    tolerance = real'(effective_tolerance());
+    bound = 2.0 + diameter * r / 524288.0 + tolerance * r / 8192.0 + tolerance * tolerance / 268435456.0;
+    error = rabs(real'(result[35:0]) - exact);
+    if (exact - lower > 1e-3 * bound)
+      fail($sformatf("%s: the real-valued distance did not converge (%0.2f to %0.2f)", name, lower, exact));
+    if (int'(result[46:44]) != STATUS_SEPARATED || error > bound)
+      fail($sformatf("%s: status %0d, %0d steps, dist2 %0d, expected SEPARATED within %0.1f of %0.1f", name,
+          result[46:44], result[43:36], result[35:0], bound, exact));
+    else
+      $display("case %s: status %0d, %0d steps, dist2 %0d, real %0.1f", name, result[46:44], result[43:36],
+          result[35:0], exact);
+  endtask
+
+  // Separated pairs that ran to the cap at a small tolerance: hulls on one line each, whose Minkowski difference is
+  // flat, and a hull in a plane against a segment
+  task automatic case_flat_pairs();
+    logic [63:0] result;
+    word_queue_t a_words;
+    word_queue_t b_words;
+    core_reset_idle();
+    set_register(REG_ITER_CAP, 255);
+    set_register(REG_TOLERANCE, 32);
+
+    a_words = '{64'h0001_eab0_f6fa_e314, 64'h0001_d826_003f_d08a, 64'h0001_3f56_cca7_37ba, 64'h0001_8a6a_271d_82ce,
+        64'h0001_f528_f1be_ed8c};
+    b_words = '{64'h0002_ffad_b1b9_ee63, 64'h0002_2727_ecf0_daa6, 64'h0002_e6f9_8cab_fabd};
+    write_hull(0, a_words);
+    write_hull(16, b_words);
+    run_fixed_query(64'h0070_0000_1020_1000, result);
+    check_separated("hulls on lines", result, a_words, b_words);
+
+    a_words = '{64'h0001_f8be_f16f_f7a8, 64'h0001_0959_020a_f7a8, 64'h0001_27bc_206d_f7a8, 64'h0001_0953_0204_f7a8,
+        64'h0001_13f7_0ca8_f7a8, 64'h0001_f3c6_ec77_f7a8};
+    b_words = '{64'h0002_e1bc_1330_06ae, 64'h0002_004a_f4a2_f767};
+    write_hull(0, a_words);
+    write_hull(16, b_words);
+    run_fixed_query(64'h0071_0000_0820_1400, result);
+    check_separated("plane against a segment", result, a_words, b_words);
+    check_counters();
+  endtask
+
   // JOHNSON_STEPS counts no step for a BAD_QUERY, and k - 1 for a TAG_ERROR at iteration k.
   task automatic case_step_counts();
     logic [63:0] result;
@@ -1240,9 +1377,52 @@ module gjk_tb;
     offer_percent = 100;
   endtask
 
+  // NORM rounds a normal whose components differ in magnitude.
+  function automatic bit normal_rounds(input vec_t n);
+    longint m [3];
+    m[0] = model_core::magnitude(n.x);
+    m[1] = model_core::magnitude(n.y);
+    m[2] = model_core::magnitude(n.z);
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        if (m[i] != 0 && m[j] != 0 && m[i] != m[j])
+          return 1;
+    return 0;
+  endfunction
+
+  function automatic bit normal_on_axis(input vec_t n);
+    return (n.x != 0) + (n.y != 0) + (n.z != 0) <= 1;
+  endfunction
+
+  // Degenerate hulls at cap 255 and tolerances of 1 to 256, where the Johnson units meet flat tetrahedra and steps
+  // that leave the new point out
+  task automatic flat_phase(input int queries, input int kind);
+    // Planes apart need a normal u x v that NORM rounds, or every face ends its query at once. In one plane, a
+    // normal off the axes is enough, because only one on an axis keeps all the arithmetic exact.
+    plane_u = model_core::vec_zero();
+    plane_v = model_core::vec_zero();
+    while (normal_on_axis(model_core::vec_cross(plane_u, plane_v))
+        || (kind != FLAT_COPLANAR && !normal_rounds(model_core::vec_cross(plane_u, plane_v)))) begin
+      plane_u = random_vector(random_magnitude(0, 2));
+      plane_v = random_vector(random_magnitude(0, 2));
+    end
+    flat_kind = kind;
+    load_random_hulls(32, 0, 1);
+    set_register(REG_ITER_CAP, 255);
+    for (int group = 0; group < 3; group++) begin
+      set_register(REG_TOLERANCE, 1 + $urandom_range(255));
+      for (int i = 0; i < queries / 3; i++)
+        queue_query(random_query());
+      wait_idle(400000);
+    end
+  endtask
+
   task automatic test_random();
     for (int phase = 0; phase < 4; phase++)
       random_phase(300, 40, 6);
+    for (int phase = 0; phase < 24; phase++)
+      flat_phase(60, phase % 2 == 0 ? FLAT_COPLANAR : FLAT_PARALLEL);
+    flat_phase(300, FLAT_MIXED);
     check_registers();
     check_counters();
   endtask
@@ -2323,6 +2503,7 @@ module gjk_tb;
         "clusters": test_clusters();
         "revision": test_revision(index == 0);
         "closest_feature": case_closest_feature();
+        "flat_pairs": case_flat_pairs();
         "step_counts": case_step_counts();
         default: fail($sformatf("unknown test %s", test));
       endcase

@@ -670,6 +670,320 @@ package gjk_tb_model_pkg;
     return errors;
   endfunction
 
+  // Degenerate pairs, whose Minkowski difference is flat: two segments, two hulls in parallel planes, or two hulls
+  // on lines
+  localparam int PAIR_SEGMENTS = 0;
+  localparam int PAIR_PLANES = 1;
+  localparam int PAIR_LINES = 2;
+
+  typedef struct {
+    int count;
+    vec_t p [HULL_LIMIT];
+  } grid_hull_t;
+
+  function automatic vec_t vec_add_scaled(input vec_t a, input vec_t b, input longint k);
+    return vec_make(a.x + k * b.x, a.y + k * b.y, a.z + k * b.z);
+  endfunction
+
+  function automatic longint vec_extent(input vec_t a);
+    longint m;
+    m = model_core::magnitude(a.x);
+    if (model_core::magnitude(a.y) > m)
+      m = model_core::magnitude(a.y);
+    if (model_core::magnitude(a.z) > m)
+      m = model_core::magnitude(a.z);
+    return m;
+  endfunction
+
+  function automatic vec_t random_vector(input longint limit);
+    return vec_make(random_range(-limit, limit), random_range(-limit, limit), random_range(-limit, limit));
+  endfunction
+
+  // log-uniform between 2^low and 2^high
+  function automatic longint random_magnitude(input int low, input int high);
+    return longint'($floor(2.0 ** (real'(random_range(1000 * low, 1000 * high)) / 1000.0)));
+  endfunction
+
+  // Points i u + j v around the origin, about extent across in each coordinate. With v zero they lie on a line.
+  function automatic grid_hull_t span_points(input int count, input vec_t u, input vec_t v, input longint extent);
+    grid_hull_t h;
+    longint reach;
+    reach = extent / (vec_extent(u) + vec_extent(v));
+    if (reach < 1)
+      reach = 1;
+    h.count = count;
+    for (int i = 0; i < count; i++)
+      h.p[i] = vec_add_scaled(vec_add_scaled(model_core::vec_zero(), u, random_range(-reach, reach)), v,
+          random_range(-reach, reach));
+    return h;
+  endfunction
+
+  function automatic void plane_directions(output vec_t u, output vec_t v);
+    u = model_core::vec_zero();
+    v = model_core::vec_zero();
+    while (model_core::vec_is_zero(model_core::vec_cross(u, v))) begin
+      u = random_vector(random_magnitude(0, 11));
+      v = random_vector(random_magnitude(0, 11));
+    end
+  endfunction
+
+  function automatic string hull_text(input grid_hull_t h);
+    string s;
+    s = "";
+    for (int i = 0; i < h.count; i++)
+      s = {s, $sformatf(" (%0d %0d %0d)", h.p[i].x, h.p[i].y, h.p[i].z)};
+    return s;
+  endfunction
+
+  // One degenerate pair in the coordinate range, or 0 when it does not fit. Hulls in planes or on lines share the
+  // directions u and v, so the Minkowski difference lies in a plane (or on a line). A separated pair keeps the
+  // origin off it, which the integers decide exactly. The other pairs lie in one plane.
+  function automatic bit make_flat_pair(input int shape, input bit separated, output grid_hull_t a,
+      output grid_hull_t b, output vec_t normal);
+    vec_t u;
+    vec_t v;
+    vec_t shift;
+    longint reach;
+    longint low [3];
+    longint high [3];
+    longint coordinate;
+    bit fits;
+    u = model_core::vec_zero();
+    v = model_core::vec_zero();
+
+    // shapes, B either off the common plane or in it
+    case (shape)
+      PAIR_SEGMENTS: begin
+        a.count = 2;
+        b.count = 2;
+        a.p[0] = random_vector(30000);
+        a.p[1] = random_vector(30000);
+        b.p[0] = random_vector(30000);
+        // in one plane: crossing A at its middle, parallel to it, or a point
+        if (separated)
+          b.p[1] = random_vector(30000);
+        else if ($urandom_range(1))
+          b.p[1] = model_core::vec_sub(vec_add_scaled(a.p[0], a.p[1], 1), b.p[0]);
+        else
+          b.p[1] = vec_add_scaled(b.p[0], model_core::vec_sub(a.p[1], a.p[0]), random_range(-1, 1));
+        u = model_core::vec_sub(a.p[1], a.p[0]);
+        v = model_core::vec_sub(b.p[1], b.p[0]);
+      end
+      PAIR_PLANES: begin
+        plane_directions(u, v);
+        a = span_points(3 + $urandom_range(9), u, v, random_magnitude(6, 14));
+        b = span_points(3 + $urandom_range(9), u, v, random_magnitude(6, 14));
+      end
+      default: begin
+        plane_directions(u, v);
+        if ($urandom_range(7) == 0)
+          v = u;
+        a = span_points(2 + $urandom_range(6), u, model_core::vec_zero(), random_magnitude(6, 14));
+        b = span_points(2 + $urandom_range(6), v, model_core::vec_zero(), random_magnitude(6, 14));
+      end
+    endcase
+    if (shape != PAIR_SEGMENTS) begin
+      reach = random_magnitude(0, 14) / (vec_extent(u) + vec_extent(v)) + 1;
+      shift = vec_add_scaled(vec_add_scaled(model_core::vec_zero(), u, random_range(-reach, reach)), v,
+          random_range(-reach, reach));
+      if (separated)
+        shift = vec_add_scaled(shift, random_vector(random_magnitude(0, 14)), 1);
+      for (int i = 0; i < b.count; i++)
+        b.p[i] = vec_add_scaled(b.p[i], shift, 1);
+    end
+
+    // the origin off the plane of the Minkowski difference, or off its line when u and v are parallel
+    normal = model_core::vec_cross(u, v);
+    if (model_core::vec_is_zero(normal))
+      fits = !model_core::vec_is_zero(model_core::vec_cross(u, model_core::vec_sub(a.p[0], b.p[0])));
+    else
+      fits = model_core::vec_dot(normal, model_core::vec_sub(a.p[0], b.p[0])) != 0;
+    if (!separated)
+      fits = 1;
+    if (model_core::vec_is_zero(normal))
+      normal = model_core::vec_cross(u, u.x == 0 ? vec_make(1, 0, 0) : vec_make(0, 1, 0));
+
+    // the pair moved to a random place inside the coordinate range
+    for (int k = 0; k < 3; k++) begin
+      low[k] = 64'sd1 << 40;
+      high[k] = -(64'sd1 << 40);
+      for (int i = 0; i < a.count + b.count; i++) begin
+        shift = i < a.count ? a.p[i] : b.p[i - a.count];
+        coordinate = k == 0 ? shift.x : k == 1 ? shift.y : shift.z;
+        if (coordinate < low[k])
+          low[k] = coordinate;
+        if (coordinate > high[k])
+          high[k] = coordinate;
+      end
+      if (high[k] - low[k] > 60000)
+        fits = 0;
+    end
+    if (fits) begin
+      shift = vec_make(random_range(-30000 - low[0], 30000 - high[0]),
+          random_range(-30000 - low[1], 30000 - high[1]), random_range(-30000 - low[2], 30000 - high[2]));
+      for (int i = 0; i < a.count; i++)
+        a.p[i] = vec_add_scaled(a.p[i], shift, 1);
+      for (int i = 0; i < b.count; i++)
+        b.p[i] = vec_add_scaled(b.p[i], shift, 1);
+    end
+    return fits;
+  endfunction
+
+  // Squared distance from the origin to the hull of A - B, for a pair whose difference lies in a plane with the
+  // given normal (for a difference on a line, any normal across it). The hull is found in integers, on the two
+  // coordinates that the plane projects onto one to one, and split into triangles from its first vertex.
+  function automatic real flat_distance2(input grid_hull_t a, input grid_hull_t b, input vec_t normal);
+    vec_t points [HULL_LIMIT * HULL_LIMIT];
+    longint first [HULL_LIMIT * HULL_LIMIT];
+    longint second [HULL_LIMIT * HULL_LIMIT];
+    int order [HULL_LIMIT * HULL_LIMIT];
+    int hull [2 * HULL_LIMIT * HULL_LIMIT + 1];
+    int count;
+    int size;
+    int lower_size;
+    int drop;
+    int moved;
+    real best;
+    real distance2;
+
+    // difference points on the projection that drops the largest component of the normal
+    drop = model_core::magnitude(normal.x) >= model_core::magnitude(normal.y) &&
+        model_core::magnitude(normal.x) >= model_core::magnitude(normal.z) ? 0 :
+        model_core::magnitude(normal.y) >= model_core::magnitude(normal.z) ? 1 : 2;
+    count = 0;
+    for (int i = 0; i < a.count; i++)
+      for (int j = 0; j < b.count; j++) begin
+        points[count] = model_core::vec_sub(a.p[i], b.p[j]);
+        first[count] = drop == 0 ? points[count].y : points[count].x;
+        second[count] = drop == 2 ? points[count].y : points[count].z;
+        order[count] = count;
+        count++;
+      end
+
+    // sorted by the first coordinate, then the second
+    for (int i = 1; i < count; i++) begin
+      moved = order[i];
+      size = i;
+      while (size > 0 && (first[order[size - 1]] > first[moved] ||
+          (first[order[size - 1]] == first[moved] && second[order[size - 1]] > second[moved]))) begin
+        order[size] = order[size - 1];
+        size--;
+      end
+      order[size] = moved;
+    end
+
+    // lower and upper chains, without collinear points
+    size = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      lower_size = size;
+      for (int k = 0; k < count; k++) begin
+        moved = pass == 0 ? order[k] : order[count - 1 - k];
+        while (size >= lower_size + 2 && (first[hull[size - 1]] - first[hull[size - 2]]) *
+            (second[moved] - second[hull[size - 2]]) - (second[hull[size - 1]] - second[hull[size - 2]]) *
+            (first[moved] - first[hull[size - 2]]) <= 0)
+          size--;
+        hull[size] = moved;
+        size++;
+      end
+      size--;
+    end
+    if (size < 1)
+      size = 1;
+
+    // a point, a segment or a fan of triangles
+    best = rdot(rvec(points[hull[0]]), rvec(points[hull[0]]));
+    if (size == 2)
+      best = triangle_distance2(rvec(points[hull[0]]), rvec(points[hull[1]]), rvec(points[hull[1]]));
+    for (int k = 1; k + 1 < size; k++) begin
+      distance2 = triangle_distance2(rvec(points[hull[0]]), rvec(points[hull[k]]), rvec(points[hull[k + 1]]));
+      if (distance2 < best)
+        best = distance2;
+    end
+    return best;
+  endfunction
+
+  // Random degenerate pairs against the real-valued distance, at cap 255 and a tolerance of 1 to 256, nine in ten
+  // of them separated
+  function automatic int check_flat_pairs(input int count, input int shape);
+    int errors;
+    logic [63:0] hull [1024];
+    logic [63:0] result;
+    simplex_t s;
+    grid_hull_t a;
+    grid_hull_t b;
+    vec_t normal;
+    longint tol;
+    bit separated;
+    bit fits;
+    real exact;
+    real r;
+    real diameter;
+    real bound;
+    real error;
+    real worst;
+    int status;
+    int separated_count;
+    int caps;
+    int collisions;
+    string name;
+    errors = 0;
+    worst = 0.0;
+    separated_count = 0;
+    caps = 0;
+    collisions = 0;
+    name = shape == PAIR_SEGMENTS ? "segment" : shape == PAIR_PLANES ? "parallel-plane" : "line";
+    for (int i = 0; i < 1024; i++)
+      hull[i] = '0;
+
+    for (int trial = 0; trial < count; trial++) begin
+      separated = trial % 10 != 9;
+      fits = 0;
+      while (!fits)
+        fits = make_flat_pair(shape, separated, a, b, normal);
+
+      tol = random_range(1, 256);
+      for (int i = 0; i < a.count; i++)
+        hull[i] = model_vertex_word(a.p[i].x, a.p[i].y, a.p[i].z, 16'h00e0);
+      for (int i = 0; i < b.count; i++)
+        hull[64 + i] = model_vertex_word(b.p[i].x, b.p[i].y, b.p[i].z, 16'h00f0);
+      result = model_query_feature(hull, model_query_word(0, a.count, 64, b.count, 16'(trial)), 255, tol, s);
+
+      // real distance, and the bound of the final feature
+      exact = flat_distance2(a, b, normal);
+      r = $sqrt(exact);
+      diameter = 0.0;
+      for (int i = 0; i < s.count; i++)
+        for (int j = i + 1; j < s.count; j++)
+          if ($sqrt(rdot(rsub(rvec(s.p[i]), rvec(s.p[j])), rsub(rvec(s.p[i]), rvec(s.p[j])))) > diameter)
+            diameter = $sqrt(rdot(rsub(rvec(s.p[i]), rvec(s.p[j])), rsub(rvec(s.p[i]), rvec(s.p[j]))));
+      bound = 2.0 + diameter * r / 524288.0 + real'(tol) * r / 8192.0 + real'(tol) * real'(tol) / 268435456.0;
+      error = rabs(real'(result[35:0]) - exact);
+      status = int'(result[46:44]);
+      // Counted after the model call: the sign-off simulator folded a counter raised before it to its start value.
+      if (separated)
+        separated_count++;
+      if (status == STATUS_CAP)
+        caps++;
+      if (status == STATUS_COLLISION)
+        collisions++;
+      if (status != STATUS_CAP && error / bound > worst)
+        worst = error / bound;
+
+      if (status >= STATUS_CAP || error > bound) begin
+        $display("BENCH FAIL model: %s pair %0d at tolerance %0d: status %0d after %0d steps, dist2 %0d, exact %0.2f,",
+            name, trial, tol, status, result[43:36], result[35:0], exact);
+        $display("BENCH FAIL model:   bound %0.2f", bound);
+        $display("BENCH FAIL model:   A%s", hull_text(a));
+        $display("BENCH FAIL model:   B%s", hull_text(b));
+        errors++;
+      end
+    end
+    $display("model: %0d %s pairs (%0d separated, %0d in one plane), cap 255, tolerance 1 to 256", count, name,
+        separated_count, count - separated_count);
+    $display("model:   %0d reached the cap, %0d collided, worst error %f of the bound", caps, collisions, worst);
+    return errors;
+  endfunction
+
   function automatic int model_self_test();
     int errors;
     errors = check_norm();
@@ -677,6 +991,9 @@ package gjk_tb_model_pkg;
     errors += check_thin_triangle();
     errors += check_random_triangles(2000);
     errors += check_random_hulls(500, 255, 2048);
+    errors += check_flat_pairs(10000, PAIR_SEGMENTS);
+    errors += check_flat_pairs(10000, PAIR_PLANES);
+    errors += check_flat_pairs(10000, PAIR_LINES);
     return errors;
   endfunction
 
