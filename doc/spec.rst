@@ -377,11 +377,14 @@ lists its points in the order of its arguments unless it says otherwise.
      ``LINE(B, C)``.
 
 ``REDUCE([A, B, C, D])``
-  ``n1 = NORM(CROSS(ab, ac))`` and ``o = DOT(n1, ad)``. If ``o = 0`` the
-  tetrahedron is flat, and the result is ``TRI(B, C, D)``. The stored
-  triangle BCD was returned as a face by the previous step, so it holds the
-  projection of the origin on the common plane, and the closest feature of
-  the four points is that of BCD. Otherwise
+  ``n1 = NORM(CROSS(ab, ac))`` and ``o = DOT(n1, ad)``. If
+  ``|o| <= |ad.x| + |ad.y| + |ad.z|`` the tetrahedron is flat, and the
+  result is ``TRI(B, C, D)``. Each component of ``n1`` is off by less than
+  1 from the exact normal scaled by NORM's shift, so four points in one
+  plane give such an ``o`` even where it is not 0. The stored triangle BCD
+  was returned as a face by the previous step, so it holds the projection
+  of the origin on the common plane, and the closest feature of the four
+  points is that of BCD. Otherwise
   ``g = 1`` if ``o < 0`` and ``g = -1`` if ``o > 0``,
   ``n2 = NORM(CROSS(ac, ad))`` and ``n3 = NORM(CROSS(ad, ab))``; ``g n1``,
   ``g n2`` and ``g n3`` are the outward normals of the faces ABC, ACD and

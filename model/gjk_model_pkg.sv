@@ -246,9 +246,9 @@ package gjk_model_pkg;
       // faces (A, p[k], p[k+1], n[k]): ABC, ACD, ADB
       n[0] = model_norm(vec_cross(ap[0], ap[1]));
       orientation = vec_dot(n[0], ap[2]);
-      // Flat: the triangle BCD, which the previous step kept as the closest face, holds the projection of the
-      // origin on the common plane, so the closest feature is the closest feature of BCD.
-      if (orientation == 0) begin
+      // Flat within NORM's rounding of n1: the triangle BCD, which the previous step kept as the closest face,
+      // holds the projection of the origin on the common plane, so the closest feature is that of BCD.
+      if (magnitude(orientation) <= magnitude(ap[2].x) + magnitude(ap[2].y) + magnitude(ap[2].z)) begin
         reduce_triangle(b, c, e, s, d, hit);
         return;
       end

@@ -121,9 +121,9 @@ module gjk_johnson
 
   // Registers that an instruction can wait for. Each sign flag holds {negative, zero} of one dot product:
   // sign_ab, sign_ac and sign_ad of the edges with ao, sign_far_b of DOT(ab, B) and sign_far_c of DOT(ac, C),
-  // sign_beyond of DOT(n1, ad), sign_normalN of the face normals with ao, sign_cXY_nN of an edge normal with a
-  // face normal, and sign_work of the last single test. REG_TEST is the projection test and REG_CHECK the
-  // repeated point check of the entry's reads.
+  // sign_beyond of DOT(n1, ad) with the flat test for its zero bit, sign_normalN of the face normals with ao,
+  // sign_cXY_nN of an edge normal with a face normal, and sign_work of the last single test. REG_TEST is the
+  // projection test and REG_CHECK the repeated point check of the entry's reads.
   localparam int REGISTERS = 31;
   localparam logic [4:0] REG_NONE = 5'd0;
   localparam logic [4:0] REG_NORMAL1 = 5'd1;
@@ -589,11 +589,12 @@ module gjk_johnson
 
       ADDRESS_TETRAHEDRON + 7'd10: begin
         word = operation(OP_DOT, SOURCE_WORK2, SOURCE_NORMAL1, REG_SIGN_CAB_N1);
-        word = branch(word, CONDITION_ZERO, REG_SIGN_BEYOND, ADDRESS_OPPOSITE);
       end
 
+      // The flat test comes a cycle after the sign of DOT(n1, ad), so its branch waits for this word.
       ADDRESS_TETRAHEDRON + 7'd11: begin
         word = operation(OP_DOT, SOURCE_NORMAL3, SOURCE_WORK2, REG_SIGN_CAB_N3);
+        word = branch(word, CONDITION_ZERO, REG_SIGN_BEYOND, ADDRESS_OPPOSITE);
       end
 
       ADDRESS_TETRAHEDRON + 7'd12: begin
@@ -945,6 +946,15 @@ module gjk_johnson
   logic test_fresh;
   logic test_flag;
 
+  // flat test, one cycle behind DOT(n1, ad)
+  logic beyond_fresh;
+  logic beyond_near;
+  logic signed [20:0] beyond_low;
+  logic [19:0] ad_reach;
+  logic flat;
+  logic beyond_negative;
+  logic beyond_flat;
+
   // reference point and simplex registers
   edge_t origin;
   logic origin_move;
@@ -1155,15 +1165,21 @@ module gjk_johnson
     if (!rst_n) begin
       limit_adjust <= 1'b0;
       test_fresh <= 1'b0;
+      beyond_fresh <= 1'b0;
     end else begin
       limit_adjust <= accept;
       test_fresh <= multiply_valid && multiply_op == OP_DOT && multiply_destination == REG_PROJECTION;
+      beyond_fresh <= multiply_valid && multiply_op == OP_DOT && multiply_destination == REG_SIGN_BEYOND;
     end
   end
 
   always_ff @(posedge clk) begin
     test_flag <= !test_difference[44];
   end
+
+  function automatic logic [17:0] magnitude18(input logic signed [17:0] value);
+    return value[17] ? 18'(-value) : 18'(value);
+  endfunction
 
   // registers still in flight
   function automatic logic fills_ac(input logic [2:0] destination);
@@ -1188,6 +1204,7 @@ module gjk_johnson
     pending[REG_NONE] = 1'b0;
     pending[REG_HOLD] = multiply_valid && (multiply_op == OP_CROSS_FIRST || multiply_op == OP_SQUARE);
     pending[REG_TEST] = pending[REG_PROJECTION] || test_fresh;
+    pending[REG_SIGN_BEYOND] = pending[REG_SIGN_BEYOND] || beyond_fresh;
     pending[REG_CHECK] = (read_stage_valid && read_stage_check) || (return_valid && return_check) || check_valid;
     pending[REG_HEAD] = (read_stage_valid && read_stage_destination == DEST_HEAD)
         || (return_valid && return_destination == DEST_HEAD);
@@ -1689,7 +1706,11 @@ module gjk_johnson
         REG_SIGN_AD: sign_ad <= {dot[49], dot_zero};
         REG_SIGN_FAR_B: sign_far_b <= {dot[49], dot_zero};
         REG_SIGN_FAR_C: sign_far_c <= {dot[49], dot_zero};
-        REG_SIGN_BEYOND: sign_beyond <= {dot[49], dot_zero};
+        REG_SIGN_BEYOND: begin
+          beyond_negative <= dot[49];
+          beyond_near <= dot[49:20] == '0 || dot[49:20] == '1;
+          beyond_low <= dot[20:0];
+        end
         REG_SIGN_NORMAL1: sign_normal1 <= {dot[49], dot_zero};
         REG_SIGN_NORMAL2: sign_normal2 <= {dot[49], dot_zero};
         REG_SIGN_NORMAL3: sign_normal3 <= {dot[49], dot_zero};
@@ -1703,6 +1724,20 @@ module gjk_johnson
       endcase
     end
   end
+
+  // Flat test: the four points lie in one plane within NORM's rounding when |o| <= |ad.x| + |ad.y| + |ad.z|,
+  // since each component of n1 is off by less than 1. It reads ad two cycles after the dot product's issue,
+  // which no read of the program refills before the branch.
+  assign ad_reach = 20'(magnitude18(edge_ad.x)) + 20'(magnitude18(edge_ad.y)) + 20'(magnitude18(edge_ad.z));
+  assign flat = beyond_near && beyond_low <= $signed({1'b0, ad_reach}) && beyond_low >= -$signed({1'b0, ad_reach});
+
+  always_ff @(posedge clk) begin
+    if (beyond_fresh) begin
+      beyond_flat <= flat;
+    end
+  end
+
+  assign sign_beyond = {beyond_negative, beyond_flat};
 
   // NORM stage
   always_ff @(posedge clk) begin
