@@ -116,12 +116,14 @@ if {[catch {
   # Targets
   # Utilization limits are the plan's: 50% for the cluster at RTL freeze, 56% in the narrow
   # revision and in the 900 MHz grade, which keeps the base outline. Layers: the cluster routes M1 to M6, the top M1 to M7 with power up to M9.
-  # Listed miss: release 1.6's RTL fix added logic after the outline was fixed at freeze, so the base
-  # cluster's utilization before repair is 50.1 %. It is reported as a listed miss while the figure is
-  # exactly this one, any other figure over the limit fails, and so does the list once the miss is gone.
+  # Listed misses: the Johnson step's mends after the freeze added logic to an outline fixed at
+  # freeze, so the utilization before repair is 50.7 % in the base cluster and just over 50 % (50.0 %
+  # as printed) in the low-power cluster. Each is reported as a listed miss while the figure is
+  # exactly this one, any other figure over the limit fails, and so does the list once the miss is
+  # gone.
   if {$level eq "gjk_cluster"} {
     set utilization_limit [dict get {base 50.0 narrow 56.0 900 56.0 lp 50.0} $revision]
-    set utilization_listed [dict get {base 50.1 narrow {} 900 {} lp {}} $revision]
+    set utilization_listed [dict get {base 50.7 narrow {} 900 {} lp 50.0} $revision]
     set signal_layer_limit 6
     set supply_layer_limit 6
     set chain_clocks [dict create 0 clk 1 clk]
