@@ -358,6 +358,136 @@ module gjk_johnson_tb;
     return make_vector(100, 16000, -16000);
   endfunction
 
+  // Directed queries on thread 0, run before the random part. Every step reports p = 2^40, far above
+  // DOT(d, S[0]), so that REDUCE alone decides each step.
+  // Triangle A = (4, 4, 1), B = (-3, 4, -4), C = (0, 2, 1): the origin is outside edge AC with DOT(ac, ao) = 24,
+  // but beyond C with DOT(ac, co) = 4, so the step must not return the segment A, C. It returns B, C again, and
+  // the query ends without progress.
+  // Tetrahedron A = (3, 0, 4), B = (4, 1, 4), C = (-4, -3, 2), D = (3, 3, 4): face ABC is visible, and its test
+  // of edge BC gives a negative dot product. DOT(ab, ao) = -3 and DOT(ad, ao) = 0, but DOT(ac, ao) = 29 rules
+  // out the vertex A, so the step returns the face B, C, D again, and the query ends without progress.
+  localparam int DIRECTED_QUERIES = 2;
+  localparam int DIRECTED_STEPS = 4;
+  localparam longint DIRECTED_P = 64'sd1 << 40;
+
+  function automatic int directed_steps(input int query);
+    return query == 0 ? 3 : 4;
+  endfunction
+
+  function automatic vec_t directed_point(input int query, input int step);
+    if (query == 0) begin
+      case (step)
+        1: return make_vector(0, 2, 1);
+        2: return make_vector(-3, 4, -4);
+        default: return make_vector(4, 4, 1);
+      endcase
+    end
+    case (step)
+      1: return make_vector(3, 3, 4);
+      2: return make_vector(-4, -3, 2);
+      3: return make_vector(4, 1, 4);
+      default: return make_vector(3, 0, 4);
+    endcase
+  endfunction
+
+  task automatic run_directed(input int query);
+    simplex_t simplex;
+    vec_t direction [DIRECTED_STEPS + 1];
+    vec_t w;
+    bit done [DIRECTED_STEPS + 1];
+    int status;
+    longint dist2;
+    int steps;
+    int waited;
+    bit unit_done;
+
+    // model outcome of each step
+    simplex.count = 0;
+    direction[0] = make_vector(DIRECTION_FIRST, 0, 0);
+    steps = 0;
+    done[0] = 0;
+    while (!done[steps] && steps < directed_steps(query)) begin
+      steps++;
+      w = directed_point(query, steps);
+      direction[steps] = direction[steps - 1];
+      model_step(simplex, direction[steps], w, DIRECTED_P, steps, 32, 0, done[steps], status, dist2);
+    end
+
+    // Each query must end at its last step without progress, or it no longer reaches the tests above.
+    if (!done[steps] || steps != directed_steps(query) || status != STATUS_SEPARATED
+        || simplex.p[0].x == w.x && simplex.p[0].y == w.y && simplex.p[0].z == w.z) begin
+      $display("ERROR directed query %0d: the model no longer ends it without progress", query);
+      errors++;
+    end
+
+    for (int step = 1; step <= steps; step++) begin
+      w = directed_point(query, step);
+      job_thread = 3'd0;
+      job_kind = 2'd0;
+      job_iter = 8'(step);
+      job_cap = 8'd32;
+      job_tol = 16'd0;
+      job_dx = 24'(direction[step - 1].x);
+      job_dy = 24'(direction[step - 1].y);
+      job_dz = 24'(direction[step - 1].z);
+      job_wx = 17'(w.x);
+      job_wy = 17'(w.y);
+      job_wz = 17'(w.z);
+      job_p = 42'(DIRECTED_P);
+      job_valid = 1'b1;
+      while (!job_ready)
+        @(negedge clk);
+      @(negedge clk);
+      job_valid = 1'b0;
+
+      waited = 0;
+      while (!step_valid && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!step_valid) begin
+        $display("ERROR directed query %0d step %0d: no step outcome", query, step);
+        errors++;
+        return;
+      end
+
+      unit_done = step_done;
+      if (step_done != done[step]) begin
+        $display("ERROR directed query %0d step %0d: done %0d, expected %0d", query, step, step_done, done[step]);
+        errors++;
+      end else if (!done[step] && (longint'(step_dx) != direction[step].x || longint'(step_dy) != direction[step].y
+          || longint'(step_dz) != direction[step].z)) begin
+        $display("ERROR directed query %0d step %0d: direction %0d %0d %0d, expected %0d %0d %0d", query, step,
+            step_dx, step_dy, step_dz, direction[step].x, direction[step].y, direction[step].z);
+        errors++;
+      end
+      @(negedge clk);
+      if (unit_done)
+        break;
+      if (done[step])
+        return;
+    end
+
+    // result
+    res_ready = 1'b1;
+    waited = 0;
+    while (!res_valid && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!res_valid) begin
+      $display("ERROR directed query %0d: no result", query);
+      errors++;
+    end else if (int'(res_status) != status || longint'(res_dist2) != dist2
+        || int'(res_iter) != int'(job_iter)) begin
+      $display("ERROR directed query %0d: result status %0d dist2 %0d iterations %0d, expected %0d %0d %0d", query,
+          res_status, res_dist2, res_iter, status, dist2, job_iter);
+      errors++;
+    end
+    @(negedge clk);
+    res_ready = 1'b0;
+  endtask
+
   // query start
   task automatic start_query(input int thread);
     thread_state[thread] = THREAD_READY;
@@ -585,6 +715,9 @@ module gjk_johnson_tb;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+
+    for (int query = 0; query < DIRECTED_QUERIES; query++)
+      run_directed(query);
 
     forever begin
       @(negedge clk);

@@ -42,21 +42,27 @@ $(UNIT_SCHED_TARGETS): unit-thread-sched-lanes%: $(UNIT_DIR)/lanes%/gjk_pkg.sv
 	$(call unit_bench,gjk_thread_sched_tb,$(subst rtl/gjk_pkg.sv,$<,$(UNIT_SOURCES)),$(UNIT_DIR)/gjk_thread_sched_tb.lanes$*.log)
 
 # mutants
-# Each patch in tests/mutants changes one operator bit, as the sign-off command's mutant does, in a copy of
-# rtl/ under build/mutants/NAME. The testbench and lane count that catch it are listed here, and the target
-# passes only when that run fails with BENCH FAIL.
+# Each patch in tests/mutants changes one operator bit or case match, as the sign-off command's mutants do,
+# in a copy of rtl/ under build/mutants/NAME. The testbench and lane count that catch it are listed here, and
+# the target passes only when that run fails with BENCH FAIL.
 #   sched_done_a           done_a of thread 4 set at query intake: seen only when hull B returns before A,
 #                          which takes two lanes
 #   sched_johnson_pointer  bit 0 of the Johnson round-robin pointer inverted in every cycle out of reset
 #   johnson_head_y         bit 9 of the simplex head flips in each cycle that the register holds; the Johnson
 #                          unit reads the head as its reference point through the step, so its bench sees it
-MUTANTS_CAUGHT := sched_done_a sched_johnson_pointer johnson_head_y
+#   johnson_sign_ac        sign_ac takes every dot product, so the directed tetrahedron returns the vertex A
+#   johnson_sign_far_c     sign_far_c takes every other dot product, so the directed triangle returns the segment A, C
+MUTANTS_CAUGHT := sched_done_a sched_johnson_pointer johnson_head_y johnson_sign_ac johnson_sign_far_c
 MUTANT_BENCH_sched_done_a := gjk_thread_sched_tb
 MUTANT_LANES_sched_done_a := 2
 MUTANT_BENCH_sched_johnson_pointer := gjk_thread_sched_tb
 MUTANT_LANES_sched_johnson_pointer := 1
 MUTANT_BENCH_johnson_head_y := gjk_johnson_tb
 MUTANT_LANES_johnson_head_y := 1
+MUTANT_BENCH_johnson_sign_ac := gjk_johnson_tb
+MUTANT_LANES_johnson_sign_ac := 1
+MUTANT_BENCH_johnson_sign_far_c := gjk_johnson_tb
+MUTANT_LANES_johnson_sign_far_c := 1
 
 MUTANT_TARGETS := $(addprefix unit-mutant-,$(MUTANTS_CAUGHT))
 
