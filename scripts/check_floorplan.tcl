@@ -60,7 +60,9 @@ proc layer_number {name} {
 proc chain_next {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+  # Hold repair can string a dozen buffers between the last flop and the scan output port, so the
+  # search goes 32 deep.
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set next_nets {}
     foreach current $nets {
       foreach port [$current getBTerms] {
