@@ -690,7 +690,7 @@ check-vt-bad:
 # starts unknown, so each one has to be filled by the shift before its chain can pass.
 CELL_MODELS := $(CHECKS_DIR)/cells/cell_models.v
 SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
-  $(if $(filter lp,$(REVISION)),tests/models/ICGx8DC_ASAP7_75t_L.sv)
+  $(if $(filter lp,$(REVISION)),tests/models/ICGx8DC_ASAP7_75t_L.sv tests/models/ICGx5p33DC_ASAP7_75t_L.sv)
 
 $(CELL_MODELS): scripts/cell_models.tcl
 	@mkdir -p $(@D)
