@@ -282,11 +282,30 @@ Review of the released design
        intersection test: it never tested the regions of the older points
        of a triangle, and it took the first tetrahedron face with the origin
        outside, not the closest feature.
+
+       Two more pairs of the same cause ran to the cap at ``TOLERANCE`` 32
+       and ``ITER_CAP`` 255. In two hulls on lines with a flat Minkowski
+       difference, a flat tetrahedron was reduced to TRI(A, B, C), which
+       left out the stored triangle and returned a segment at dist2
+       156045482 against the exact 96939089.9, and the next step went back
+       to the triangle. With hull A on a line, REDUCE returned the stored
+       triangle without the new point after a gain of 13,302 units of
+       ``p``, so every later step found the same point (CAP with dist2
+       40423, exact 40422.7). Four coplanar points can also give a
+       nonzero ``o`` through the rounding of ``n1``, and such pairs
+       alternated between two triangles (CAP at ``TOLERANCE`` 8, dist2
+       5982, exact 5982.84).
      - high
      - The Johnson step returns the closest feature of the simplex and tests
        every vertex, edge and face region that can hold the closest point,
-       those that hold the newest point first.
-     - bench run ``test=directed`` (this pair returns SEPARATED within the
-       bound) and the model's check against a real-valued distance on
-       random hull pairs (no separated pair ends in CAP at cap 255, every
-       SEPARATED result within the bound)
+       those that hold the newest point first. A tetrahedron that is flat
+       within the rounding of ``n1`` reduces to the stored triangle BCD,
+       and a step whose feature leaves out the new point ends the query as
+       SEPARATED at any tolerance.
+     - bench run ``test=directed`` (the three pairs return SEPARATED within
+       the bound, the last two at ``TOLERANCE`` 32 and ``ITER_CAP`` 255),
+       degenerate hulls at tolerances 1 to 256 in the random test against
+       the model, and the model's checks against a real-valued distance on
+       random hull pairs, segment pairs, and hulls in parallel planes and on
+       lines at tolerances 1 to 256 (no separated pair ends in CAP at cap
+       255, every SEPARATED result within the bound)

@@ -6,7 +6,9 @@ placements of the hardened ``gjk_cluster``. The die is a near-square
 rectangle with the clock at the southwest corner, where the SoC clock spine
 ends beside the CPU cluster. Two outlines are delivered from the same
 netlist, ``base`` and ``narrow``. These notes give what the chip team needs
-to place and connect the block. The behaviour at the ports is specified in
+to place and connect the block. Their figures are those of release 1.7's
+layouts, which the sign-off runs 122 to 127 judge, except where a section
+names release 1.6. The behaviour at the ports is specified in
 *Tetbury-GJK interface*, and the floorplan, clocking and power grid in
 *Tetbury-GJK specification*.
 
@@ -25,16 +27,21 @@ top die (= core)           446.688 x 410.940 um   424.224 x 410.940 um
 top die area               183,562 um2            174,331 um2
 cluster die                91.584 x 187.920 um    85.968 x 187.920 um
 cluster core               89.856 x 183.600 um    84.240 x 183.600 um
-cluster utilization        49.8%                  53.1%
+cluster utilization        50.7%                  54.0%
 west column, spine         45.360 um, 35.100 um   the same
 channels between clusters  11.664 um, empty       the same
 ========================== ====================== ======================
 
 Utilization is measured as the specification defines it, on the floorplan
-after scan insertion and before repair (limits 50% and 56%). The cluster
-core is inset 0.864 um from the east and west edges and 2.16 um from the
-north and south edges. Signals of the top use M1 to M7 and the clusters M1
-to M6. M8 and M9 carry only the supply.
+after scan insertion and before repair, and the narrow limit is 56%. The
+base cluster's 50.7% is above the 50% at which its outline was set, and the
+floorplan check lists it as a miss. The outline is kept, because it is the
+cluster's slot in the top. In the base outline the 900 MHz grade's cluster
+measures 51.3% (limit 56%) and the low-power cluster 50.0%, which the
+floorplan check also lists as a miss, because it is just over its limit of
+50%. The cluster core is inset 0.864 um from the east and west edges and
+2.16 um from the north and south edges. Signals of the top use M1 to M7 and
+the clusters M1 to M6. M8 and M9 carry only the supply.
 
 Pins
 ----
@@ -49,21 +56,28 @@ layer, edge and rectangle).
 edge  pins                                             centres                       pitch
 ===== ================================================ ============================= ===========
 west  ``clk``                                          1.040 (0.192 x 0.032 um pin)
-west  ``rst_n``                                        1.552
-west  ``result_data[63:0]``                            3.024 to 209.232              0.128 or more
-west  ``ring_rst_n``                                   194.768
-west  ``ring_in_valid``, ``ring_clk``,                 196.304, 196.944,             0.128
-      ``ring_in_data[7:0]``                            197.072 to 197.968
-west  ``query_data[63:0]``                             203.600 to 220.240            0.128 or more
-west  ``query_valid``, ``query_ready``                 207.184, 207.312
-west  ``result_ready``, ``result_valid``               209.360, 209.488
+west  ``rst_n``                                        1.552 (0.192 x 0.032 um pin)
+west  ``result_data[47]``                              3.024
+west  ``ring_clk``                                     194.000
+west  ``query_data[63:0]``                             194.128 to 208.464            0.128 or more
+west  ``ring_in_valid``, ``ring_in_data[7:0]``         195.280, 195.152 to 197.072   0.128 or more
+west  ``ring_rst_n``                                   195.408
+west  ``result_data``, the other 63 bits               197.200 to 211.792            0.128 or more
+west  ``query_valid``, ``query_ready``                 206.160, 208.592
+west  ``result_ready``, ``result_valid``               211.920, 212.048
 south ``hull_wr_valid``, ``hull_wr_data[63:0]``,       18.876, 18.972 to 26.172,     0.096 or more
       ``hull_wr_addr[9:0]``                            26.268 to 27.132
 south ``scan_out[17:0]``, ``scan_in[17:0]``,           27.228 to 44.220,             0.096 or more
       ``scan_en``                                      44.316
-east  ``ring_out_valid``                               200.016
-east  ``ring_out_data[7:0]``                           202.192 to 203.088            0.128
+east  ``ring_out_valid``                               200.272
+east  ``ring_out_data[7:0]``                           202.576 to 203.472            0.128
 ===== ================================================ ============================= ===========
+
+The pin placer interleaves the query, result and ring input pins between
+194.0 and 212.1 um and keeps no bus in index order, so the pin table is the
+reference for each bit. Every one of these pins but ``result_data[50]``
+and every east pin moved from its place in release 1.6, and
+``hull_wr_addr[0]`` and ``hull_wr_addr[1]`` changed places.
 
 The east pins stand on the east edge, at x = 446.688 um in the base and
 424.224 um in the narrow revision, with the same heights, order and spacing
@@ -87,23 +101,20 @@ to ours. From the ``clk`` pin to any flop of either level, the block's
 insertion delay is at most 595 ps, and its skew over all flops at most
 100 ps, at SS with the 5% derate. The measured figures are:
 
-=========================================== ==================== ====================
-figure at SS                                base                 narrow
-=========================================== ==================== ====================
-latest flop (insertion)                     524.9 ps             510.2 ps
-skew over all flops                         62.5 ps              47.7 ps
-cluster clock pins, earliest to latest      285.5 to 315.7 ps    277.5 to 308.4 ps
-top flops                                   507.4 to 524.9 ps    462.5 to 484.9 ps
-cluster flops                               462.4 to 513.6 ps    463.3 to 510.2 ps
-mean arrival that the budgets count from    487.6 ps             446.1 ps
-=========================================== ==================== ====================
+====================================== ================= ================= ================= =================
+figure at SS                           base              narrow            900 MHz grade     low-power
+====================================== ================= ================= ================= =================
+latest flop (insertion)                527.6 ps          512.6 ps          539.2 ps          524.0 ps
+skew over all flops                    60.8 ps           59.9 ps           60.5 ps           44.9 ps
+cluster clock pins, earliest to latest 283.8 to 322.2 ps 274.7 to 306.7 ps 289.7 to 298.7 ps 298.5 to 315.1 ps
+top flops                              507.6 to 527.6 ps 489.9 to 512.6 ps 512.8 to 539.2 ps 508.2 to 524.0 ps
+cluster flops                          466.8 to 524.7 ps 452.7 to 503.2 ps 478.7 to 508.5 ps 479.2 to 523.1 ps
+====================================== ================= ================= ================= =================
 
-The figures come from the project's flat clock check on the final layouts of
-release 1.1, runs 28 and 29 (base) and 30 and 31 (narrow), with sign-off's
-extraction, which reads the top's wide clock trunk at minimum width and so
-puts the cluster clock pins about 30 ps late. The top flops include the
-spare flops at the far ends of the west column. The mean arrival is the one
-that the constraints count the port budgets from, as the hand-off SDC lists it.
+The figures come from the project's flat clock check on release 1.7's
+layouts, those of runs 122 to 127 and of the grade. The check reads sign-off's extraction, which takes the top's wide clock trunk at
+minimum width and so puts the cluster clock pins about 30 ps late. The top
+flops include the spare flops at the far ends of the west column.
 
 ``rst_n`` and ``ring_rst_n`` are active low and can be asserted
 asynchronously, alone or together, in any order. Each must be held low for
@@ -116,13 +127,12 @@ Port budgets
 ------------
 
 The budgets hold in func mode and count from the mean clock arrival at our
-own registers (the last row of the table above), because the CPU
-cluster's insertion delay matches ours. The hand-off SDC gives every port
-delay as a number against a register clock pin at that mean arrival, and
-lists the mean arrival of each clock and corner in its comments. The query
-input delay and the result output delay are the CPU cluster's own launch
-and capture figures, so the ready signals of the same partner get the
-opposite direction's figure.
+own registers, because the CPU cluster's insertion delay matches ours. The
+hand-off SDC gives every port delay as a number against a register clock
+pin at that mean arrival, and lists the mean arrival of each clock and
+corner in its comments. The query input delay and the result output delay
+are the CPU cluster's own launch and capture figures, so the ready signals
+of the same partner get the opposite direction's figure.
 
 =============================== ===== ================================ ================
 ports                           dir   budget                           clock
@@ -171,8 +181,8 @@ are on no chain.
 =================================== ===================================== ============== ===========
 ports                               chain                                 clock          flops
 =================================== ===================================== ============== ===========
-``scan_in[2i]``, ``scan_out[2i]``   first chain of cluster ``i``          ``clk``        3,354
-``scan_in[2i+1]``,                  second chain of cluster ``i``         ``clk``        3,355
+``scan_in[2i]``, ``scan_out[2i]``   first chain of cluster ``i``          ``clk``        3,387
+``scan_in[2i+1]``,                  second chain of cluster ``i``         ``clk``        3,387
 ``scan_out[2i+1]``
 ``scan_in[16]``, ``scan_out[16]``   the top's own ``clk`` chain           ``clk``        4,953
 ``scan_in[17]``, ``scan_out[17]``   the top's ``ring_clk`` chain          ``ring_clk``   310
@@ -195,23 +205,27 @@ directions. Each bump is a pad of about 16 um that lands on the nearest M9
 strap of its rail, and it is modelled as five feed points 4 um apart along
 that strap. The chip's grid must deliver at least this: a bump pitch of
 50 um or less on each rail, pads of about 16 um over the block's M9 straps,
-and a negligible drop of its own above M9. Fed at one point a bump, the
-same grid read up to 3.65% (run 10).
+and a negligible drop of its own above M9.
 
-============== ===== ================= ================= ================
-level          rail  base              narrow            limit
-============== ===== ================= ================= ================
-cluster        VDD   0.240%            0.272%            0.5%
-cluster        VSS   0.261%            0.242%            0.5%
-top            VDD   0.973%            0.953%            2.5%
-top            VSS   0.984%            1.042%            2.5%
-sum            worst 1.245% (VSS)      1.284% (VSS)      3%
-============== ===== ================= ================= ================
+======= ===== ======= ======= ============= ========= =====
+level   rail  base    narrow  900 MHz grade low-power limit
+======= ===== ======= ======= ============= ========= =====
+cluster VDD   0.240%  0.239%  0.259%        0.185%    0.5%
+cluster VSS   0.242%  0.242%  0.262%        0.173%    0.5%
+top     VDD   0.977%  0.974%  1.051%        0.697%    2.5%
+top     VSS   0.914%  1.044%  0.961%        0.693%    2.5%
+sum     VDD   1.216%  1.213%  1.310%        0.883%    3%
+sum     VSS   1.156%  1.286%  1.223%        0.866%    3%
+======= ===== ======= ======= ============= ========= =====
 
-The figures are those of release 1.1, runs 28 to 31. The cluster's drop is taken with its
-own M6 supply pins as ideal sources, and the top's with the clusters' power
-inside it, so the sum bounds the drop at a cluster's cells. Each 256x64 SRAM counts 2.0 mW and each 128x64 SRAM
-1.0 mW, as the specification gives.
+The figures come from sign-off's static drop check on release 1.7's
+layouts, in runs 122 and 123 (base), 124 and 125 (low-power) and 126 and
+127 (narrow). The 900 MHz grade column is still release 1.6's, from its
+release runs 118 and 119, until the grade's record runs. The cluster's drop
+is taken with its own M6 supply pins as ideal sources, and the top's with
+the clusters' power inside it, so the sum bounds the drop at a cluster's
+cells. Each 256x64
+SRAM counts 2.0 mW and each 128x64 SRAM 1.0 mW, as the specification gives.
 
 Spare cells and decap
 ---------------------
@@ -225,38 +239,48 @@ and every standard cell lies within 20 um of a group's centre. Spare cells
 are named ``spare_NN_KIND_I`` (group, kind, index), for example
 ``spare_07_nand2_1``. The gates and tie cells are ``dont_touch``. The spare
 flops are clocked from the local tree and sit on no scan chain, so a change
-that uses one also connects its scan input and enable.
+that uses one also connects its scan input and enable. No spare cell is in
+use in any delivered layout.
 
 Every free site of both levels holds decap, placed before detailed routing,
-and filler only fills the gaps under four sites. The decap area of each
-level is in the run records of release 1.1.
+and filler only fills the gaps under four sites. The fill step of each
+final layout gives the decap area and its share of the free sites' area:
 
-Release 1.2
------------
+======= ====================== ====================== ====================== ======================
+level   base                   narrow                 900 MHz grade          low-power
+======= ====================== ====================== ====================== ======================
+cluster 6,609.4 um2, 93.9%     5,629.0 um2, 92.9%     6,817.6 um2, 94.7%     7,082.5 um2, 95.1%
+top     26,186.2 um2, 99.2%    25,591.6 um2, 99.2%    26,429.9 um2, 99.1%    26,427.0 um2, 99.1%
+======= ====================== ====================== ====================== ======================
 
-Release 1.2 is a metal-only revision of release 1.1 in both outlines. It
-changes two register values of ``gjk_regs``:
+These are the layouts of runs 122 to 127 and of the grade. Where the final timing repair
+changed a layout, it filled the rows again, and the table gives that last
+fill.
 
-============= ============== ==============
-register      release 1.1    release 1.2
-============= ============== ==============
-``ID``        ``0x474A4B01`` ``0x474A4B02``
-``ITER_CAP``  ``0x00000020`` ``0x00000010`` (reset value)
-============= ============== ==============
+Register values by release
+--------------------------
 
-Software tells the two apart by ``ID``. Six spare cells of the top carry the
-change, and only the masks M1, V1, M2, V2 and M3 of the top differ from
-release 1.1; V3 and every mask above it, the base layers, the pins and the
-clusters are those of release 1.1. An integrator swaps the top's GDS,
-netlist, SPEF and Liberty views for those of ``make handoff`` under
-``build/handoff/eco/REVISION/gjk_top``. The top's LEF, its SDC of both modes
-and its pin table are unchanged, and so are all cluster views. The hand-off
-writes the ECO top's own LEF and pin table and fails unless they equal
-release 1.1's; the LEF is compared pin by pin, because a database read from
-a DEF lists the supply pins first and its abstract has the same pins in
-another order. The SDC is release 1.1's, since the change keeps the clock
-tree. The top's timing and drop summaries of release 1.2 are
-``runs/summary/REVISION-eco.timing.txt`` and ``REVISION-eco.ir.txt``.
+Software tells the releases and revisions apart by the ``ID`` register of
+``gjk_regs``. It and the reset value of ``ITER_CAP`` are:
+
+=============================================== ============ ==============
+release and revision                            ``ID``       ``ITER_CAP``
+=============================================== ============ ==============
+1.0 and 1.1, base and narrow                    0x474A4B01   0x00000020
+1.2 to 1.5, base and narrow (metal-only change) 0x474A4B02   0x00000010
+1.3 to 1.5, 900 MHz grade                       0x474A4B01   0x00000020
+1.4 and 1.5, low-power                          0x474A4B01   0x00000020
+1.6 and 1.7, every revision                     0x474A4B03   0x00000010
+=============================================== ============ ==============
+
+These values are in the RTL of every revision, so every hand-off (base,
+narrow, 900 MHz grade and low-power) carries them. Release 1.7 keeps release
+1.6's ``ID``, so software cannot tell the two apart by it, although release
+1.7 ends the separated pairs that release 1.6 could run to the cap at a
+small ``TOLERANCE``. Release
+1.2 made its change in metal only, with six spare cells of the top on
+release 1.1's layouts. That change is no longer built by make or CI. Its
+patches and scripts stay in the tree and run at commit ``3fcb8a7``.
 
 900 MHz speed grade
 -------------------
@@ -286,7 +310,7 @@ Low-power revision
 ------------------
 
 Release 1.4 adds a low-power revision of the base (``lp``) at 800 MHz, with
-the SRAM clocks and twelve register groups of each cluster's Johnson unit
+the SRAM clocks and thirteen register groups of each cluster's Johnson unit
 gated and cells with margin returned to RVT. It takes the base revision's
 slot: outline, pins, port budgets, modes, supply pins and feed points are
 the base's. Between the two an integrator swaps:
@@ -294,8 +318,8 @@ the base's. Between the two an integrator swaps:
 * the top's GDS (with the low-power clusters merged), netlist, SPEF and
   Liberty views (SS, TT, FF), from ``make handoff REVISION=lp`` under
   ``build/handoff/lp/gjk_top``;
-* the power budget of the block, 155.0 mW against 233.1 mW at TT on the
-  workload (``runs/summary/lp.power.txt``);
+* the power budget of the block, 155.60 mW against the base's 234.40 mW at
+  TT on the workload (runs 125 and 123, ``runs/summary/lp.power.txt``);
 * the scan patterns. The chains keep their ports and lengths, but each
   layout orders its own flops: the base and narrow revisions by location at
   placement, the grade and the low-power revision along the clock tree after
@@ -346,18 +370,15 @@ Open items
 * Sign-off's extractor, which the flow now follows, reads the top's wide
   clock trunk at minimum width, so trunk delays and the hold into the
   cluster inputs are pessimistic by about 30 ps and 10 ps. The worst hold
-  at FF is +12.4 ps at the base top and +9.9 ps at the narrow top, and every
-  cluster input keeps at least 16 ps.
+  of the top at FF is +16.9 ps in the base, +16.8 ps in the narrow
+  revision and +18.7 ps in the low-power revision (runs 123, 127 and 125),
+  and the grade's top reads +18.7 ps in the flow.
 * The top's Liberty views leave out the exceptions between ``clk`` and
   ``ring_clk``, so they are slightly tighter than the layout.
-* Sign-off's mutant draw still lists three survivors, within its bars. Two
-  are caught by the thread scheduler's unit testbench and one, a held head
-  coordinate bit that no output can show, is proved equivalent in parts
-  (*Runs 27 to 35: release 1.1*, section *Surviving mutants*).
-* Release 1.2 uses six spare cells of the top in each revision. The DRC
-  sample of its sign-off runs does not say whether it covered the changed
-  wires, which sign-off's routing check and the router's own rule check
-  (both 0 violations) do cover.
+* Sign-off's mutant draw leaves survivors within its bars. It catches 29
+  of 30 mutants at each level, 18 of the cluster's 20 control mutants and
+  all 20 of the top's, in runs 122 and 123 and in the low-power runs 124
+  and 125 alike.
 * In the low-power revision the SRAM clock pins can see edges to x in a
   four-state simulation before the cluster's registered reset, while the
   gate enables are still unknown; the macro models ignore them because
@@ -367,6 +388,6 @@ Open items
   mean clock arrival at the cluster's registers while the top's result
   registers are clocked up to 42 ps later, and the cluster's timing views
   read about 50 ps more hold slack at the top than flat timing does on
-  those paths. The base and narrow revisions, whose layouts stay as
-  released, have no such guard; their flat hold at FF passes with +7.7 and
-  +8.0 ps, but nothing in their flow holds that margin on these paths.
+  those paths. The base and narrow clusters have no such guard in their
+  flow. Their flat hold at FF passes with +8.2 ps and +8.1 ps, the worst of
+  both modes, but nothing in their flow holds that margin on these paths.

@@ -13,6 +13,39 @@ revisions, from release 1.2 to 1.5 the two ECO tops as well, from release
 1.3 the grade's two levels and from release 1.4 the low-power revision's two
 levels.
 
+Release 1.7
+-----------
+
+Release 1.7 is not made yet. It changes the Johnson step of every revision
+so that no separated pair runs to the cap at a small tolerance (*Tetbury-GJK
+specification*, section *Johnson step*, and design review D1). A
+tetrahedron that is flat within the rounding of its face normal reduces to
+the stored triangle, and a step whose closest feature leaves out the new
+point ends the query as SEPARATED. The top's timing ECO repairs hold to
+20 ps, because its own route can move the clock trunk. ``ID`` stays
+``0x474A4B03``. Every revision was synthesized and laid out again, and
+runs 122 to 127 signed off the base, the low-power and the narrow revision
+with ``--record``. The grade's record runs and the release command have not
+been made.
+
+======================================== =============== ================ ================
+figure                                   goal            release 1.6      release 1.7
+======================================== =============== ================ ================
+base cluster standard-cell area                          5,690.8 um2      5,773.1 um2
+low-power cluster standard-cell area     at most 5,587.0 5,347.7 um2      5,363.8 um2
+low-power power at TT (cluster, top)     23.0, 195.0 mW  18.24, 155.37 mW 18.27, 155.60 mW
+workload cycles (base, low-power)        at most 28,887  28,886, 28,886   28,886, 28,886
+base setup at SS (cluster, top)          met             +64.3, +196.5 ps +56.2, +222.1 ps
+base hold (cluster, top)                 met             +4.5, +10.8 ps   +6.6, +16.9 ps
+base hold cells kept at the top                          398.8 um2        634.1 um2
+narrow top trunk (design target 340 ps)                  376.0 ps         306.7 ps
+======================================== =============== ================ ================
+
+The base cluster's utilization before repair is 50.7% and the low-power
+cluster's 50.0%, over the plan's 50%, and both are listed open in the
+README. *Runs 122 to 127: the Johnson step at small tolerances* gives the
+faults, the changes, the tests and the figures per level.
+
 Release 1.6
 -----------
 

@@ -849,12 +849,9 @@ east pins in the same order and spacing.
 Metal-only revision
 -------------------
 
-Release 1.2 changes two register values of ``gjk_regs`` after the base
-layers of release 1.1 are taped out, in both outlines, with spare cells and
-wires alone. From release 1.6 the RTL itself carries the change (see
-`RTL freeze`_), so the metal-only change below is no longer built. Its
-patches, scripts and sign-off configurations stay in the tree, and they run
-at commit ``3fcb8a7``.
+Release 1.2 changed two register values of ``gjk_regs`` in metal only, with
+spare cells and wires, on the routed databases of release 1.1 in both
+outlines, whose base layers were already taped out.
 
 ============= ============== ============== =====================================
 register      release 1.1    release 1.2    reason
@@ -865,15 +862,20 @@ register      release 1.1    release 1.2    reason
                                             until the first write
 ============= ============== ============== =====================================
 
-Nothing else changes, and the cluster of release 1.1 (its GDS, LEF, Liberty
-and netlist) is used as it is. ``rtl/``, ``tb/`` and ``model/`` stay frozen
-at release 1.1. The change is a patch under ``eco/``, which make applies to
-a copy in the build folder; the reference model takes the cap as an
-argument and needs no change. The patched testbench has one more test,
-``revision``, which runs after the ring test in the same bench run: after a
-reset it reads both registers through the ring, and a query that cannot
-converge at a tolerance of 0 stops with status CAP after exactly 16
-iterations at the reset cap, 40 and 7 after writes, and 16 again after a
+The RTL of every revision now carries ``ID`` ``0x474A4B03`` and the
+``ITER_CAP`` reset value ``0x10`` (see `RTL freeze`_), so the metal-only
+change is not built. Its patches, scripts and sign-off configurations stay
+in the tree, outside the build and CI, and they run at commit ``3fcb8a7``,
+where ``gjk_regs`` has release 1.1's values.
+
+Nothing else changed, and the cluster of release 1.1 (its GDS, LEF, Liberty
+and netlist) was used as it was. The RTL change is a patch under ``eco/``,
+which make applies to a copy in the build folder; the reference model takes
+the cap as an argument and needs no change. The patched testbench has one
+more test, ``revision``, which runs after the ring test in the same bench
+run: after a reset it reads both registers through the ring, and a query
+that cannot converge at a tolerance of 0 stops with status CAP after exactly
+16 iterations at the reset cap, 40 and 7 after writes, and 16 again after a
 core reset.
 
 The gate-level change is derived, not written by hand. A register-paired
@@ -1004,14 +1006,14 @@ most 5,587.0 um2, the base cluster's area (run 28).
 
 **RTL.** The gated units are a variant in ``rtl/lp/`` that only
 ``designs/gjk_cluster-lp.json`` and ``designs/gjk_top-lp.json`` select, so
-the released revisions keep their sources and build byte-identical.
+the other revisions never read them.
 
 ============================ ============================================ ==========================================
 gate                         enable                                       registers behind it
 ============================ ============================================ ==========================================
 ``u_bank0`` to ``u_bank3``   a lane request or a hull write for the bank  the bank's macro clock pin
 ``u_simplex``                the registered ``simplex_ce``                the simplex macro's clock pin
-``u_johnson`` (12 gates)     each group's own load condition              job operands, limit, five vector
+``u_johnson`` (13 gates)     each group's own load condition              job operands, limit, five vector
                                                                           registers, simplex head, three edges,
                                                                           step outcome (854 flops)
 ============================ ============================================ ==========================================
@@ -1076,9 +1078,9 @@ final layout (``[frozen]``), and the pin comparison keeps every edge.
 Hold cells and scan order
 -------------------------
 
-Release 1.5 applies two changes to the 900 MHz grade and the low-power
-revision, at both levels. The base, the narrow revision and both ECO tops
-keep the flow they were released with, so their layouts stay byte-identical.
+The 900 MHz grade and the low-power revision take two changes at both
+levels that the base and the narrow revision leave out, since those two keep
+the hold repair and scan order with which they were first signed off.
 
 * **Delay cells.** Hold repair at the tree, route and ECO stages may use the
   kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the stock dont_use list
@@ -1106,24 +1108,23 @@ their chains, and the scan shift bench runs every chain.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a9403c5``, the last change to ``rtl/`` and
-``model/``. From here on an RTL change needs a reason from a report, a review
-or a failing test, and is recorded with that reason. At freeze the cluster
-has 29,309 logic cells at synthesis and 31,251 placed standard cells, and
-its outline of 91.584 x 187.92 um (17,210 um2) gives 49.9% utilization as
-the plan measures it. The top that follows is 446.688 x 410.94 um
-(183,562 um2), with 12,859 logic cells of its own at synthesis and 15,426
-placed. Coverage is then 100% of lines and 99.8% of branches at the top and
-100% of both at the cluster, and it is part of CI from freeze on.
+The RTL is frozen at commit ``a9403c5``. From there on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with that
+reason. At freeze the cluster has 29,309 logic cells at synthesis and
+31,251 placed standard cells, and its outline of 91.584 x 187.92 um
+(17,210 um2) gives 49.9% utilization as the plan measures it. The top that
+follows is 446.688 x 410.94 um (183,562 um2), with 12,859 logic cells of its
+own at synthesis and 15,426 placed. Coverage is then 100% of lines and 99.8%
+of branches at the top and 100% of both at the cluster, and it is part of CI
+from freeze on.
 
-Release 1.6 changes the RTL of every revision, for three failing tests. The
-Johnson step ran a separated pair to the cap (design review D1), so it now
-returns the closest feature of the simplex. ``JOHNSON_STEPS`` counted the job
-that ends a BAD_QUERY or a TAG_ERROR query as a step, and now counts only
-finished Johnson steps. The grade and the low-power tops were built with
-release 1.1's register values, so ``rtl/gjk_regs.sv`` now carries ``ID``
-``0x474A4B03`` and the ``ITER_CAP`` reset value ``0x10`` for every
-revision. Every revision is synthesized and laid out again.
+The RTL has changed after the freeze commit in the low-power variant under
+``rtl/lp/``, in the Johnson step and the step counter, and in the register
+values, which ``rtl/gjk_regs.sv`` now sets for every revision (``ID``
+``0x474A4B03``, ``ITER_CAP`` reset ``0x10``). Each change is recorded with
+its reason in its commit message, and the changes of a release in that
+release's run record, for example *Runs 60 to 75: release 1.4, the
+low-power revision* and *Runs 101 to 121: the closest-feature Johnson step*.
 
 Verification and sign-off
 -------------------------

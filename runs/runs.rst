@@ -136,6 +136,12 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 119  900 top      release PASS   0 (+46)   0        +12.2    0        0     3,294    20_release_1_6
 120  lp cluster   release PASS   0 (+56)   0        +8.0     0        0     5,348    20_release_1_6
 121  lp top       release PASS   0 (+112)  0        +12.1    0        0     3,319    20_release_1_6
+122  gjk_cluster  record PASS    0 (+56)   0        +6.6     0        0     5,773    21_release_1_7
+123  gjk_top      record PASS    0 (+222)  0        +16.9    0        0     3,764    21_release_1_7
+124  lp cluster   record PASS    0 (+58)   0        +7.0     0        0     5,364    21_release_1_7
+125  lp top       record PASS    0 (+97)   0        +18.7    0        0     3,509    21_release_1_7
+126  narrow clu.  record PASS    0 (+51)   0        +6.0     0        0     5,725    21_release_1_7
+127  narrow top   record PASS    0 (+219)  0        +16.8    0        0     3,683    21_release_1_7
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -186,6 +192,8 @@ to 113 are the sign-off runs with ``--record`` of those layouts, rebuilt
 from an empty build folder at commit ``2d777d3``; run 108 was stopped for a
 trial route of the narrow top, and run 111 signed off the narrow top.
 Runs 114 to 121 are release 1.6's release run, from a fresh clone of commit
-``b836f3a``, all eight configurations.
+``b836f3a``, all eight configurations. Runs 122 to 127 are the sign-off
+runs with ``--record`` of release 1.7's layouts, built from an empty build
+folder at commit ``43657e0``, low-power before narrow and the grade. The grade's record runs follow.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

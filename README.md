@@ -8,56 +8,55 @@ Gilbert-Johnson-Keerthi iteration in fixed point, eight queries at a time
 each, and the top level `gjk_top` dispatches queries, broadcasts hull loads,
 merges results and holds the register-ring endpoint. Each cluster has four
 256x64 vertex banks and a 128x64 simplex RAM, 40 SRAMs in all. The design was
-planned at about 222,000 cells, and the base layout places 36,671 per cluster
-and 21,074 at the top, spare cells left out. The target is ASAP7 at 800 MHz.
+planned at about 222,000 cells, and the base layout places 37,339 per cluster
+and 23,700 at the top, spare cells left out. The target is ASAP7 at 800 MHz.
 Two outlines come from one netlist: the base, and a narrow revision that
 gives the east neighbour a strip of 5% of the width. Release 1.3 added a
 900 MHz speed grade of the base, and release 1.4 a low-power revision of the
 base with gated SRAM clocks.
 
-![Routed base top level, run 106](doc/images/gjk_top.png)
+![Routed base top level, run 123](doc/images/gjk_top.png)
 
-The routed base top of run 106 (west column, spine and the two rows of
+The routed base top of run 123 (west column, spine and the two rows of
 clusters under the supply mesh), drawn by `make picture` from its final layout.
 
 ## Targets and results
 
 The targets are the specification's, from the locked limits in `signoff/`
-and the own checks. The figures are release 1.6's, commit `b836f3a`. Its
-layouts were built from an empty build folder and signed off with
-`--record` in runs 105 to 113, and its release run (runs 114 to 121, SIGNOFF
-PASS with the release bars at every configuration) rebuilt them
-byte-identical from a fresh clone and repeated every figure.
+and the own checks. The figures are those of release 1.7's layouts, built
+from an empty build folder at commit `43657e0` and signed off with
+`--record` in runs 122 to 127; the grade's record runs and release 1.7's
+release run have not been made.
 Slacks are at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. Flat
 timing, insertion, skew, channels, Vt share, spares and scan come from the
 own checks of the same layouts.
 
-| target | specification | base (runs 105, 106) | narrow (runs 107, 111) | 900 MHz grade (runs 109, 110) | low-power (runs 112, 113) |
+| target | specification | base (runs 122, 123) | narrow (runs 126, 127) | 900 MHz grade (record runs pending) | low-power (runs 124, 125) |
 |---|---|---|---|---|---|
-| setup at SS (cluster, top, flat) | met at 1.25 ns, grade 1.111 ns | +64.3, +196.5, +64.3 ps | +54.8, +229.4, +54.8 ps | +38.8, +46.4, +38.9 ps | +55.8, +111.8, +55.8 ps |
-| hold at FF, both modes (cluster, top, flat) | met | +4.5, +10.8, +8.1 ps | +4.8, +10.6, +4.9 ps | +7.4, +12.2, +7.4 ps | +8.0, +12.1, +8.0 ps |
-| clock insertion and skew over every flop | at most 595 ps, 100 ps | 513.7, 60.4 ps over 59,607 flops | 573.2, 61.0 ps | 521.4, 43.7 ps | 517.3, 58.2 ps |
-| top trunk to the cluster clock pins | 340 ps, 40 ps spread (design target) | 317.6, 31.2 ps | **376.0** (missed), 36.9 ps | 319.5, 20.7 ps | 313.4, 14.7 ps |
-| static drop, worst rail (cluster, top, sum) | 0.5%, 2.5%, 3% | 0.242%, 0.973%, 1.212% | 0.249%, 1.042%, 1.283% | 0.262%, 1.051%, 1.310% | 0.204%, 0.706%, 0.900% |
-| power at TT on the workload (cluster, top) | low-power goals 23.0, 195.0 mW | 27.98, 233.32 mW | 27.99, 233.25 mW | 30.21, 252.28 mW | 18.24, 155.37 mW (goals met) |
-| workload cycles | low-power goal at most 28,887 | 28,886 | 28,886 | 28,886 | 28,886 (goal met) |
-| throughput per lane, `LANES` = 1 | 17.5 M queries/s, grade 19.69 | 20.33 | 20.33 | 22.85 | 20.33 |
-| Johnson sequencer | 20 cycles per step | 12.68 | 12.68 | 12.72 | 12.68 |
+| setup at SS (cluster, top, flat) | met at 1.25 ns, grade 1.111 ns | +56.2, +222.1, +56.2 ps | +51.2, +218.7, +51.2 ps | flat +43.4 ps; runs pending | +57.9, +97.4, +58.0 ps |
+| hold at FF, both modes (cluster, top, flat) | met | +6.6, +16.9, +8.2 ps | +6.0, +16.8, +8.1 ps | flat +7.4 ps; runs pending | +7.0, +18.7, +7.0 ps |
+| clock insertion and skew over every flop | at most 595 ps, 100 ps | 527.6, 60.8 ps over 59,799 flops | 512.6, 59.9 ps | 539.2, 60.5 ps | 524.0, 44.9 ps |
+| top trunk to the cluster clock pins | 340 ps, 40 ps spread (design target) | 322.2, 38.4 ps | 306.7, 32.0 ps | 298.7, 9.0 ps | 315.1, 16.6 ps |
+| static drop, worst rail (cluster, top, sum) | 0.5%, 2.5%, 3% | 0.242%, 0.977%, 1.216% | 0.242%, 1.044%, 1.286% | runs pending | 0.185%, 0.697%, 0.883% |
+| power at TT on the workload (cluster, top) | low-power goals 23.0, 195.0 mW | 28.08, 234.40 mW | 28.05, 234.08 mW | runs pending | 18.27, 155.60 mW (goals met) |
+| workload cycles | low-power goal at most 28,887 | 28,886 | 28,886 | runs pending | 28,886 (goal met) |
+| throughput per lane, `LANES` = 1 | 17.5 M queries/s, grade 19.69 | 20.33 | 20.33 | runs pending | 20.33 |
+| Johnson sequencer | 20 cycles per step | 12.68 | 12.68 | runs pending | 12.68 |
 | die area (cluster, top) | outline goals | 17,210, 183,562 um2 | 16,155, 174,331 um2 | 17,210, 183,562 um2 (base outline) | 17,210, 183,562 um2 (base outline) |
-| standard-cell area (cluster, top) | low-power cluster goal at most 5,587.0 um2 | 5,690.8, 3,559.0 um2 | 5,705.5, 3,532.7 um2 | 5,495.7, 3,294.1 um2 | 5,347.7 um2 (goal met), 3,318.6 um2 |
-| hold cells kept (cluster, top) | | 4,426 (348.4 um2), 4,962 (398.8 um2) | 4,590 (369.6 um2), 5,227 (417.7 um2) | 562 (40.3 um2), 1,888 (130.2 um2) | 804 (55.9 um2), 2,783 (170.7 um2) |
-| cluster utilization before repair | 50% at freeze, 56% narrow and grade | **50.1%** (listed miss) | 53.4% | 50.7% | 49.9% |
+| standard-cell area (cluster, top) | low-power cluster goal at most 5,587.0 um2 | 5,773.1, 3,764.3 um2 | 5,725.3, 3,683.0 um2 | runs pending | 5,363.8 um2 (goal met), 3,509.4 um2 |
+| hold cells kept (cluster, top) | | 4,160 (336.5 um2), 7,946 (634.1 um2) | 3,869 (302.4 um2), 7,003 (555.3 um2) | 775 (54.6 um2), 5,893 (360.5 um2) | 775 (52.8 um2), 5,962 (359.6 um2) |
+| cluster utilization before repair | 50% at freeze, 56% narrow and grade | **50.7%** (listed miss) | 54.0% | 51.3% | **50.0%** (listed miss, just over 50%) |
 | plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty | 11.664 um, empty | 11.664 um, empty |
-| SLVT share | at most 25% | 0% | 0% | 0% | 0%; RVT 50.9% cluster, 62.7% top |
+| SLVT share | at most 25% | 0% | 0% | 0% | 0%; RVT 50.8% cluster, 67.8% top |
 | spare groups, farthest cell | within about 20 um | 32 per cluster, 70 at the top, 16.0 um | the same counts, 16.3 um | the same counts, 16.0 um | the same counts, 16.0 um |
-| decap, share of the free sites | every free site | 94.5% cluster, 99.2% top | 93.3%, 99.3% | 94.9%, 99.3% | 95.2%, 99.3% |
+| decap, share of the free sites | every free site | 93.9% cluster, 99.2% top | 92.9%, 99.2% | 94.7%, 99.1% | 95.1%, 99.1% |
 | pins against the base | west, south, clock identical; east in order | reference | pass (west, south and clock identical, east in order) | identical on every edge | identical on every edge |
 | same netlist | frozen | the base synthesis | the base netlists | own synthesis at 1.111 ns | own synthesis of the gated RTL; lockstep with the base on every bench test |
-| cluster cells | 26,000 planned; at most 39,000 logic cells | 29,909 synthesized (29,905 logic); 37,183 placed, 36,671 without spares | 37,154 placed, 36,642 without spares | 30,613 synthesized (30,609 logic); 33,957 placed | 29,496 synthesized (29,492 logic); 33,010 placed |
-| top cells (own) | 14,000 planned; at most 21,000 logic cells | 12,865 synthesized (12,860 logic); 22,194 placed, 21,074 without spares | 21,914 placed, 20,794 without spares | 12,855 synthesized (12,850 logic); 19,123 placed | 12,865 synthesized (12,860 logic); 20,117 placed |
-| bench, coverage, mutants | pass, 90%, 26 of 30 | pass, top 97.9% lines and 97.6% branches, 29 of 30 | the same | the same | the same |
-| unit testbenches, surviving mutants | | pass at 1 to 3 lanes, the ring bench as a listed miss; the three survivors of release 1.1 caught | the same | the same RTL | the base RTL's |
+| cluster cells | 26,000 planned; at most 39,000 logic cells | 30,790 synthesized (30,786 logic); 37,851 placed, 37,339 without spares | 37,449 placed, 36,937 without spares | 31,739 synthesized (31,735 logic); 35,218 placed | 29,682 synthesized (29,678 logic); 33,177 placed |
+| top cells (own) | 14,000 planned; at most 21,000 logic cells | 12,865 synthesized (12,860 logic); 24,820 placed, 23,700 without spares | 23,831 placed, 22,711 without spares | 12,855 synthesized (12,850 logic); 23,001 placed | 12,865 synthesized (12,860 logic); 23,310 placed |
+| bench, coverage, mutants | pass, 90%, 26 of 30 | pass, top 98.1% lines and 97.8% branches, 29 of 30 | pass, 29 of 30 | runs pending | pass, 29 of 30 |
+| unit testbenches, surviving mutants | | pass at 1 to 3 lanes; the five survivors of releases 1.1 and 1.6 caught | the same | the same RTL | the base RTL's |
 | scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same | the same | the same |
 
 Synthesized cells are sign-off's `synth_cells`, and logic cells its
@@ -65,9 +64,9 @@ Synthesized cells are sign-off's `synth_cells`, and logic cells its
 cell without taps, fill and decap, spares included unless stated. Hold cells
 kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release are in
-[*Tetbury-GJK releases*](doc/releases.rst), and those of release 1.6's
+[*Tetbury-GJK releases*](doc/releases.rst), and those of release 1.7's
 layouts with their causes in
-[*Runs 101 to 121*](runs/20_release_1_6.rst).
+[*Runs 122 to 127*](runs/21_release_1_7.rst).
 
 ## Releases
 
@@ -80,6 +79,7 @@ layouts with their causes in
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 | 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
 | 1.6 | `b836f3a` | 114 to 121 (recorded as 105 to 113) | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
+| 1.7 | not made | recorded as 122 to 127, the grade pending | Johnson step without cycles at small tolerances (flat tetrahedron within rounding, end on a step that leaves out the new point); top ECO hold repair to 20 ps; every revision synthesized and laid out again |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
@@ -88,78 +88,70 @@ SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
 
 Release 1.6, commit `b836f3a`, is the last release made. Its release run
 gave SIGNOFF PASS with the release bars at all eight configurations (runs
-114 to 121), with every own check of every revision, the three pin
-comparisons, the low-power gate proof, the lockstep and the enable counts
-passing, and the hand-off of every revision passed in its clone. The
-command exited 0 after 3 h 23 min from an empty build folder. The release
-before it is 1.4, commit `6474c73` (runs 66 to 75).
+114 to 121), with every own check, the pin comparisons and the hand-off of
+every revision passing.
 
-Release 1.5, commit `3fcb8a7`, took the hold-cell area of the grade's and
-the low-power clusters down by 80% and 82% and of their tops by 68% and 57%,
-and the low-power cluster met its area goal with 5,372.2 um2 (record runs
-83 to 86). Its release command gave SIGNOFF PASS with the release bars in
-runs 91 to 97 and was cut off by the machine's shut-down during run 98, so
-**release 1.5 is not made**. Release 1.6 replaces it.
+Release 1.7 changes the Johnson step of every revision, so that no
+separated pair runs to the cap at a small tolerance (*Tetbury-GJK
+specification*, section *Johnson step*, and design review D1). A
+tetrahedron that is flat within the rounding of its face normal reduces to
+the stored triangle, and a step whose closest feature leaves out the new
+point ends the query as SEPARATED. Every revision was synthesized and laid
+out again from this RTL, with the top's timing ECO now repairing hold to 20
+ps (see *Runs 122 to 127*). Runs 122 to 127 signed off the base, the
+low-power and the narrow revision with `--record`, each with SIGNOFF PASS.
+The grade's record runs have not been made, so the release command, which
+compares every configuration with its record, cannot run yet, and **release
+1.7 is not released**. Every own check of every revision passed on these layouts (flat
+timing, clock insertion, channels, Vt share, spares, scan shift and the
+four-state reset check), with the three pin comparisons, the low-power gate
+proof, the lockstep of all 12 bench tests and the enable counts. Two of
+them first stopped on the low-power layout, the scan tracer one buffer
+short of a port and the scan shift bench without a model of a clock gate
+that repair had chosen, and passed once both were mended.
 
-Release 1.6 changes the RTL of every revision for three failing tests
-(*Tetbury-GJK specification*, section *RTL freeze*, and design review D1):
+The low-power goals are the base's release 1.4 figures. The base cluster
+now has 5,773.1 um2 of standard cells, a utilization before repair of 50.7%
+and 28,886 workload cycles (runs 122 and 123). The low-power cluster meets
+its goals with 5,363.8 um2, 18.27 mW and 28,886 cycles, and its top with
+155.60 mW (runs 124 and 125), although its utilization before repair is
+now 50.0%, just over the plan's 50%.
 
-- The Johnson step returns the closest feature of the simplex. Its
-  shortcut ran the pair of review D1 to the cap (CAP, dist2 44030, where the
-  exact value is 13859.3) and 11 of 400 random separated pairs of the model
-  to cap 255. A support point already in the simplex now also ends the
-  query.
-- `JOHNSON_STEPS` counts only finished Johnson steps (0 for a BAD_QUERY,
-  k - 1 for a TAG_ERROR at iteration k).
-- Every revision reads `ID` `0x474A4B03` and resets `ITER_CAP` to `0x10`.
-  The grade and the low-power tops of releases 1.3 to 1.5 read release
-  1.1's values, `0x474A4B01` and `0x20`. The metal-only change of release
-  1.2 no longer builds on this RTL and runs at commit `3fcb8a7`.
-
-Every revision was synthesized and laid out again from this RTL, and each
-of the eight configurations gave SIGNOFF PASS with `--record` (runs 105 to
-113, figures above). Every own check of every revision, the three pin
-comparisons, the low-power gate proof, the lockstep of all 12 bench tests,
-the enable counts and the hand-off of every revision passed on these
-layouts. The low-power goals are the base's release 1.4 figures. The base
-cluster now has 5,690.8 um2 of standard cells (5,586.8 before) and takes
-28,886 workload cycles; the low-power cluster meets its goals with 5,347.7
-um2, 18.24 mW and 28,886 cycles, and its top with 155.37 mW. The release
-run rebuilt all eight layouts byte-identical and repeated these figures.
-
-The RTL freeze is at `a9403c5`, with the low-power variant and release
-1.6's changes after it, each for a recorded reason. CI passed in 1,005 s
-in a clean clone of `a50c29b` with an empty HOME, run alone.
-The details are in the run records, above all
-[*Runs 101 to 121*](runs/20_release_1_6.rst),
-[*Runs 76 to 100*](runs/19_release_1_5.rst) and
-[*Runs 60 to 75: release 1.4*](runs/18_release_1_4.rst).
+The metal-only change of release 1.2 is no longer built, and its patches
+and scripts run at commit `3fcb8a7`. The RTL freeze is at `a9403c5`, and
+every later RTL change is recorded with its reason in the run records. CI
+passed in 1,556 s in a clean clone of `8a001b0` with an empty HOME, beside
+a sign-off run. The details are in the run records, above all
+[*Runs 122 to 127*](runs/21_release_1_7.rst) and
+[*Runs 101 to 121*](runs/20_release_1_6.rst).
 
 Open items and known weaknesses:
 
-- The narrow top's clock trunk reads 376.0 ps against the design target
-  of 340 ps: its global route takes the trunk's north run down to M2 and M3
-  under the spine's straps. The grade's trunk-first route did not converge
-  in detailed routing on the narrow top, so the narrow top keeps its
-  released route; insertion (573.2 ps) and skew stay within their limits.
-- The base cluster's utilization before repair is 50.1% with release 1.6's
-  RTL, over the plan's 50% for the outline set at freeze (49.9% then). The
-  outline is the slot's and stays, and the floorplan check lists the
-  figure as a miss.
-- The ring unit testbench is kept as given and expects release 1.1's `ID`
-  and `ITER_CAP` reset value, so it fails on exactly those reads. `make
-  unit-ring` runs it as a listed miss and fails on any other error.
-- At a tolerance of 0 the rounding can keep a feature after a tiny gain, so
-  2 of 1,600 random separated pairs of the model run to the cap. The reset
-  tolerance ends them.
-- The top bench covers 97.9% of lines and 97.6% of branches (release 1.5:
-  100% and 99.8%). Run 106's uncovered lines are 14 micro-program words of
-  the Johnson unit (the collinear triangle, the flat tetrahedron, the edge
-  that leaves out the newest point and four RAM sequences) and one branch
-  of the ring node; the bench reaches none of those cases.
-- The base and narrow clusters' hold at FF is +4.5 and +4.8 ps, below
-  release 1.5's +6.3 and +7.3 ps, with a 6 ps repair margin in the flow's
-  own extraction.
+- The grade's record runs, release 1.7's release command (one `make
+  signoff SIGNOFF_ARGS=--release` in a fresh clone) and the hand-off from
+  its clone.
+- The top's timing ECO reroutes some clock nets around its new cells, in
+  the base top the trunk's root net, which moved the clock of cluster
+  column 0 by 14 ps. It now repairs hold to 20 ps, which keeps the routed
+  result at +16.8 ps or more at every top, at the cost of about 4,700 hold
+  buffers per top (634.1 um2 of hold cells at the base top, 398.8 um2 in
+  release 1.6). Keeping the router off the clock nets did not work with
+  dont_touch or fixed wires.
+- The base top places its pins afresh in each layout, so release 1.7's
+  west and east pins and two south pins sit elsewhere than release 1.6's
+  (the hand-off pin table gives them). The other revisions take the base's
+  pins.
+- `ID` reads `0x474A4B03` in releases 1.6 and 1.7, so software cannot tell
+  them apart by it.
+- The base cluster's utilization before repair is 50.7% and the low-power
+  cluster's 50.0%, over the plan's 50% for the outline set at freeze
+  (49.9% then), because the Johnson step's mends added logic. The outline
+  is the slot's and stays, and the floorplan check lists both figures as
+  misses.
+- The top bench covers 98.1% of lines and 97.8% of branches (run 123).
+  The uncovered lines are the collinear triangle's words of the Johnson
+  unit's micro-program and the RAM sequences that only it uses, and one
+  branch of the ring node.
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates. The kit has no antenna rules and no LVS deck: LVS traces metal
   and vias to every pin without extracting devices, and DRC runs on a sample
@@ -167,15 +159,16 @@ Open items and known weaknesses:
 - Sign-off's extractor reads the wide clock trunk at minimum width, and the
   flow agrees within 1 ps, so trunk figures are pessimistic by about 30 ps.
 - Sign-off lists surviving mutants within its bars, since its draw runs only
-  the top testbench. The unit testbenches catch the three survivors of
-  release 1.1 on the release 1.6 RTL.
+  the top testbench. The unit testbenches catch its five survivors of
+  releases 1.1 and 1.6, the two flag mutants of the Johnson unit with
+  directed queries.
 - The clusters' timing views read about 50 ps more hold slack than flat
   timing at the top's result registers. The grade's and the low-power
   clusters repair their outputs with 20 ps in hand in the flow; the base and
   narrow revisions keep their released flow without it.
 - The base and narrow revisions keep their released flow, without the
-  grade's delay cells in hold repair: the base cluster carries 4,426 hold
-  cells (348.4 um2). A tree-stage trial with the grade's changes cut its
+  grade's delay cells in hold repair: the base cluster carries 4,160 hold
+  cells (336.5 um2). A tree-stage trial with the grade's changes cut its
   tree stage's hold cells by 73% at release 1.5.
 - The equivalence tool cannot compare the gated RTL with the base, so a
   formal gate-enable proof and a lockstep simulation stand in. In four-state
@@ -186,6 +179,8 @@ Open items and known weaknesses:
   dominates.
 - The top's Liberty views leave out the exceptions between `clk` and
   `ring_clk`, so they are slightly tighter than the layout.
+- The hand-off summaries in `runs/summary` are release 1.6's, from its
+  release clone, until release 1.7's release run.
 
 ## Tools
 
@@ -204,8 +199,8 @@ the top's sign-off bench, coverage and mutants; the cluster's bench and
 coverage with the lock, design and bench checks of the other revisions and
 the gate proof; and the unit testbenches, the cluster flow through placement
 with its floorplan check, early sign-off of both levels and the equivalence
-proof of the placed cluster. The floorplan check, the gate proof and the
-ring bench's listed miss are also seen failing on bad inputs.
+proof of the placed cluster. The floorplan check and the gate proof are
+also seen failing on bad inputs.
 Results go to `build/`, which may be a link to a scratch folder.
 
     bash .ci/run                        # the test command: make ci
