@@ -23,18 +23,18 @@ gjk_cluster-900,bench_lanes,1
 gjk_cluster-900,bench_mqps,22.85
 gjk_cluster-900,bench_steady_end_ns,32509.3
 gjk_cluster-900,bench_steady_start_ns,9662.2
-gjk_cluster-900,cell_area_um2,5495.67
+gjk_cluster-900,cell_area_um2,5612.1
 gjk_cluster-900,core_area_um2,16497.6
 gjk_cluster-900,die_area_um2,17210.5
 gjk_cluster-900,excepted_endpoints,0
 gjk_cluster-900,exceptions,3
-gjk_cluster-900,hold_slack_ns,0.007355
+gjk_cluster-900,hold_slack_ns,0.007383
 gjk_cluster-900,period_ns,1.111
-gjk_cluster-900,power_mw,30.2149
-gjk_cluster-900,setup_slack_ns,0.038803
-gjk_cluster-900,synth_cells,30613
-gjk_cluster-900,timed_endpoints,27923
-gjk_cluster-900,wire_length_um,237988
+gjk_cluster-900,power_mw,30.3381
+gjk_cluster-900,setup_slack_ns,0.043368
+gjk_cluster-900,synth_cells,31739
+gjk_cluster-900,timed_endpoints,28019
+gjk_cluster-900,wire_length_um,240478
 gjk_cluster-lp,bench_cycles,28886
 gjk_cluster-lp,bench_johnson_cycles_per_step,12.68
 gjk_cluster-lp,bench_lanes,1
