@@ -212,16 +212,15 @@ level   rail  base    narrow  900 MHz grade low-power limit
 ======= ===== ======= ======= ============= ========= =====
 cluster VDD   0.240%  0.239%  0.259%        0.185%    0.5%
 cluster VSS   0.242%  0.242%  0.262%        0.173%    0.5%
-top     VDD   0.977%  0.974%  1.051%        0.697%    2.5%
-top     VSS   0.914%  1.044%  0.961%        0.693%    2.5%
-sum     VDD   1.216%  1.213%  1.310%        0.883%    3%
-sum     VSS   1.156%  1.286%  1.223%        0.866%    3%
+top     VDD   0.977%  0.974%  1.056%        0.697%    2.5%
+top     VSS   0.914%  1.044%  1.097%        0.693%    2.5%
+sum     VDD   1.216%  1.213%  1.315%        0.883%    3%
+sum     VSS   1.156%  1.286%  1.359%        0.866%    3%
 ======= ===== ======= ======= ============= ========= =====
 
 The figures come from sign-off's static drop check on release 1.7's
 layouts, in runs 122 and 123 (base), 124 and 125 (low-power) and 126 and
-127 (narrow). The 900 MHz grade column is still release 1.6's, from its
-release runs 118 and 119, until the grade's record runs. The cluster's drop
+127 (narrow) and 128 and 129 (900 MHz grade). The cluster's drop
 is taken with its own M6 supply pins as ideal sources, and the top's with
 the clusters' power inside it, so the sum bounds the drop at a cluster's
 cells. Each 256x64

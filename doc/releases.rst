@@ -24,9 +24,8 @@ the stored triangle, and a step whose closest feature leaves out the new
 point ends the query as SEPARATED. The top's timing ECO repairs hold to
 20 ps, because its own route can move the clock trunk. ``ID`` stays
 ``0x474A4B03``. Every revision was synthesized and laid out again, and
-runs 122 to 128 signed off the base, the low-power and the narrow revision
-and the grade's cluster with ``--record``. The grade's top record run and
-the release command have not been made.
+runs 122 to 129 signed off every revision with ``--record``. The release
+command has not been run.
 
 ======================================== =============== ================ ================
 figure                                   goal            release 1.6      release 1.7
@@ -43,7 +42,7 @@ narrow top trunk (design target 340 ps)                  376.0 ps         306.7 
 
 The base cluster's utilization before repair is 50.7% and the low-power
 cluster's 50.0%, over the plan's 50%, and both are listed open in the
-README. *Runs 122 to 128: the Johnson step at small tolerances* gives the
+README. *Runs 122 to 129: the Johnson step at small tolerances* gives the
 faults, the changes, the tests and the figures per level.
 
 Release 1.6

@@ -1,4 +1,4 @@
-Runs 122 to 128: the Johnson step at small tolerances
+Runs 122 to 129: the Johnson step at small tolerances
 =====================================================
 
 Release 1.7 changes the Johnson unit of every revision for two separated
@@ -6,7 +6,7 @@ pairs that still ran to the cap below the reset tolerance. The rules are in
 *Tetbury-GJK specification*, sections *Johnson step* and *Accuracy*, and in
 the design review as D1. This record covers the fault, the tests, and the
 layouts of every revision from the new RTL with their sign-off runs with
-``--record`` (runs 122 to 128, the grade's top to follow).
+``--record`` (runs 122 to 129).
 
 Fault
 -----
@@ -121,7 +121,7 @@ Layouts and record runs
 
 Every revision was synthesized and laid out again from an empty build
 folder by the layout strand of ``make signoff`` at commit ``43657e0``
-(8 threads), and its own checks ran with the same command. Runs 122 to 128
+(8 threads), and its own checks ran with the same command. Runs 122 to 129
 are ``signoff run --record`` on these layouts, one at a time: the base
 cluster and top at 10 cores beside the layout strand, the rest at 14 cores,
 low-power first.
@@ -160,6 +160,7 @@ run   configuration     result
 126   narrow cluster    SIGNOFF PASS, 29 checks, 5,725.3 um2, +51.2 / +6.0 ps, 28.05 mW, 0.242%
 127   narrow top        SIGNOFF PASS, 30 checks, 3,683.0 um2, +218.7 / +16.8 ps, 234.08 mW, 1.044%
 128   900 cluster       SIGNOFF PASS, 29 checks, 5,612.1 um2, +43.4 / +7.4 ps, 30.34 mW, 0.262%
+129   900 top           SIGNOFF PASS, 30 checks, 3,506.2 um2, +45.8 / +18.7 ps, 253.25 mW, 1.097%
 ===== ================= ========================================================================
 
 Slacks are setup at SS and the worst hold over the corners, power at TT on
@@ -167,8 +168,20 @@ the workload, and the drop is the worst rail. Every run wrote its figures
 to ``runs/signoff.csv``. The bench of every run measured 28,886 workload
 cycles, 20.33 million queries per second per lane and 12.68 Johnson cycles
 per step. The top bench covers 98.1% of lines and 97.8% of branches (run
-123), and every run's mutant draw caught 29 of 30. The grade's top record run (129) had
-not finished when this record was written.
+123), and every run's mutant draw caught 29 of 30. Run 129, the grade's top, measured 22.85
+million queries per second per lane at 1.111 ns; its control draw caught 19 of 20, and the
+survivor (the load of ``beyond_near`` in cluster 1's Johnson unit stuck off) is answered below.
+
+The directed case ``flat_pairs`` ran its two pairs on clusters 0 and 1 only, and the model gives
+both pairs the same result without the flat case, so nothing in the bench needed cluster 1's flat
+test. Commit ``0960f67`` runs every pair of the case once more on each cluster against the model,
+and adds two pairs found with the model against copies whose flat test never fires or reads only
+the low 21 bits of DOT(n1, ad) (8 and 6 differing pairs in 300,000 degenerate and 1,254 random
+pairs): two segments at ``TOLERANCE`` 140 that end SEPARATED after 4 steps only through the flat
+case, and a colliding pair whose DOT(n1, ad) lies beyond 2^20 with low bits inside the reach.
+The directed test fails with cluster 1's ``beyond_near`` forced to 0 (two segments) or to 1 (the
+colliding pair) and passes unforced. Sign-off's own draw of the mutant runs again in the release
+run.
 
 The low-power goals are the base's release 1.4 figures. The base cluster
 has 5,773.1 um2 of standard cells (5,690.8 in release 1.6), 50.7%

@@ -143,6 +143,7 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 126  narrow clu.  record PASS    0 (+51)   0        +6.0     0        0     5,725    21_release_1_7
 127  narrow top   record PASS    0 (+219)  0        +16.8    0        0     3,683    21_release_1_7
 128  900 cluster  record PASS    0 (+43)   0        +7.4     0        0     5,612    21_release_1_7
+129  900 top      record PASS    0 (+46)   0        +18.7    0        0     3,506    21_release_1_7
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -193,8 +194,8 @@ to 113 are the sign-off runs with ``--record`` of those layouts, rebuilt
 from an empty build folder at commit ``2d777d3``; run 108 was stopped for a
 trial route of the narrow top, and run 111 signed off the narrow top.
 Runs 114 to 121 are release 1.6's release run, from a fresh clone of commit
-``b836f3a``, all eight configurations. Runs 122 to 128 are the sign-off
+``b836f3a``, all eight configurations. Runs 122 to 129 are the sign-off
 runs with ``--record`` of release 1.7's layouts, built from an empty build
-folder at commit ``43657e0``, low-power before narrow and the grade. The grade's top record run follows.
+folder at commit ``43657e0``, low-power before narrow and the grade.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

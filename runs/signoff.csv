@@ -97,20 +97,20 @@ gjk_top-900,bench_lanes,1
 gjk_top-900,bench_mqps,22.85
 gjk_top-900,bench_steady_end_ns,32509.3
 gjk_top-900,bench_steady_start_ns,9662.2
-gjk_top-900,cell_area_um2,3294.15
+gjk_top-900,cell_area_um2,3506.17
 gjk_top-900,core_area_um2,183562
 gjk_top-900,die_area_um2,183562
 gjk_top-900,excepted_endpoints,252
 gjk_top-900,exceptions,12
-gjk_top-900,hold_slack_ns,0.012179
+gjk_top-900,hold_slack_ns,0.018659
 gjk_top-900,max_delays_ns,1.111
 gjk_top-900,mqps_per_lane,22.85
 gjk_top-900,period_ns,1.111
-gjk_top-900,power_mw,252.279
-gjk_top-900,setup_slack_ns,0.046372
+gjk_top-900,power_mw,253.252
+gjk_top-900,setup_slack_ns,0.045843
 gjk_top-900,synth_cells,12855
 gjk_top-900,timed_endpoints,23932
-gjk_top-900,wire_length_um,277091
+gjk_top-900,wire_length_um,266201
 gjk_top-eco,bench_cycles,28887
 gjk_top-eco,bench_johnson_cycles_per_step,13.52
 gjk_top-eco,bench_lanes,1

@@ -25,26 +25,26 @@ clusters under the supply mesh), drawn by `make picture` from its final layout.
 The targets are the specification's, from the locked limits in `signoff/`
 and the own checks. The figures are those of release 1.7's layouts, built
 from an empty build folder at commit `43657e0` and signed off with
-`--record` in runs 122 to 128; the grade's top record run and release
-1.7's release run have not been made.
+`--record` in runs 122 to 129; release 1.7's release run has not been
+made.
 Slacks are at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. Flat
 timing, insertion, skew, channels, Vt share, spares and scan come from the
 own checks of the same layouts.
 
-| target | specification | base (runs 122, 123) | narrow (runs 126, 127) | 900 MHz grade (run 128, top pending) | low-power (runs 124, 125) |
+| target | specification | base (runs 122, 123) | narrow (runs 126, 127) | 900 MHz grade (runs 128, 129) | low-power (runs 124, 125) |
 |---|---|---|---|---|---|
-| setup at SS (cluster, top, flat) | met at 1.25 ns, grade 1.111 ns | +56.2, +222.1, +56.2 ps | +51.2, +218.7, +51.2 ps | +43.4 ps cluster, flat +43.4 ps; top pending | +57.9, +97.4, +58.0 ps |
-| hold at FF, both modes (cluster, top, flat) | met | +6.6, +16.9, +8.2 ps | +6.0, +16.8, +8.1 ps | +7.4 ps cluster, flat +7.4 ps; top pending | +7.0, +18.7, +7.0 ps |
+| setup at SS (cluster, top, flat) | met at 1.25 ns, grade 1.111 ns | +56.2, +222.1, +56.2 ps | +51.2, +218.7, +51.2 ps | +43.4, +45.8, +43.4 ps | +57.9, +97.4, +58.0 ps |
+| hold at FF, both modes (cluster, top, flat) | met | +6.6, +16.9, +8.2 ps | +6.0, +16.8, +8.1 ps | +7.4, +18.7, +7.4 ps | +7.0, +18.7, +7.0 ps |
 | clock insertion and skew over every flop | at most 595 ps, 100 ps | 527.6, 60.8 ps over 59,799 flops | 512.6, 59.9 ps | 539.2, 60.5 ps | 524.0, 44.9 ps |
 | top trunk to the cluster clock pins | 340 ps, 40 ps spread (design target) | 322.2, 38.4 ps | 306.7, 32.0 ps | 298.7, 9.0 ps | 315.1, 16.6 ps |
-| static drop, worst rail (cluster, top, sum) | 0.5%, 2.5%, 3% | 0.242%, 0.977%, 1.216% | 0.242%, 1.044%, 1.286% | 0.262% cluster; top pending | 0.185%, 0.697%, 0.883% |
-| power at TT on the workload (cluster, top) | low-power goals 23.0, 195.0 mW | 28.08, 234.40 mW | 28.05, 234.08 mW | 30.34 mW cluster; top pending | 18.27, 155.60 mW (goals met) |
+| static drop, worst rail (cluster, top, sum) | 0.5%, 2.5%, 3% | 0.242%, 0.977%, 1.216% | 0.242%, 1.044%, 1.286% | 0.262%, 1.097%, 1.359% | 0.185%, 0.697%, 0.883% |
+| power at TT on the workload (cluster, top) | low-power goals 23.0, 195.0 mW | 28.08, 234.40 mW | 28.05, 234.08 mW | 30.34, 253.25 mW | 18.27, 155.60 mW (goals met) |
 | workload cycles | low-power goal at most 28,887 | 28,886 | 28,886 | 28,886 | 28,886 (goal met) |
-| throughput per lane, `LANES` = 1 | 17.5 M queries/s, grade 19.69 | 20.33 | 20.33 | top pending | 20.33 |
+| throughput per lane, `LANES` = 1 | 17.5 M queries/s, grade 19.69 | 20.33 | 20.33 | 22.85 | 20.33 |
 | Johnson sequencer | 20 cycles per step | 12.68 | 12.68 | 12.68 | 12.68 |
 | die area (cluster, top) | outline goals | 17,210, 183,562 um2 | 16,155, 174,331 um2 | 17,210, 183,562 um2 (base outline) | 17,210, 183,562 um2 (base outline) |
-| standard-cell area (cluster, top) | low-power cluster goal at most 5,587.0 um2 | 5,773.1, 3,764.3 um2 | 5,725.3, 3,683.0 um2 | 5,612.1 um2 cluster; top pending | 5,363.8 um2 (goal met), 3,509.4 um2 |
+| standard-cell area (cluster, top) | low-power cluster goal at most 5,587.0 um2 | 5,773.1, 3,764.3 um2 | 5,725.3, 3,683.0 um2 | 5,612.1, 3,506.2 um2 | 5,363.8 um2 (goal met), 3,509.4 um2 |
 | hold cells kept (cluster, top) | | 4,160 (336.5 um2), 7,946 (634.1 um2) | 3,869 (302.4 um2), 7,003 (555.3 um2) | 775 (54.6 um2), 5,893 (360.5 um2) | 775 (52.8 um2), 5,962 (359.6 um2) |
 | cluster utilization before repair | 50% at freeze, 56% narrow and grade | **50.7%** (listed miss) | 54.0% | 51.3% | **50.0%** (listed miss, just over 50%) |
 | plain channels | at most 12 um | 11.664 um, empty | 11.664 um, empty | 11.664 um, empty | 11.664 um, empty |
@@ -55,7 +55,7 @@ own checks of the same layouts.
 | same netlist | frozen | the base synthesis | the base netlists | own synthesis at 1.111 ns | own synthesis of the gated RTL; lockstep with the base on every bench test |
 | cluster cells | 26,000 planned; at most 39,000 logic cells | 30,790 synthesized (30,786 logic); 37,851 placed, 37,339 without spares | 37,449 placed, 36,937 without spares | 31,739 synthesized (31,735 logic); 35,218 placed | 29,682 synthesized (29,678 logic); 33,177 placed |
 | top cells (own) | 14,000 planned; at most 21,000 logic cells | 12,865 synthesized (12,860 logic); 24,820 placed, 23,700 without spares | 23,831 placed, 22,711 without spares | 12,855 synthesized (12,850 logic); 23,001 placed | 12,865 synthesized (12,860 logic); 23,310 placed |
-| bench, coverage, mutants | pass, 90%, 26 of 30 | pass, top 98.1% lines and 97.8% branches, 29 of 30 | pass, 29 of 30 | pass, 29 of 30 (cluster) | pass, 29 of 30 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 | pass, top 98.1% lines and 97.8% branches, 29 of 30 | pass, 29 of 30 | pass, 29 of 30; the top's control draw 19 of 20, its survivor answered by directed cases | pass, 29 of 30 |
 | unit testbenches, surviving mutants | | pass at 1 to 3 lanes; the five survivors of releases 1.1 and 1.6 caught | the same | the same RTL | the base RTL's |
 | scan shift, four-state reset | pass | 2 cluster and 18 top chains shift, no unknown output | the same | the same | the same |
 
@@ -66,7 +66,7 @@ kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release are in
 [*Tetbury-GJK releases*](doc/releases.rst), and those of release 1.7's
 layouts with their causes in
-[*Runs 122 to 128*](runs/21_release_1_7.rst).
+[*Runs 122 to 129*](runs/21_release_1_7.rst).
 
 ## Releases
 
@@ -79,7 +79,7 @@ layouts with their causes in
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 | 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
 | 1.6 | `b836f3a` | 114 to 121 (recorded as 105 to 113) | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
-| 1.7 | not made | recorded as 122 to 128, the grade's top pending | Johnson step without cycles at small tolerances (flat tetrahedron within rounding, end on a step that leaves out the new point); top ECO hold repair to 20 ps; every revision synthesized and laid out again |
+| 1.7 | not made | recorded as 122 to 129 | Johnson step without cycles at small tolerances (flat tetrahedron within rounding, end on a step that leaves out the new point); top ECO hold repair to 20 ps; every revision synthesized and laid out again |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
@@ -98,12 +98,10 @@ tetrahedron that is flat within the rounding of its face normal reduces to
 the stored triangle, and a step whose closest feature leaves out the new
 point ends the query as SEPARATED. Every revision was synthesized and laid
 out again from this RTL, with the top's timing ECO now repairing hold to 20
-ps (see *Runs 122 to 128*). Runs 122 to 127 signed off the base, the
-low-power and the narrow revision with `--record`, and run 128 the
-grade's cluster, each with SIGNOFF PASS. The grade's top record run has not
-been made, so the release command, which
-compares every configuration with its record, cannot run yet, and **release
-1.7 is not released**. Every own check of every revision passed on these layouts (flat
+ps (see *Runs 122 to 129*). Runs 122 to 127 signed off the base, the
+low-power and the narrow revision with `--record`, and runs 128 and 129
+the grade, each with SIGNOFF PASS. The release command has not been run,
+so **release 1.7 is not released**. Every own check of every revision passed on these layouts (flat
 timing, clock insertion, channels, Vt share, spares, scan shift and the
 four-state reset check), with the three pin comparisons, the low-power gate
 proof, the lockstep of all 12 bench tests and the enable counts. Two of
@@ -123,7 +121,7 @@ and scripts run at commit `3fcb8a7`. The RTL freeze is at `a9403c5`, and
 every later RTL change is recorded with its reason in the run records. CI
 passed in 1,556 s in a clean clone of `8a001b0` with an empty HOME, beside
 a sign-off run. The details are in the run records, above all
-[*Runs 122 to 128*](runs/21_release_1_7.rst) and
+[*Runs 122 to 129*](runs/21_release_1_7.rst) and
 [*Runs 101 to 121*](runs/20_release_1_6.rst).
 
 Open items and known weaknesses:
