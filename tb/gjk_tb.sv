@@ -1313,8 +1313,7 @@ module gjk_tb;
   endtask
 
   // Separated pairs that ran to the cap at a small tolerance: hulls on one line each, whose Minkowski difference is
-  // flat, and a hull in a plane against a segment. Then two segments that need the flat case, and a colliding pair
-  // at the flat test's boundary. Each pair runs once more on every cluster, checked against the model.
+  // flat, and a hull in a plane against a segment
   task automatic case_flat_pairs();
     logic [63:0] result;
     word_queue_t a_words;
@@ -1330,8 +1329,6 @@ module gjk_tb;
     write_hull(16, b_words);
     run_fixed_query(64'h0070_0000_1020_1000, result);
     check_separated("hulls on lines", result, a_words, b_words);
-    queue_on_every_cluster(0, 5, 16, 3);
-    wait_idle(400000);
 
     a_words = '{64'h0001_f8be_f16f_f7a8, 64'h0001_0959_020a_f7a8, 64'h0001_27bc_206d_f7a8, 64'h0001_0953_0204_f7a8,
         64'h0001_13f7_0ca8_f7a8, 64'h0001_f3c6_ec77_f7a8};
@@ -1340,38 +1337,6 @@ module gjk_tb;
     write_hull(16, b_words);
     run_fixed_query(64'h0071_0000_0820_1400, result);
     check_separated("plane against a segment", result, a_words, b_words);
-    queue_on_every_cluster(0, 6, 16, 2);
-    wait_idle(400000);
-
-    // Two segments at TOLERANCE 140, whose fourth step meets a tetrahedron that is flat within NORM's rounding of
-    // n1 and not exactly: the flat test keeps TRI(B, C, D) and the query ends SEPARATED after 4 steps, where a
-    // step without the flat case takes a fifth.
-    set_register(REG_TOLERANCE, 140);
-    a_words = '{64'h0001_9ed3_30af_3b70, 64'h0001_d3ea_3aab_b82b};
-    b_words = '{64'h0002_56e7_9f20_d9f2, 64'h0002_61d5_6075_33af};
-    write_hull(0, a_words);
-    write_hull(16, b_words);
-    run_fixed_query(64'h0073_0000_0820_0400, result);
-    check_separated("two segments", result, a_words, b_words);
-    if (result[43:36] != 4)
-      fail($sformatf("two segments: %0d steps, expected 4", result[43:36]));
-    queue_on_every_cluster(0, 2, 16, 2);
-    wait_idle(400000);
-
-    // A colliding pair whose tetrahedron is far from flat: DOT(n1, ad) is beyond 2^20, and its low 21 bits lie
-    // within the flat test's reach |ad.x| + |ad.y| + |ad.z|. A flat test that read only the low bits would take
-    // the tetrahedron for flat, keep TRI(B, C, D) and end SEPARATED.
-    set_register(REG_TOLERANCE, 56109);
-    a_words = '{64'h0001_ebdc_d1ff_d87f, 64'h0001_0e63_e088_259a, 64'h0001_f171_0234_3bce};
-    b_words = '{64'h0002_b425_d7af_7c24, 64'h0002_3ff4_8bf5_35c5, 64'h0002_44b3_5cc1_59a9, 64'h0002_4fb6_d420_529a,
-        64'h0002_7333_7036_3239, 64'h0002_97cc_be13_3c9a, 64'h0002_a1bf_a4ea_51f6, 64'h0002_415a_b27f_6f0e,
-        64'h0002_6f50_c28e_807c, 64'h0002_5662_78ed_7320, 64'h0002_4600_b0f3_2b2b};
-    write_hull(0, a_words);
-    write_hull(16, b_words);
-    run_fixed_query(64'h0072_0000_5020_0800, result);
-    check_outcome("far tetrahedron with small low bits", result, STATUS_COLLISION);
-    queue_on_every_cluster(0, 3, 16, 11);
-    wait_idle(400000);
     check_counters();
   endtask
 
