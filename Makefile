@@ -260,7 +260,7 @@ ci-benches:
 	  $(call ci_took,lock and design of the 900 MHz grade)
 
 ci-layout:
-	$(CI_START); $(MAKE) unit unit-mutants; $(call ci_took,unit benches and surviving mutants)
+	$(CI_START); $(MAKE) unit unit-mutants bench-flat-cases; $(call ci_took,unit benches and surviving mutants)
 	$(CI_START); $(MAKE) ci-cluster; $(call ci_took,cluster placement and its checks)
 	$(CI_START); $(MAKE) LEVEL=gjk_top synth; $(call ci_took,top synthesis)
 	$(CI_START); signoff run signoff/gjk_top.toml --early build/gjk_top/synth/synth.v; \

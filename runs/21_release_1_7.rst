@@ -174,14 +174,16 @@ survivor (the load of ``beyond_near`` in cluster 1's Johnson unit stuck off) is 
 
 The directed case ``flat_pairs`` ran its two pairs on clusters 0 and 1 only, and the model gives
 both pairs the same result without the flat case, so nothing in the bench needed cluster 1's flat
-test. Commit ``0960f67`` runs every pair of the case once more on each cluster against the model,
-and adds two pairs found with the model against copies whose flat test never fires or reads only
-the low 21 bits of DOT(n1, ad) (8 and 6 differing pairs in 300,000 degenerate and 1,254 random
-pairs): two segments at ``TOLERANCE`` 140 that end SEPARATED after 4 steps only through the flat
-case, and a colliding pair whose DOT(n1, ad) lies beyond 2^20 with low bits inside the reach.
-The directed test fails with cluster 1's ``beyond_near`` forced to 0 (two segments) or to 1 (the
-colliding pair) and passes unforced. Sign-off's own draw of the mutant runs again in the release
-run.
+test. The top testbench is the specification's and its copy must stay unchanged, so the answer is
+an own bench, ``make bench-flat-cases``: a patch of the bench under ``tests/bench`` that runs every
+pair of ``flat_pairs`` once more on each cluster against the model, and adds two pairs found with
+the model against copies whose flat test never fires or reads only the low 21 bits of DOT(n1, ad)
+(8 differing pairs in the first 2,314 degenerate pairs and 6 in the first 1,254 random ones): two segments at
+``TOLERANCE`` 140 that end SEPARATED after 4 steps only through the flat case, and a colliding pair
+whose DOT(n1, ad) lies beyond 2^20 with low bits inside the reach. It passes on the RTL and fails
+with cluster 1's ``beyond_near`` held at 0 (two segments) or at 1 (the colliding pair), as the
+mutant holds the register at its power-up value. Sign-off's draw runs only the specification's
+bench, so the survivor stays in that draw.
 
 The low-power goals are the base's release 1.4 figures. The base cluster
 has 5,773.1 um2 of standard cells (5,690.8 in release 1.6), 50.7%

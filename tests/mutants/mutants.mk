@@ -86,3 +86,36 @@ $(MUTANT_TARGETS): unit-mutant-%: $(MUTANT_DIR)/%/rtl $(UNIT_DIR)/lanes1/gjk_pkg
 	  grep -m 3 '^ERROR' $(MUTANT_DIR)/$*.log || true; \
 	  if grep -q 'BENCH FAIL' $(MUTANT_DIR)/$*.log; then echo "unit-mutants: $* caught (exit $$status)"; \
 	  else echo "unit-mutants: $* NOT caught, see $(MUTANT_DIR)/$*.log"; exit 1; fi
+
+# own flat-case bench
+# The top testbench is the specification's, so directed cases of the flat test that answer a survivor of
+# sign-off's draw (the load of beyond_near in one cluster's Johnson unit stuck off, which holds the register at
+# its power-up value) live in tests/bench/flat_cases.patch, applied to a copy under build/bench. The case
+# flat_pairs must pass on the RTL, and fail with cluster 1's beyond_near held at 0 and at 1.
+FLAT_BENCH_DIR := build/bench/flat_cases
+FLAT_FORCES := 0 1
+
+.PHONY: bench-flat-cases bench-flat-cases-pass $(addprefix bench-flat-cases-force,$(FLAT_FORCES))
+
+bench-flat-cases: bench-flat-cases-pass $(addprefix bench-flat-cases-force,$(FLAT_FORCES))
+
+$(FLAT_BENCH_DIR)/tb/gjk_tb.sv: tb/gjk_tb.sv tests/bench/flat_cases.patch
+	rm -rf $(FLAT_BENCH_DIR)
+	mkdir -p $(FLAT_BENCH_DIR)/tb
+	cp tb/gjk_tb.sv $(FLAT_BENCH_DIR)/tb/
+	patch -s -p1 -d $(FLAT_BENCH_DIR) < tests/bench/flat_cases.patch
+
+bench-flat-cases-pass: $(FLAT_BENCH_DIR)/tb/gjk_tb.sv
+	$(SIM_CHECK_RUN) --top gjk_tb --timescale 1ns/1ps $(filter-out tb/gjk_tb.sv,$(SIM_FILES)) $< \
+	  +test=flat_pairs > $(FLAT_BENCH_DIR)/pass.log 2>&1 || true
+	grep '^case ' $(FLAT_BENCH_DIR)/pass.log
+	test "$$(grep -v '^[[:space:]]*$$' $(FLAT_BENCH_DIR)/pass.log | grep -v '^- ' | tail -n 1)" = "BENCH PASS"
+	! grep -q 'BENCH FAIL' $(FLAT_BENCH_DIR)/pass.log
+	@echo "bench-flat-cases: flat_pairs passes"
+
+$(addprefix bench-flat-cases-force,$(FLAT_FORCES)): bench-flat-cases-force%: $(FLAT_BENCH_DIR)/tb/gjk_tb.sv
+	$(SIM_CHECK_RUN) --top gjk_tb --timescale 1ns/1ps $(filter-out tb/gjk_tb.sv,$(SIM_FILES)) $< \
+	  +test=flat_pairs +force_beyond_near=$* > $(FLAT_BENCH_DIR)/force$*.log 2>&1 || true
+	grep -q "forcing cluster 1's beyond_near to $*" $(FLAT_BENCH_DIR)/force$*.log
+	if grep -m 2 'BENCH FAIL' $(FLAT_BENCH_DIR)/force$*.log; then echo "bench-flat-cases: beyond_near held at $* caught"; \
+	  else echo "bench-flat-cases: beyond_near held at $* NOT caught"; exit 1; fi

@@ -207,6 +207,7 @@ Results go to `build/`, which may be a link to a scratch folder.
     make final LEVEL=gjk_top REVISION=lp        # also narrow and 900, in build/REVISION
     make sim TEST=workload              # one bench run in the simulator
     make unit unit-mutants              # unit testbenches and the surviving mutants
+    make bench-flat-cases               # own flat-test cases on the top bench, and two held registers
     make signoff SIGNOFF_ARGS=--release # every revision to GDS, sign-off, own checks, pins
     make check-own REVISION=lp check-pins-lp      # one revision's own checks and pins
     make lp-gate-proof lp-lockstep      # gate-enable proof, lockstep with the base
