@@ -176,9 +176,12 @@ The directed case ``flat_pairs`` ran its two pairs on clusters 0 and 1 only, and
 both pairs the same result without the flat case, so nothing in the bench needed cluster 1's flat
 test. The top testbench is the specification's and its copy must stay unchanged, so the answer is
 an own bench, ``make bench-flat-cases``: a patch of the bench under ``tests/bench`` that runs every
-pair of ``flat_pairs`` once more on each cluster against the model, and adds two pairs found with
-the model against copies whose flat test never fires or reads only the low 21 bits of DOT(n1, ad)
-(8 differing pairs in the first 2,314 degenerate pairs and 6 in the first 1,254 random ones): two segments at
+pair of ``flat_pairs`` once more on each cluster against the model, and adds two pairs found by
+comparing the model with copies whose flat test never fires or reads only the low 21 bits of
+DOT(n1, ad). ``make flat-search`` runs that comparison (``tests/bench``); at its default of 3,000
+pairs of each kind, 12 degenerate pairs differ without the flat case and 36 random pairs with the
+low bits only. The two pairs of the patch came from an earlier draw of the same comparison with
+another random sequence, and are not in this one's list: two segments at
 ``TOLERANCE`` 140 that end SEPARATED after 4 steps only through the flat case, and a colliding pair
 whose DOT(n1, ad) lies beyond 2^20 with low bits inside the reach. It passes on the RTL and fails
 with cluster 1's ``beyond_near`` held at 0 (two segments) or at 1 (the colliding pair), as the

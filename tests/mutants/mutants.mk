@@ -119,3 +119,21 @@ $(addprefix bench-flat-cases-force,$(FLAT_FORCES)): bench-flat-cases-force%: $(F
 	grep -q "forcing cluster 1's beyond_near to $*" $(FLAT_BENCH_DIR)/force$*.log
 	if grep -m 2 'BENCH FAIL' $(FLAT_BENCH_DIR)/force$*.log; then echo "bench-flat-cases: beyond_near held at $* caught"; \
 	  else echo "bench-flat-cases: beyond_near held at $* NOT caught"; exit 1; fi
+
+# search for flat-case pairs
+# Writes the two changed copies of the model (tests/bench/flat_copies.py) and runs tests/bench/flat_search.sv. The
+# log lists every pair whose result differs.
+FLAT_SEARCH_DIR := build/bench/flat_search
+FLAT_SEARCH_TRIALS ?= 3000
+
+.PHONY: flat-search
+
+flat-search:
+	rm -rf $(FLAT_SEARCH_DIR)
+	mkdir -p $(FLAT_SEARCH_DIR)
+	python3 tests/bench/flat_copies.py model/gjk_model_pkg.sv $(FLAT_SEARCH_DIR)
+	$(SIM_CHECK_RUN) --top flat_search model/gjk_model_pkg.sv $(FLAT_SEARCH_DIR)/gjk_flat_never_pkg.sv \
+	  $(FLAT_SEARCH_DIR)/gjk_flat_low_pkg.sv tb/gjk_tb_model_pkg.sv tests/bench/flat_search.sv \
+	  +trials=$(FLAT_SEARCH_TRIALS) > $(FLAT_SEARCH_DIR)/search.log 2>&1
+	grep '^flat_search:' $(FLAT_SEARCH_DIR)/search.log
+	test "$$(grep -c '^flat_search:' $(FLAT_SEARCH_DIR)/search.log)" = 2
