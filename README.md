@@ -158,9 +158,12 @@ Open items and known weaknesses:
 - Sign-off's extractor reads the wide clock trunk at minimum width, and the
   flow agrees within 1 ps, so trunk figures are pessimistic by about 30 ps.
 - Sign-off lists surviving mutants within its bars, since its draw runs only
-  the top testbench. The unit testbenches catch its five survivors of
-  releases 1.1 and 1.6, the two flag mutants of the Johnson unit with
-  directed queries.
+  the specification's top testbench. The unit testbenches catch its five
+  survivors of releases 1.1 and 1.6, the two flag mutants of the Johnson
+  unit with directed queries. The grade's top draw (run 129) left the load
+  of `beyond_near` in cluster 1's Johnson unit stuck off; the own bench
+  `make bench-flat-cases` catches it with that register held at 0 or 1, but
+  sign-off's draw does not run that bench, so the survivor stays there.
 - The clusters' timing views read about 50 ps more hold slack than flat
   timing at the top's result registers. The grade's and the low-power
   clusters repair their outputs with 20 ps in hand in the flow; the base and
