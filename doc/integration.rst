@@ -259,27 +259,15 @@ fill.
 Register values by release
 --------------------------
 
-Software tells the releases and revisions apart by the ``ID`` register of
-``gjk_regs``. It and the reset value of ``ITER_CAP`` are:
-
-=============================================== ============ ==============
-release and revision                            ``ID``       ``ITER_CAP``
-=============================================== ============ ==============
-1.0 and 1.1, base and narrow                    0x474A4B01   0x00000020
-1.2 to 1.5, base and narrow (metal-only change) 0x474A4B02   0x00000010
-1.3 to 1.5, 900 MHz grade                       0x474A4B01   0x00000020
-1.4 and 1.5, low-power                          0x474A4B01   0x00000020
-1.6 and 1.7, every revision                     0x474A4B03   0x00000010
-=============================================== ============ ==============
-
-These values are in the RTL of every revision, so every hand-off (base,
-narrow, 900 MHz grade and low-power) carries them. Release 1.7 keeps release
-1.6's ``ID``, so software cannot tell the two apart by it, although release
-1.7 ends the separated pairs that release 1.6 could run to the cap at a
-small ``TOLERANCE``. Release
-1.2 made its change in metal only, with six spare cells of the top on
-release 1.1's layouts. That change is no longer built by make or CI. Its
-patches and scripts stay in the tree and run at commit ``3fcb8a7``.
+``ID`` and the reset value of ``ITER_CAP`` of ``gjk_regs`` for each release
+and revision are given in *Tetbury-GJK interface*, section *Registers*.
+Release 1.7's values are in the RTL of every revision, so every hand-off
+(base, narrow, 900 MHz grade and low-power) carries them. Release 1.7 shares
+release 1.6's ``ID``, although it ends the separated pairs that release 1.6
+could run to the cap at a small ``TOLERANCE``. Release 1.2 made its change
+in metal only, with six spare cells of the top on release 1.1's layouts.
+That change is no longer built by make or CI. Its patches and scripts stay
+in the tree and run at commit ``3fcb8a7``.
 
 900 MHz speed grade
 -------------------

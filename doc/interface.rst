@@ -264,9 +264,10 @@ Registers
 ---------
 
 The registers are 32 bits wide, in the ``clk`` domain, and reset by the
-core reset. The table below gives release 1.6. ``ID`` and the reset value of
-``ITER_CAP`` of each release and revision as built are these, and software
-tells the releases apart by ``ID``:
+core reset. The table below gives releases 1.6 and 1.7. ``ID`` and the reset
+value of ``ITER_CAP`` of each release and revision as built are these, and
+software tells the releases apart by ``ID``, except releases 1.6 and 1.7,
+which share it:
 
 =============================================== ============ ==============
 release and revision                            ``ID``       ``ITER_CAP``
@@ -275,7 +276,7 @@ release and revision                            ``ID``       ``ITER_CAP``
 1.2 to 1.5, base and narrow (metal-only change) 0x474A4B02   0x00000010
 1.3 to 1.5, 900 MHz grade                       0x474A4B01   0x00000020
 1.4 and 1.5, low-power                          0x474A4B01   0x00000020
-1.6, every revision                             0x474A4B03   0x00000010
+1.6 and 1.7, every revision                     0x474A4B03   0x00000010
 =============================================== ============ ==============
 
 

@@ -384,7 +384,10 @@ lists its points in the order of its arguments unless it says otherwise.
   plane give such an ``o`` even where it is not 0. The stored triangle BCD
   was returned as a face by the previous step, so it holds the projection
   of the origin on the common plane, and the closest feature of the four
-  points is that of BCD. Otherwise
+  points is that of BCD. The test can also pass when A lies slightly off
+  the plane of BCD, as when ABC is much larger than BCD and D lies within
+  NORM's rounding of the plane of ABC; the Accuracy bound, whose diameter
+  is that of ABCD, covers the result. Otherwise
   ``g = 1`` if ``o < 0`` and ``g = -1`` if ``o > 0``,
   ``n2 = NORM(CROSS(ac, ad))`` and ``n3 = NORM(CROSS(ad, ab))``; ``g n1``,
   ``g n2`` and ``g n3`` are the outward normals of the faces ABC, ACD and
@@ -438,9 +441,10 @@ the result is close to, but not always equal to, the exact squared distance.
 about 2^-21 radians of the exact one after the two normalizations of the
 segment case. A region test that the rounding decides wrongly lies within
 that angle of a region boundary, where the two features are at nearly the
-same distance. For a final feature with diameter ``D`` (at most 2^18.6) and
-true distance ``r``, the error of the returned dist2 is at most
-``1 + 2^-19 x D x r`` units, plus the floor. A SEPARATED result can also
+same distance. With ``D`` the diameter of the last simplex that REDUCE
+took, the new point included (at most 2^18.6), and ``r`` the true distance,
+the error of the returned dist2 is at most ``1 + 2^-19 x D x r`` units, plus
+the floor. A SEPARATED result can also
 exceed the exact value by up to ``2^-13 x tol x r + 2^-28 x tol^2``, because
 the iteration stops once the gain is within the tolerance.
 
@@ -870,8 +874,8 @@ where ``gjk_regs`` has release 1.1's values.
 
 Nothing else changed, and the cluster of release 1.1 (its GDS, LEF, Liberty
 and netlist) was used as it was. The RTL change is a patch under ``eco/``,
-which make applies to a copy in the build folder; the reference model takes
-the cap as an argument and needs no change. The patched testbench has one
+which make applied to a copy in the build folder at that commit; the
+reference model takes the cap as an argument and needs no change. The patched testbench has one
 more test, ``revision``, which runs after the ring test in the same bench
 run: after a reset it reads both registers through the ring, and a query
 that cannot converge at a tolerance of 0 stops with status CAP after exactly
