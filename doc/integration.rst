@@ -7,8 +7,9 @@ rectangle with the clock at the southwest corner, where the SoC clock spine
 ends beside the CPU cluster. Two outlines are delivered from the same
 netlist, ``base`` and ``narrow``. These notes give what the chip team needs
 to place and connect the block. Their figures are those of release 1.7's
-layouts, which the sign-off runs 122 to 127 judge, except where a section
-names release 1.6. The behaviour at the ports is specified in
+layouts, which the sign-off runs 122 to 129 judge, and release 1.7's
+release run (runs 134 to 141) again with the same figures, except where a
+section names release 1.6. The behaviour at the ports is specified in
 *Tetbury-GJK interface*, and the floorplan, clocking and power grid in
 *Tetbury-GJK specification*.
 

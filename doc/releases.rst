@@ -16,16 +16,27 @@ levels.
 Release 1.7
 -----------
 
-Release 1.7 is not made yet. It changes the Johnson step of every revision
+Release 1.7, commit ``46f4b00``, changes the Johnson step of every revision
 so that no separated pair runs to the cap at a small tolerance (*Tetbury-GJK
 specification*, section *Johnson step*, and design review D1). A
 tetrahedron that is flat within the rounding of its face normal reduces to
 the stored triangle, and a step whose closest feature leaves out the new
 point ends the query as SEPARATED. The top's timing ECO repairs hold to
 20 ps, because its own route can move the clock trunk. ``ID`` stays
-``0x474A4B03``. Every revision was synthesized and laid out again, and
-runs 122 to 129 signed off every revision with ``--record``. The release
-command has not been run.
+``0x474A4B03``. Every revision was synthesized and laid out again.
+
+Every configuration was signed off with ``--record`` in runs 122 to 129. A
+first release run, from commit ``4c91010``, passed three configurations
+(runs 130 to 132) and was cut off by the machine's shut-down during run
+133. The release command in a fresh clone of ``46f4b00`` then gave SIGNOFF
+PASS with the release bars at all eight configurations in runs 134 to 141
+and repeated the record runs' figures. Every own check of every revision,
+the three pin comparisons, the low-power gate proof, the lockstep of all
+twelve bench tests and the enable counts passed in the same command, which
+ended after 4 h 2 min from an empty build folder, and the hand-off of every
+revision passed in its clone. CI passed in 1,520 s in a clean clone of ``50b8f87``, whose
+later commits add only the records of this run, with an empty HOME, beside
+the release run.
 
 ======================================== =============== ================ ================
 figure                                   goal            release 1.6      release 1.7
@@ -42,7 +53,7 @@ narrow top trunk (design target 340 ps)                  376.0 ps         306.7 
 
 The base cluster's utilization before repair is 50.7% and the low-power
 cluster's 50.0%, over the plan's 50%, and both are listed open in the
-README. *Runs 122 to 129: the Johnson step at small tolerances* gives the
+README. *Runs 122 to 141: the Johnson step at small tolerances* gives the
 faults, the changes, the tests and the figures per level.
 
 Release 1.6

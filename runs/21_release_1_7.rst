@@ -1,4 +1,4 @@
-Runs 122 to 129: the Johnson step at small tolerances
+Runs 122 to 141: the Johnson step at small tolerances
 =====================================================
 
 Release 1.7 changes the Johnson unit of every revision for two separated
@@ -6,7 +6,9 @@ pairs that still ran to the cap below the reset tolerance. The rules are in
 *Tetbury-GJK specification*, sections *Johnson step* and *Accuracy*, and in
 the design review as D1. This record covers the fault, the tests, and the
 layouts of every revision from the new RTL with their sign-off runs with
-``--record`` (runs 122 to 129).
+``--record`` (runs 122 to 129), a first release run cut off by the
+machine's shut-down (runs 130 to 133) and release 1.7's release run (runs
+134 to 141).
 
 Fault
 -----
@@ -213,3 +215,56 @@ The scan-chain tracer of the floorplan check stopped on the low-power top:
 the path from chain 16's last flop to ``scan_out[16]`` now holds 12
 buffers, one more than the tracer followed. It now follows 32, and the
 chain passes whole with 4,953 flops.
+
+Release run
+-----------
+
+A first ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14``, in a fresh
+clone of commit ``4c91010`` with an empty build folder, gave SIGNOFF PASS
+with the release bars at ``gjk_cluster``, ``gjk_top`` and
+``gjk_cluster-narrow`` (runs 130 to 132, 29, 30 and 30 checks) and was cut
+off by the machine's shut-down during run 133, the narrow top. Its build
+folder was lost with the machine, so its figures are not recorded here, and
+it is no release.
+
+Runs 134 to 141 are one ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=14`` in a fresh clone of commit ``46f4b00`` with an empty build
+folder. Its commits after ``43657e0``, where the record runs' layouts were
+built, change two own checks (the floorplan check's scan tracer and a
+clock-gate model of the scan shift check), the Johnson unit testbench and
+its mutant list, the own flat-case bench and search, the record and the
+documents, none of them a file that synthesis or a layout stage reads. It gave SIGNOFF
+PASS with the release bars at all eight configurations, each with its
+record check passing against ``runs/signoff.csv`` and no check left unrun:
+
+=== ==================== ====== ========= ======== ======= ========= =========
+run configuration        checks setup SS  hold     drop    power TT  cell area
+=== ==================== ====== ========= ======== ======= ========= =========
+134 gjk_cluster          29     +56.2 ps  +6.6 ps  0.242%  28.08 mW  5,773 um2
+135 gjk_top              30     +222.1    +16.9    0.977%  234.40    3,764
+136 gjk_cluster-narrow   30     +51.2     +6.0     0.242%  28.05     5,725
+137 gjk_top-narrow       31     +218.7    +16.8    1.044%  234.08    3,683
+138 gjk_cluster-900      30     +43.4     +7.4     0.262%  30.34     5,612
+139 gjk_top-900          31     +45.8     +18.7    1.097%  253.25    3,506
+140 gjk_cluster-lp       30     +57.9     +7.0     0.185%  18.27     5,364
+141 gjk_top-lp           31     +97.4     +18.7    0.697%  155.60    3,509
+=== ==================== ====== ========= ======== ======= ========= =========
+
+Setup is the worst at SS and hold the worst over all corners and both
+modes, as sign-off's report gives them. Each run counts one check more than
+its record run, the record check, and every figure above and in the README
+repeats runs 122 to 129. The own checks of every revision (flat timing,
+clock insertion, channels, Vt share, spares, scan shift and the four-state
+reset check), the three pin comparisons, the low-power gate proof, the
+lockstep of all twelve bench tests and the enable counts passed in the same
+command, with the figures of the table in `Layouts and record runs`_. The
+layout strand ended with "every step passed", and the command ended after
+4 h 2 min from an empty build folder. It ran detached and its exit status
+was not kept, but each part that sets that status passed: the eight sign-off
+runs and the layout strand's final line.
+
+``make handoff`` for the base, the narrow revision, the grade and the
+low-power revision then ran in the release clone, each after its top's
+sign-off run and beside the later runs, and passed, the grade's and the
+low-power top's abstracts and pin tables compared with the base's. The
+hand-off summaries in ``runs/summary`` are now those of this release run.

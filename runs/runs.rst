@@ -144,6 +144,18 @@ run  level        stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area
 127  narrow top   record PASS    0 (+219)  0        +16.8    0        0     3,683    21_release_1_7
 128  900 cluster  record PASS    0 (+43)   0        +7.4     0        0     5,612    21_release_1_7
 129  900 top      record PASS    0 (+46)   0        +18.7    0        0     3,506    21_release_1_7
+130  gjk_cluster  release PASS                                                       21_release_1_7
+131  gjk_top      release PASS                                                       21_release_1_7
+132  narrow clu.  release PASS                                                       21_release_1_7
+133  narrow top   stopped                                                            21_release_1_7
+134  gjk_cluster  release PASS   0 (+56)   0        +6.6     0        0     5,773    21_release_1_7
+135  gjk_top      release PASS   0 (+222)  0        +16.9    0        0     3,764    21_release_1_7
+136  narrow clu.  release PASS   0 (+51)   0        +6.0     0        0     5,725    21_release_1_7
+137  narrow top   release PASS   0 (+219)  0        +16.8    0        0     3,683    21_release_1_7
+138  900 cluster  release PASS   0 (+43)   0        +7.4     0        0     5,612    21_release_1_7
+139  900 top      release PASS   0 (+46)   0        +18.7    0        0     3,506    21_release_1_7
+140  lp cluster   release PASS   0 (+58)   0        +7.0     0        0     5,364    21_release_1_7
+141  lp top       release PASS   0 (+97)   0        +18.7    0        0     3,509    21_release_1_7
 ==== ============ ============== ========= ======== ======== ======== ===== ======== =======================
 
 The synthesis WNS of run 01 is the ideal-clock estimate with wires by fanout.
@@ -197,5 +209,10 @@ Runs 114 to 121 are release 1.6's release run, from a fresh clone of commit
 ``b836f3a``, all eight configurations. Runs 122 to 129 are the sign-off
 runs with ``--record`` of release 1.7's layouts, built from an empty build
 folder at commit ``43657e0``, low-power before narrow and the grade.
+Runs 130 to 133 are a first release run of release 1.7, from a fresh clone
+of commit ``4c91010``, cut off by the machine's shut-down during run 133;
+its build folder and the figures of runs 130 to 132 were lost with it.
+Runs 134 to 141 are release 1.7's release run, from a fresh clone of commit
+``46f4b00``, all eight configurations.
 The bench runs on the RTL (eleven runs, all passing, ``FIGURE mqps 20.33`` at
 ``LANES`` = 1) are recorded in the README.

@@ -25,8 +25,9 @@ clusters under the supply mesh), drawn by `make picture` from its final layout.
 The targets are the specification's, from the locked limits in `signoff/`
 and the own checks. The figures are those of release 1.7's layouts, built
 from an empty build folder at commit `43657e0` and signed off with
-`--record` in runs 122 to 129; release 1.7's release run has not been
-made.
+`--record` in runs 122 to 129. Release 1.7's release run (runs 134 to 141,
+from a fresh clone of commit `46f4b00`) rebuilt them and repeated every
+figure.
 Slacks are at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. Flat
 timing, insertion, skew, channels, Vt share, spares and scan come from the
@@ -66,7 +67,7 @@ kept are those that hold repair inserted and the final layout holds
 (`make hold-cells`). The figures of each release are in
 [*Tetbury-GJK releases*](doc/releases.rst), and those of release 1.7's
 layouts with their causes in
-[*Runs 122 to 129*](runs/21_release_1_7.rst).
+[*Runs 122 to 141*](runs/21_release_1_7.rst).
 
 ## Releases
 
@@ -79,17 +80,19 @@ layouts with their causes in
 | 1.4 | `6474c73` | 66 to 75 (recorded as 61, 62, 64 and 65) | low-power revision (`gjk_cluster-lp`, `gjk_top-lp`): gated SRAM clocks and Johnson registers, RVT where paths keep 100 ps; the trunk of the grade's and the low-power top routed ahead of the signals |
 | 1.5 | `3fcb8a7` | 91 to 97, cut off (recorded as 83 to 86) | not released: hold repair of the grade and the low-power revision with the kit's delay cells, scan chains stitched along the clock tree and a 20 ps hold guard at the cluster outputs; its release command stopped during run 98 |
 | 1.6 | `b836f3a` | 114 to 121 (recorded as 105 to 113) | closest-feature Johnson step, `JOHNSON_STEPS` counting Johnson steps only, `ID` `0x474A4B03` and `ITER_CAP` reset `0x10` in every revision; every revision synthesized and laid out again |
-| 1.7 | not made | recorded as 122 to 129 | Johnson step without cycles at small tolerances (flat tetrahedron within rounding, end on a step that leaves out the new point); top ECO hold repair to 20 ps; every revision synthesized and laid out again |
+| 1.7 | `46f4b00` | 134 to 141 (recorded as 122 to 129; a first release run, 130 to 133, cut off) | Johnson step without cycles at small tolerances (flat tetrahedron within rounding, end on a step that leaves out the new point); top ECO hold repair to 20 ps; every revision synthesized and laid out again |
 
 A release is named by its commit, and is one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder.
 
 ## Status
 
-Release 1.6, commit `b836f3a`, is the last release made. Its release run
+Release 1.7, commit `46f4b00`, is the last release made. Its release run
 gave SIGNOFF PASS with the release bars at all eight configurations (runs
-114 to 121), with every own check, the pin comparisons and the hand-off of
-every revision passing.
+134 to 141), with every own check, the pin comparisons and the hand-off of
+every revision passing. A first release run of release 1.7, from commit
+`4c91010`, was cut off by the machine's shut-down after three configurations
+had passed (runs 130 to 133).
 
 Release 1.7 changes the Johnson step of every revision, so that no
 separated pair runs to the cap at a small tolerance (*Tetbury-GJK
@@ -98,10 +101,10 @@ tetrahedron that is flat within the rounding of its face normal reduces to
 the stored triangle, and a step whose closest feature leaves out the new
 point ends the query as SEPARATED. Every revision was synthesized and laid
 out again from this RTL, with the top's timing ECO now repairing hold to 20
-ps (see *Runs 122 to 129*). Runs 122 to 127 signed off the base, the
+ps (see *Runs 122 to 141*). Runs 122 to 127 signed off the base, the
 low-power and the narrow revision with `--record`, and runs 128 and 129
-the grade, each with SIGNOFF PASS. The release command has not been run,
-so **release 1.7 is not released**. Every own check of every revision passed on these layouts (flat
+the grade, each with SIGNOFF PASS, and the release run repeated them.
+Every own check of every revision passed on these layouts (flat
 timing, clock insertion, channels, Vt share, spares, scan shift and the
 four-state reset check), with the three pin comparisons, the low-power gate
 proof, the lockstep of all 12 bench tests and the enable counts. Two of
@@ -111,24 +114,22 @@ that repair had chosen, and passed once both were mended.
 
 The low-power goals are the base's release 1.4 figures. The base cluster
 now has 5,773.1 um2 of standard cells, a utilization before repair of 50.7%
-and 28,886 workload cycles (runs 122 and 123). The low-power cluster meets
+and 28,886 workload cycles (runs 122 and 123, and 134 and 135 of the
+release run). The low-power cluster meets
 its goals with 5,363.8 um2, 18.27 mW and 28,886 cycles, and its top with
-155.60 mW (runs 124 and 125), although its utilization before repair is
+155.60 mW (runs 124 and 125, and 140 and 141), although its utilization before repair is
 now 50.0%, just over the plan's 50%.
 
 The metal-only change of release 1.2 is no longer built, and its patches
 and scripts run at commit `3fcb8a7`. The RTL freeze is at `a9403c5`, and
 every later RTL change is recorded with its reason in the run records. CI
-passed in 1,556 s in a clean clone of `8a001b0` with an empty HOME, beside
-a sign-off run. The details are in the run records, above all
-[*Runs 122 to 129*](runs/21_release_1_7.rst) and
+passed in 1,520 s in a clean clone of `50b8f87` with an empty HOME, beside
+the release run; the later commits add only the records of that run. The details are in the run records, above all
+[*Runs 122 to 141*](runs/21_release_1_7.rst) and
 [*Runs 101 to 121*](runs/20_release_1_6.rst).
 
 Open items and known weaknesses:
 
-- The grade's top record run, release 1.7's release command (one `make
-  signoff SIGNOFF_ARGS=--release` in a fresh clone) and the hand-off from
-  its clone.
 - The top's timing ECO reroutes some clock nets around its new cells, in
   the base top the trunk's root net, which moved the clock of cluster
   column 0 by 14 ps. It now repairs hold to 20 ps, which keeps the routed
@@ -181,8 +182,6 @@ Open items and known weaknesses:
   dominates.
 - The top's Liberty views leave out the exceptions between `clk` and
   `ring_clk`, so they are slightly tighter than the layout.
-- The hand-off summaries in `runs/summary` are release 1.6's, from its
-  release clone, until release 1.7's release run.
 
 ## Tools
 
