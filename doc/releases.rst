@@ -34,9 +34,8 @@ and repeated the record runs' figures. Every own check of every revision,
 the three pin comparisons, the low-power gate proof, the lockstep of all
 twelve bench tests and the enable counts passed in the same command, which
 ended after 4 h 2 min from an empty build folder, and the hand-off of every
-revision passed in its clone. CI passed in 1,520 s in a clean clone of ``50b8f87``, whose
-later commits add only the records of this run, with an empty HOME, beside
-the release run.
+revision passed in its clone. CI passed in 1,502 s in a clean clone of ``005b035``, which
+adds the records of this run, with an empty HOME, run alone.
 
 ======================================== =============== ================ ================
 figure                                   goal            release 1.6      release 1.7

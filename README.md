@@ -123,8 +123,8 @@ now 50.0%, just over the plan's 50%.
 The metal-only change of release 1.2 is no longer built, and its patches
 and scripts run at commit `3fcb8a7`. The RTL freeze is at `a9403c5`, and
 every later RTL change is recorded with its reason in the run records. CI
-passed in 1,520 s in a clean clone of `50b8f87` with an empty HOME, beside
-the release run; the later commits add only the records of that run. The details are in the run records, above all
+passed in 1,502 s in a clean clone of `005b035` with an empty HOME, run
+alone. The details are in the run records, above all
 [*Runs 122 to 141*](runs/21_release_1_7.rst) and
 [*Runs 101 to 121*](runs/20_release_1_6.rst).
 
